@@ -99,13 +99,13 @@ Bits       Field        Meaning
 15:0       value        new value of the register
 =========  ===========  ================================================
 
-===============  ======  =====  ===========  ===============================
-Register         Bits    Reset  Legal        Applied
-===============  ======  =====  ===========  ===============================
-threshold        11:0    4095   1 to 4095    in each partition, by the ring
-decay rate       3:0     1      1 to 15      in each partition, by the ring
-window length    15:0    1024   256 to 65535 at the top
-===============  ======  =====  ===========  ===============================
+===============  ======  =====  ============  ===============================
+Register         Bits    Reset  Legal         Applied
+===============  ======  =====  ============  ===============================
+threshold        11:0    4095   1 to 4095     in each partition, by the ring
+decay rate       3:0     1      1 to 15       in each partition, by the ring
+window length    15:0    1024   256 to 65535  at the top
+===============  ======  =====  ============  ===============================
 
 A packet with an illegal value or an unused register code is dropped and has
 no effect. Bits of the value above the register's width are ignored before the
@@ -188,11 +188,16 @@ and writes its register at the edge after it has registered the second flit. A
 valid flit without the start bit, received when a first flit is expected, is
 forwarded and otherwise ignored. The top drops returning packets.
 
-Only one ring packet is in flight at a time. A request that follows a
-threshold or decay-rate packet on the same fabric port is held at the steering
-until that packet has returned to the top, so it cannot overtake the write in
-any partition. A window-length packet is applied at the top at once and holds
-nothing.
+Only one ring packet is in flight at a time. A word that follows a
+threshold or decay-rate packet on the same fabric port, of either kind, is
+held at the steering until the second flit of that packet has returned to the
+top, so no request can overtake the write in any partition. Words on the other
+port go on, except a second ring packet, which waits for the first to return.
+When both ports offer a configuration packet in one cycle they are taken in
+turn. A window-length packet is applied at the top at once and holds nothing.
+A new window length applies at once, and a window that has already run longer
+than the new length ends at the next edge. The epoch advances by one every
+window-length cycles.
 
 DDR5 timing
 -----------
@@ -310,3 +315,22 @@ Latency
 With the handshake at a partition port in cycle 0 and no contention, the
 request's first command is valid in cycle 6. The requirement is cycle 7 at
 the latest.
+
+The top adds its spine registers. Channel n sits in column n mod 4 of its
+row, and each column has its own number of spine registers, the same on the
+request, credit, notice and epoch paths.
+
+======  ===============  =======================
+Column  Spine registers  Notice lag at the top
+======  ===============  =======================
+0       0                1
+1       1                2
+2       1                2
+3       2                3
+======  ===============  =======================
+
+The notice lag is the number of cycles from the partition's notice_valid to
+the same notice at the top port.
+
+fab0_ready and fab1_ready rise at the fourth edge after rst_n rises at the
+port.

@@ -1,0 +1,361 @@
+ACTSCHED cluster specification
+==============================
+
+The ACTSCHED cluster schedules DRAM commands for eight DDR5 channels of a
+server processor. Requests arrive on two 96-bit fabric ports and are steered by
+an address hash to one of eight channel partitions. Each partition holds the
+requests in a reorder queue, keeps a decayed activation count for every row
+group of its 64 banks in eight score memories, holds back activates to row
+groups that are over budget, and issues at most one 48-bit command per cycle
+to the DFI adapter of its PHY. The top level also decodes configuration
+packets, broadcasts the window epoch and returns issue notices to the data
+path. The processor carries two clusters, for 16 channels.
+
+The ports, word formats, DDR5 timing table and the rules seen at the ports are
+given in the interface chapter. This chapter gives the structure, the derived
+sizes and margins, the floorplan and the clocking.
+
+Levels
+------
+
+The cluster is built in two levels. The partition is hardened once and placed
+eight times.
+
+============  ================  =============  ======================  ===============================
+Level         Module            Sign-off name  Instances               Planned cells
+============  ================  =============  ======================  ===============================
+top           actsched_cluster  cluster        one                     15,000 own, 223,000 placed
+partition     actsched_channel  channel        u_channel0..u_channel7  26,000
+============  ================  =============  ======================  ===============================
+
+The queue depth (QUEUE_DEPTH) sizes the partition. It may lie between 24 and
+40 entries. Throughput does not depend on it, only the reorder window does.
+The value is set from the first synthesis, which counts cells (see the run
+records).
+
+Clocks, modes and resets
+------------------------
+
+========  ====================================  ========  ==========
+Clock     Source                                Period    Mode
+========  ====================================  ========  ==========
+clk       clk port                              1.176 ns  func
+scan_clk  scan_clk port (clk pin of partition)  10 ns     shift
+========  ====================================  ========  ==========
+
+The clocks are asynchronous. A clock mux at the root of the top selects
+scan_clk while test_mode is high, so a partition has one clock pin and sees
+scan_clk on it in shift mode.
+
+=====  =========  =======
+Mode   test_mode  scan_en
+=====  =========  =======
+func   0          0
+shift  1          1
+=====  =========  =======
+
+Setup is signed off at the SS corner (0.63 V, 100 C), hold at SS and FF, and
+power at TT. The setup uncertainty is 35 ps and the hold uncertainty 8 ps in
+both modes. Cells and nets carry 5% derates early and late, and the score
+macro, which has a typical view only, 10%. Every figure that rests on the
+macro's timing is an estimate.
+
+There is one reset, rst_n, active low and asynchronous at the top port. A
+two-stage synchronizer brings it into the clk domain. It is then registered
+once in the spine and once more inside each partition, and every register uses
+it as a synchronous reset, because the kit's scan flops have no asynchronous
+reset.
+
+Reset length
+~~~~~~~~~~~~
+
+The minimum length of rst_n is 16 cycles of clk. The reset takes at most four
+edges to reach every partition register (two synchronizer stages, the spine
+register and the partition register), and one more for an edge lost to
+metastability. The deepest pipeline that must be cleared is the partition's
+request path, six stages from the input register to the command register,
+and the spine adds at most two registers each way. Sixteen cycles cover all of
+them with six to spare. In shift mode the reset is not used, and a reset of
+the minimum length must follow a shift before functional operation.
+
+Time from reset to ready
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a partition's reset ends it clears all 128 words of its eight score
+memories in parallel, which takes 128 cycles, and issues PREA to both
+sub-channels 48 cycles after its reset ends. The 48 cycles exceed the longest
+time after which a bank may be precharged (WR to PRE, 41 cycles), counted from
+the last command before reset, since that command left at least 16 cycles
+before the partition's reset ended. req_ready rises 130 cycles after the
+partition's reset ends, when the clearing is done and tRP has elapsed since
+the second PREA. At the top, fab0_ready and fab1_ready rise a few cycles after
+the synchronized reset ends, and requests for a partition that is still
+clearing wait in its request buffer.
+
+Top level
+---------
+
+The front end runs from the west edge along the spine.
+
+=====================  =================================================================
+Unit                   Function
+=====================  =================================================================
+fabric ingress         two-entry skid buffer per port, registered ready
+steering               address hash and field map, credit counter per channel, round-robin
+                       grant when both ports target one channel, hold after a ring packet
+request buffers        eight entries per channel beside the partition's request port
+configuration decoder  window length at the top, threshold and decay rate on the ring
+epoch generator        window counter and 4-bit epoch, registered beside each partition
+notice merge           each partition's notice registered in the spine, eight lanes
+test and clocking      clock mux, reset synchronizer, scan stitching
+=====================  =================================================================
+
+Request buffer depth
+~~~~~~~~~~~~~~~~~~~~
+
+A channel can take one request per cycle only if its credits cover the credit
+loop. For an east partition (column 3) the loop is the credit counter update,
+two spine registers out, the buffer write, the partition's acceptance, and two
+spine registers back, about seven cycles. Eight entries per channel therefore
+keep every channel at one request per cycle, where four would give about 4/7.
+Spine registers are placed one per 150 um of spine, which gives 0, 1, 1 and 2
+registers each way for the four columns of a row.
+
+Configuration order
+~~~~~~~~~~~~~~~~~~~
+
+A threshold or decay-rate packet travels round the ring (about 20 cycles)
+while requests can reach an early partition in fewer cycles. A request that
+follows such a packet on the same fabric port is therefore held at the
+steering until the packet returns, so no request overtakes a configuration
+write in any partition. A decay rate of 0 is illegal and the window length has
+a maximum of 65535 cycles, so every count decays and every throttle ends.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+The fabric ports are in order. When over-budget requests fill a bank
+(BANK_LIMIT) or a queue, that partition's req_ready falls, its credits run
+out, and each fabric port stalls as soon as its head request is for that
+channel, until decay releases the throttled requests. This is the intended
+back-pressure of the throttle on in-order ports. The hammer runs of the
+benches measure how long ordinary traffic to other channels is held.
+
+Partition
+---------
+
+============== =========================================================================
+Unit           Function
+============== =========================================================================
+request input  input register, field decode, bank occupancy check
+reorder queue  QUEUE_DEPTH entries with request fields, age, row-hit, blocked,
+               lookup-pending and same-address dependency bits
+timing tracker per bank open row and timers, per bank group and sub-channel spacing
+score unit     eight score memories, lookup, update, forwarding, broadcast, sweep
+picker         eligibility mask, age matrix, command and notice build
+============== =========================================================================
+
+Request pipeline
+~~~~~~~~~~~~~~~~
+
+Edges are counted from edge n, at which req_valid and req_ready are both high.
+
+======  ========================================================================
+Edge    Registered at that edge
+======  ========================================================================
+n       request in the input register
+n+1     queue entry written, row-hit bit from the tracker, score address in the macro
+n+2     score lane selected and forwarded
+n+3     decayed count compared with the threshold, written into the blocked bit
+        and into the eligibility mask
+n+4     pick and age-matrix update
+n+5     command in the output register
+======  ========================================================================
+
+With the handshake in cycle 0, cmd_valid is first high in cycle 6, one cycle
+inside the limit of seven.
+
+Score memory
+~~~~~~~~~~~~
+
+The wrapper score_ram holds the kit's 1R1W macro fakeregfile_128x64 (128 words
+of 64 bits, separate read and write clocks, bit write mask). Macro m covers
+banks 8m to 8m+7. The word address is {bank[2:0], row_group[5:2]}, the lane is
+row_group[1:0], and a 16-bit lane holds {count[11:0], stamp[3:0]}. The macro
+returns X for a word read and written at the same edge, so the design
+forwards the written lane in that case and never uses the read data.
+
+Each ACT reads its word, decays the lane to the current epoch, adds one and
+writes that lane alone with the current stamp. A read of a word whose write
+is still in flight takes the in-flight lane. Each update broadcasts its bank,
+row group and new blocked state to the queue, and every entry of that row
+group takes it. Two ACTs to one row group are at least tRAS + tRP = 42 cycles
+apart, since a row group belongs to one bank, so the broadcast latency is not
+critical. The forwarding is.
+
+After an epoch change every blocked entry is looked up again, because decay
+can only lower a value. After a threshold write every entry that has not
+issued its ACT is looked up again, including lookups in flight. The read port
+of each macro serves, in order of priority, the update, an overdue sweep, a
+new lookup, a re-lookup and the sweep.
+
+A stamp has four bits, so a lane untouched for 16 epochs would alias. The sweep
+rewrites every word decayed to the current epoch at least once every eight
+epochs, and a sweep write never overwrites a lane that an update wrote after
+the sweep's read. The window length is at least 256 cycles, so eight epochs
+give at least 2,048 cycles for 128 reads.
+
+A decay-rate write is applied only after a sweep of all words at the old rate
+with the partition's epoch held, so that every lane carries the current epoch
+as its stamp when the rate changes. The value of a row group at the current
+epoch is the same under both rates, and the result does not depend on when
+the sweep last ran.
+
+Pick
+~~~~
+
+An entry is eligible for its next command (PRE, ACT, RD or WR) when the
+tracker allows it and no older entry holds the same address. An ACT also needs
+the entry to be neither blocked nor lookup-pending. A PRE is eligible only
+when no queued entry hits the open row, except for an urgent entry, whose PRE
+is held only by hits older than itself. While a bank has an urgent miss,
+younger hits to that bank are not eligible. An entry is urgent when its age is
+at least URGENT_AGE and it is neither blocked nor lookup-pending, so an
+over-budget request never closes a row that a younger request could use. The
+mask is registered, so in the pick cycle it is qualified by the previous
+pick's bank, bank group and sub-channel. Priority is urgent first, then row
+hits, then the rest, oldest first within each class.
+
+Bank limit, urgent age and the wait bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The longest bank time per request is the write row cycle, from a column
+command to the next column command to another row of the same bank:
+
+    WR to PRE (41) + tRP (14) + tRCD (14) = 69 cycles.
+
+Take a request R that is never over budget, allocated in cycle 0 to bank b.
+Until cycle URGENT_AGE younger hits may be served ahead of it. From then on R
+is urgent, younger hits to bank b wait, and bank b serves at most the
+BANK_LIMIT - 1 older requests and R. The bank needs at most 41 cycles to
+allow a PRE after the last write, one write row cycle for each older request
+and tRP + tRCD for R:
+
+    41 + 69 (BANK_LIMIT - 1) + 28 cycles.
+
+R and the older requests of bank b lose a pick only to older urgent entries,
+each of which needs at most three commands, so the command port adds at most
+3 (QUEUE_DEPTH - 1) cycles. tFAW delays each of the BANK_LIMIT activates by at
+most 8 cycles, and one threshold or decay-rate write during the wait adds at
+most QUEUE_DEPTH cycles of re-lookup. The bound is
+
+    URGENT_AGE + 41 + 69 (BANK_LIMIT - 1) + 28 + 3 (QUEUE_DEPTH - 1)
+    + 8 BANK_LIMIT + QUEUE_DEPTH <= 512.
+
+With BANK_LIMIT = 4 and QUEUE_DEPTH = 32 this gives URGENT_AGE <= 79, and
+URGENT_AGE = 64 leaves 15 cycles of margin. The same values hold up to
+QUEUE_DEPTH = 35. A BANK_LIMIT of 5 would need URGENT_AGE <= 2, which gives up
+the row-hit ordering. Cycles in which the partition is paused are not counted.
+
+Floorplan
+---------
+
+The partition is a 3:2 rectangle with its short edge on the spine. In its own
+coordinates the spine edge is the north edge and the command edge the south
+edge. The request, configuration, epoch, notice, clock, reset and test pins
+sit on the spine edge, the clock pin at its middle, and the command and pause
+pins on the command edge. The plan's estimate of 6,200 flops, 20,000 other
+cells and eight macros gives a core of about 91 by 136 um at 50% utilization.
+The macros stand in two columns of four along the long edges with their pins
+facing the queue, which needs 134.4 um of height. Below 136 um of core height
+each column takes three macros and the other two stand face to face at the
+command edge, mirrored so that both pin edges face the channel between them.
+The arrangement and the outline are chosen from the measured area (see the
+run records). The request input and score lookup stages sit at the spine edge,
+the queue and picker in the centre between the macro columns, and the timing
+tracker and command register at the command edge.
+
+The top holds two rows of four partitions on either side of a horizontal
+spine about 30 um high. The north row holds u_channel0 to u_channel3 from west
+to east, mirrored so that their spine edges face south, and the south row
+holds u_channel4 to u_channel7. Channels between partitions are at most 12 um
+wide. Fabric, notice, clock, reset and test ports are on the west edge, and the
+command buses on the north and south edges opposite each partition's command
+edge. The planned die is about 420 by 320 um.
+
+Clock tree
+----------
+
+The top's tree starts at the clock mux beside the west edge and runs one
+balanced trunk along the spine to the eight partition clock pins and the
+top's own register groups, whose insertion is matched to the partitions'
+internal insertion.
+
+========================================  ======  =====
+Insertion or skew                         Target  Limit
+========================================  ======  =====
+top root to partition clock pin           200 ps  245 ps
+partition clock pin to any sink           300 ps  350 ps
+top root to any sink                              595 ps
+skew within a partition                           80 ps
+skew across the cluster                           100 ps
+========================================  ======  =====
+
+The 16 macro clock pins and every clock gate of a partition count as sinks.
+Clock gates are explicit in the RTL behind the clock_gate wrapper, on the
+kit's ICG cell, with the test enable driven by scan_en.
+
+Scan
+----
+
+Every register is a scan flop. Each partition has eight balanced chains of
+about 800 flops, each ending in a lockup latch. At the top, chain k (0 to 7)
+runs through chain k of u_channel0 to u_channel3 and chain 8+k through
+u_channel4 to u_channel7, with the top's own registers shared among the
+sixteen chains. No chain ends on a synchronizer's first stage.
+
+Power grid and bumps
+--------------------
+
+Bumps lie on a 50 um grid over the whole die, alternating VDD and VSS in a
+checkerboard. The bump map is written by a script and is the sign-off's set
+of supply sources. The partition has M1 and M2 rails and vertical M5 and
+horizontal M6 straps, and its supply pins are its M6 straps. The rails alone
+drop about 5% over the 74 um between the macro columns, so the M5 straps cross
+the whole partition, the queue included, at a pitch of 20 um or less, and the
+queue's buses take the tracks between them. The top has vertical M7 straps on
+the partition pins and horizontal M8 and vertical M9 straps, and takes current
+from each bump's footprint on M9.
+
+The peak power is that of the bench's row-miss workload on all eight
+channels with both fabric ports accepting every cycle. The estimate is 35 mW a
+partition (16 mW of it in the score memories at 2 mW each) and 15 mW at the
+top, about 300 mW in all. The kit's Liberty for the score macro carries
+placeholder energies (about 4.6 mW at full rate), so the power analysis takes
+2 mW per macro instead.
+
+=========  =============  =================
+Level      Drop at peak   Drop at 1.25 peak
+=========  =============  =================
+partition  0.4%           0.5%
+top        2.0%           2.5%
+sum        2.4%           3.0%
+=========  =============  =================
+
+The 3% limit applies to the sum, because the drops of the two levels add.
+
+Verification
+------------
+
+The interface chapter and the reference model in tb/ref come before the RTL.
+Two Murphi models check the command protocol and the score pipeline (see the
+models chapter). The self-checking testbenches are written from this
+specification: the partition bench (tb/channel_tb.sv) and the top bench
+(tb/cluster_tb.sv). Each run ends with BENCH PASS only when its checks held.
+
+Sign-off is the installed signoff command, with the configurations
+signoff/channel.toml and signoff/cluster.toml. The project's own scripts cover
+what it does not measure: scan shift through every chain, a four-state
+simulation after reset, flat timing of the whole cluster, clock insertion and
+skew, utilization, the SLVT share (at most 28% of cells), and IR at 1.25 times
+peak with the sum of both levels.

@@ -1,0 +1,970 @@
+`timescale 1ns/1ps
+
+module channel_tb;
+
+  import actsched_ref_pkg::*;
+
+  logic        clk;
+  logic        rst_n;
+  logic        req_valid;
+  logic [49:0] req_data;
+  logic        req_ready;
+  logic        cfg_in_valid;
+  logic [7:0]  cfg_in_data;
+  logic        cfg_out_valid;
+  logic [7:0]  cfg_out_data;
+  logic [3:0]  epoch;
+  logic        notice_valid;
+  logic [15:0] notice_tag;
+  logic        cmd_valid;
+  logic [47:0] cmd_data;
+  logic        cmd_pause;
+  logic        cmd_paused;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  actsched_channel dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .req_valid     (req_valid),
+    .req_data      (req_data),
+    .req_ready     (req_ready),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_data  (cfg_out_data),
+    .epoch         (epoch),
+    .notice_valid  (notice_valid),
+    .notice_tag    (notice_tag),
+    .cmd_valid     (cmd_valid),
+    .cmd_data      (cmd_data),
+    .cmd_pause     (cmd_pause),
+    .cmd_paused    (cmd_paused),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  logic checker_enable;
+  int   checker_commands;
+  int   checker_errors;
+
+  ddr5_checker #(.CHANNEL(0)) u_checker (
+    .clk          (clk),
+    .enable       (checker_enable),
+    .cmd_valid    (cmd_valid),
+    .cmd_data     (cmd_data),
+    .notice_valid (notice_valid),
+    .notice_tag   (notice_tag),
+    .commands     (checker_commands),
+    .errors       (checker_errors)
+  );
+
+  // run control
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  longint cycle;
+  longint cycle_limit;
+  bit     armed;
+  longint arm_at;
+  int     bench_errors;
+  channel_scoreboard board;
+  int unsigned random_state;
+  bit     trace;
+
+  // request offers
+  typedef struct {
+    logic [49:0] data;
+    int group;
+  } offer_t;
+
+  offer_t offers[$];
+  int     next_tag;
+  int     stall;
+  int     max_stall;
+  longint last_handshake;
+
+  // epoch generator
+  bit epoch_running;
+  int window_length;
+  int window_count;
+  bit epoch_advance;
+
+  // ring
+  logic [7:0] ring_flits[$];
+  int         ring_in_flight;
+  bit         ring_history_valid[$];
+  logic [7:0] ring_history_data[$];
+  bit         ring_second_due;
+  int         ring_register;
+  int         ring_high;
+
+  // reset observation
+  int     reset_phase;
+  longint reset_start;
+  longint reset_end;
+  longint reset_prea[2];
+  int     reset_to_ready;
+  int     resets_checked;
+
+  // pause observation
+  int     pause_phase;
+  longint pause_start;
+  longint pause_prea[2];
+  longint pause_release;
+  int     pause_to_paused;
+  int     pauses_checked;
+
+  // figures
+  bit     latency_mode;
+  bit     latency_pending;
+  longint latency_handshake;
+  int     latency_max;
+  int     latency_count;
+  longint count_from;
+  longint count_to;
+  int     counted;
+  int     opcode_count[8];
+  longint last_write;
+  longint last_act;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic void fail(string text);
+    bench_errors++;
+    $error("cycle %0d: %s", cycle, text);
+  endfunction
+
+  // clock
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // output monitor
+  always @(posedge clk) begin
+    command_t command;
+    bit handshake;
+
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+      $finish;
+    end
+    command = decode_command(cmd_data);
+    handshake = req_valid && req_ready;
+
+    // reset
+    if (!rst_n && reset_phase != 1) begin
+      reset_phase = 1;
+      reset_start = cycle;
+      reset_prea[0] = NEVER;
+      reset_prea[1] = NEVER;
+      ring_second_due = 0;
+      if (armed)
+        board.design_reset(cycle, 1);
+      else
+        arm_at = cycle + 2;
+    end else if (rst_n && reset_phase == 1) begin
+      reset_phase = 2;
+      reset_end = cycle;
+      if (reset_end - reset_start < RESET_MIN_CYCLES)
+        fail($sformatf("bench held rst_n for %0d cycles only", reset_end - reset_start));
+    end
+    if (!armed && arm_at != NEVER && cycle >= arm_at)
+      armed = 1;
+
+    if (armed && reset_phase == 1 && cycle >= reset_start + 2) begin
+      if (req_ready || cmd_valid || notice_valid || cfg_out_valid || cmd_paused)
+        fail($sformatf("output high during reset: req_ready %0b cmd_valid %0b notice_valid %0b cfg_out_valid %0b cmd_paused %0b",
+                       req_ready, cmd_valid, notice_valid, cfg_out_valid, cmd_paused));
+    end
+
+    if (armed && reset_phase == 2) begin
+      if (cmd_valid) begin
+        automatic int subchannel = command.bank >> 5;
+        if (command.opcode != OP_PREA)
+          fail($sformatf("%s before req_ready rose after reset", command_text(cmd_data)));
+        else if (reset_prea[subchannel] != NEVER || (subchannel == 1 && reset_prea[0] == NEVER))
+          fail($sformatf("%s out of order after reset", command_text(cmd_data)));
+        else begin
+          reset_prea[subchannel] = cycle;
+          if (subchannel == 0 && (cycle - reset_end < RESET_PREA_CYCLE || cycle - reset_end > RESET_PREA_CYCLE + 1))
+            fail($sformatf("PREA to sub-channel 0 %0d cycles after reset ended, expected %0d",
+                           cycle - reset_end, RESET_PREA_CYCLE));
+          if (subchannel == 1 && cycle - reset_prea[0] > 2)
+            fail($sformatf("PREA to sub-channel 1 %0d cycles after the one to sub-channel 0",
+                           cycle - reset_prea[0]));
+        end
+      end
+      if (notice_valid || cmd_paused)
+        fail("notice or cmd_paused before req_ready rose after reset");
+      if (req_ready) begin
+        reset_to_ready = int'(cycle - reset_end);
+        if (reset_prea[1] == NEVER)
+          fail("req_ready rose before PREA reached both sub-channels");
+        if (reset_to_ready < RESET_READY_CYCLE || reset_to_ready > RESET_READY_CYCLE + 1)
+          fail($sformatf("req_ready rose %0d cycles after reset ended, expected %0d",
+                         reset_to_ready, RESET_READY_CYCLE));
+        resets_checked++;
+        reset_phase = 0;
+      end else if (cycle - reset_end > RESET_READY_CYCLE + 64) begin
+        fail("req_ready did not rise after reset");
+        reset_phase = 0;
+      end
+    end
+
+    // pause
+    if (armed && reset_phase == 0) begin
+      case (pause_phase)
+        0: begin
+          if (cmd_paused)
+            fail("cmd_paused high without a pause request");
+          if (cmd_valid && command.opcode == OP_PREA)
+            fail($sformatf("%s outside pause and reset", command_text(cmd_data)));
+          if (cmd_pause) begin
+            pause_phase = 1;
+            pause_start = cycle;
+            pause_prea[0] = NEVER;
+            pause_prea[1] = NEVER;
+          end
+        end
+        1: begin
+          // a command valid two cycles after cmd_pause was sampled was picked at the edge that registered it
+          if (cmd_valid && cycle >= pause_start + 3
+              && (command.opcode == OP_ACT || command.opcode == OP_RD || command.opcode == OP_WR))
+            fail($sformatf("%s %0d cycles after cmd_pause was sampled", command_text(cmd_data), cycle - pause_start));
+          if (cmd_valid && command.opcode == OP_PREA) begin
+            automatic int subchannel = command.bank >> 5;
+            if (pause_prea[subchannel] != NEVER || (subchannel == 1 && pause_prea[0] == NEVER))
+              fail($sformatf("%s out of order during pause", command_text(cmd_data)));
+            pause_prea[subchannel] = cycle;
+          end
+          if (cmd_paused) begin
+            pause_to_paused = int'(cycle - pause_start);
+            if (pause_prea[1] == NEVER)
+              fail("cmd_paused rose before PREA reached both sub-channels");
+            else if (cycle < pause_prea[1] + T_RP)
+              fail($sformatf("cmd_paused rose %0d cycles after the second PREA, before tRP", cycle - pause_prea[1]));
+            pause_phase = 2;
+          end else if (cycle > pause_start + 120) begin
+            fail("cmd_paused did not rise within 120 cycles of cmd_pause");
+            pause_phase = 2;
+          end
+        end
+        2: begin
+          if (cmd_valid)
+            fail($sformatf("%s while cmd_paused is high", command_text(cmd_data)));
+          if (!cmd_paused)
+            fail("cmd_paused fell while cmd_pause is high");
+          if (!cmd_pause) begin
+            pause_phase = 3;
+            pause_release = cycle;
+          end
+        end
+        3: begin
+          if (cycle == pause_release + 1) begin
+            if (!cmd_paused || cmd_valid)
+              fail("cmd_paused fell or a command left one cycle after cmd_pause was sampled low");
+          end else begin
+            if (cmd_paused)
+              fail($sformatf("cmd_paused still high %0d cycles after cmd_pause was sampled low", cycle - pause_release));
+            pauses_checked++;
+            pause_phase = 0;
+          end
+        end
+        default: ;
+      endcase
+    end
+
+    // scoreboard
+    if (armed) begin
+      board.step(cycle, cmd_valid, cmd_data, notice_valid, notice_tag, cmd_pause || cmd_paused);
+      board.epoch_input(cycle, int'(epoch));
+    end
+
+    if (trace && (cmd_valid || handshake || cmd_pause || cmd_paused || !rst_n))
+      $display("%0d: rst_n %0b ready %0b%s%s%s pause %0b paused %0b", cycle, rst_n, req_ready,
+               handshake ? $sformatf(" take 0x%013h", req_data) : "",
+               cmd_valid ? {" ", command_text(cmd_data)} : "",
+               notice_valid ? $sformatf(" notice 0x%04h", notice_tag) : "", cmd_pause, cmd_paused);
+
+    if (armed && cmd_valid) begin
+      opcode_count[command.opcode]++;
+      if (command.opcode == OP_WR)
+        last_write = cycle;
+      if (command.opcode == OP_ACT)
+        last_act = cycle;
+      if (cycle >= count_from && cycle < count_to)
+        counted++;
+      if (latency_mode && latency_pending) begin
+        automatic int latency = int'(cycle - latency_handshake);
+        latency_pending = 0;
+        latency_count++;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency > FIRST_COMMAND_LIMIT)
+          fail($sformatf("first command %s in cycle %0d after the handshake, limit %0d",
+                         command_text(cmd_data), latency, FIRST_COMMAND_LIMIT));
+      end
+    end
+
+    // ring forwarding and decode
+    ring_history_valid.push_back(cfg_in_valid);
+    ring_history_data.push_back(cfg_in_data);
+    if (ring_history_valid.size() > RING_FORWARD_CYCLES + 1) begin
+      void'(ring_history_valid.pop_front());
+      void'(ring_history_data.pop_front());
+    end
+    if (armed && reset_phase == 0 && ring_history_valid.size() == RING_FORWARD_CYCLES + 1) begin
+      if (cfg_out_valid !== ring_history_valid[0] || (cfg_out_valid && cfg_out_data !== ring_history_data[0]))
+        fail($sformatf("ring output %0b/0x%02h, expected %0b/0x%02h from two cycles before",
+                       cfg_out_valid, cfg_out_data, ring_history_valid[0], ring_history_data[0]));
+    end
+    if (cfg_out_valid && ring_in_flight > 0)
+      ring_in_flight--;
+    if (armed && cfg_in_valid) begin
+      if (ring_second_due) begin
+        automatic int value = (ring_high << 8) | int'(cfg_in_data);
+        ring_second_due = 0;
+        if (ring_register == REGISTER_THRESHOLD)
+          board.threshold_write(cycle + 1, value);
+        else
+          board.rate_write(cycle + 1, value & 15);
+      end else if (cfg_in_data[7]) begin
+        ring_second_due = 1;
+        ring_register = int'(cfg_in_data[4]);
+        ring_high = int'(cfg_in_data[3:0]);
+      end
+    end
+
+    // requests
+    if (req_valid && !req_ready) begin
+      stall++;
+      if (stall > max_stall)
+        max_stall = stall;
+    end else begin
+      stall = 0;
+    end
+    if (armed && handshake) begin
+      if (offers.size() == 0 || offers[0].data !== req_data)
+        fail("handshake of a word that the bench did not offer");
+      else begin
+        board.request(cycle, req_data, offers[0].group);
+        void'(offers.pop_front());
+      end
+      last_handshake = cycle;
+      latency_pending = 1;
+      latency_handshake = cycle;
+    end
+  end
+
+  // input drivers, half a cycle after the monitor
+  always @(negedge clk) begin
+    checker_enable = armed;
+
+    if (offers.size() > 0) begin
+      req_valid = 1;
+      req_data = offers[0].data;
+    end else begin
+      req_valid = 0;
+      req_data = '0;
+    end
+
+    if (epoch_running) begin
+      window_count++;
+      if (window_count >= window_length || epoch_advance) begin
+        epoch = epoch + 1;
+        window_count = 0;
+        epoch_advance = 0;
+      end
+    end
+
+    if (ring_flits.size() > 0) begin
+      cfg_in_valid = 1;
+      cfg_in_data = ring_flits.pop_front();
+    end else begin
+      cfg_in_valid = 0;
+      cfg_in_data = '0;
+    end
+  end
+
+  // test steps run a quarter cycle after the monitor
+  task automatic tick(int cycles = 1);
+    repeat (cycles) @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  function automatic void offer(bit write, int bank, int row, int column, int group = 0);
+    offer_t entry;
+    entry.data = make_request(write, next_tag, bank, row, column);
+    entry.group = group;
+    next_tag = (next_tag + 1) & 16'hffff;
+    offers.push_back(entry);
+  endfunction
+
+  function automatic int random_column();
+    return random_below(128) << 4;
+  endfunction
+
+  function automatic void offer_random(int group = 0, int avoid_low = -1, int avoid_high = -1,
+                                       int write_percent = 30);
+    int bank;
+    do
+      bank = random_below(64);
+    while (bank >= avoid_low && bank <= avoid_high);
+    offer(random_below(100) < write_percent, bank, random_below(65536), random_column(), group);
+  endfunction
+
+  task automatic apply_reset();
+    rst_n = 0;
+    epoch_running = 0;
+    epoch = 0;
+    window_count = 0;
+    tick(RESET_MIN_CYCLES);
+    rst_n = 1;
+    epoch_running = 1;
+  endtask
+
+  task automatic wait_ready();
+    int limit = RESET_READY_CYCLE + 100;
+    while ((reset_phase != 0 || !armed) && limit > 0) begin
+      tick(1);
+      limit--;
+    end
+  endtask
+
+  task automatic start(int window);
+    window_length = window;
+    apply_reset();
+    wait_ready();
+  endtask
+
+  task automatic ring_write(int register, int value);
+    while (ring_in_flight > 0)
+      tick(1);
+    ring_flits.push_back(ring_first(register, value));
+    ring_flits.push_back(ring_second(value));
+    ring_in_flight = 2;
+    while (ring_in_flight > 0)
+      tick(1);
+    tick(2);
+  endtask
+
+  task automatic drain(int limit = 6000);
+    while ((offers.size() > 0 || board.queue.size() > 0) && limit > 0) begin
+      tick(1);
+      limit--;
+    end
+    if (limit == 0)
+      fail($sformatf("requests still queued after the drain: %0d offered, %0d queued",
+                     offers.size(), board.queue.size()));
+    tick(64);
+  endtask
+
+  task automatic wait_epoch_change();
+    logic [3:0] now = epoch;
+    while (epoch == now)
+      tick(1);
+  endtask
+
+  task automatic advance_epoch();
+    epoch_advance = 1;
+    wait_epoch_change();
+  endtask
+
+  task automatic wait_served(int limit = 4000);
+    while ((offers.size() > 0 || board.queue.size() > 0) && limit > 0) begin
+      tick(1);
+      limit--;
+    end
+  endtask
+
+  task automatic wait_pause_phase(int phase, int limit = 400);
+    while (pause_phase != phase && limit > 0) begin
+      tick(1);
+      limit--;
+    end
+  endtask
+
+  // requests offered while paused go to banks with room, so every one must be taken
+  task automatic pause_once(int hold, int requests_during);
+    int accepted_before;
+    int offered = 0;
+    cmd_pause = 1;
+    wait_pause_phase(2);
+    accepted_before = board.requests;
+    if (offers.size() == 0 && board.queue.size() + requests_during <= QUEUE_DEPTH_MIN)
+      for (int bank = random_below(64), i = 0; i < 64 && offered < requests_during; i++)
+        if (board.bank_count((bank + i * 5) % 64) < BANK_LIMIT) begin
+          offer(random_below(2), (bank + i * 5) % 64, random_below(65536), random_column());
+          offered++;
+        end
+    tick(hold);
+    if (board.requests - accepted_before < offered)
+      fail($sformatf("%0d of %0d requests accepted during the pause", board.requests - accepted_before, offered));
+    cmd_pause = 0;
+    wait_pause_phase(0, 8);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    start(1024);
+    count_from = cycle + 2000;
+    count_to = cycle + 14000;
+    for (int i = 0; i < 14000; i++) begin
+      if (offers.size() < 2)
+        offer_random();
+      tick(1);
+    end
+    drain();
+    $display("FIGURE workload_command_permille %0d", counted * 1000 / (count_to - count_from));
+    $display("FIGURE workload_requests %0d", board.served);
+    $display("FIGURE workload_wait_max %0d", board.max_wait_group[0]);
+  endtask
+
+  task automatic test_throughput();
+    int banks[16];
+    int rows[16];
+    int stream = 0;
+    int permille;
+    start(1024);
+    for (int k = 0; k < 16; k++) begin
+      banks[k] = ((k & 1) << 5) | ((k >> 1) << 2) | random_below(4);
+      rows[k] = random_below(65536);
+    end
+    count_from = cycle + 1000;
+    count_to = cycle + 5000;
+    for (int i = 0; i < 6000; i++) begin
+      while (offers.size() < 4) begin
+        offer(0, banks[stream % 16], rows[stream % 16], ((stream / 16) % 128) << 4);
+        stream++;
+      end
+      tick(1);
+    end
+    drain();
+    permille = counted * 1000 / int'(count_to - count_from);
+    $display("FIGURE issue_rate_permille %0d", permille);
+    if (permille < 1000)
+      fail($sformatf("row-hit stream issued %0d commands per 1000 cycles, goal 1000", permille));
+  endtask
+
+  task automatic test_latency();
+    int bank;
+    int row;
+    start(1024);
+    latency_mode = 1;
+    for (int i = 0; i < 40; i++) begin
+      case (i % 4)
+        0: begin
+          bank = random_below(64);
+          row = random_below(65536);
+        end
+        1: ;
+        2: row = row ^ (1 + random_below(65535));
+        default: bank = random_below(64);
+      endcase
+      latency_pending = 0;
+      offer(random_below(2), bank, row, random_column());
+      wait_served(400);
+      tick(100);
+    end
+    latency_mode = 0;
+    drain();
+    $display("FIGURE first_command_cycles %0d", latency_max);
+    if (latency_count < 40)
+      fail($sformatf("only %0d isolated requests measured", latency_count));
+  endtask
+
+  task automatic test_order();
+    int bank[8];
+    int row[8];
+    int column[8];
+    start(1024);
+    for (int a = 0; a < 8; a++) begin
+      bank[a] = a < 3 ? 3 : a < 5 ? 17 : 40 + (a & 1);
+      row[a] = a == 2 ? 16'h0022 : (a == 4 ? 16'h0006 : 16'h0010 + a);
+      column[a] = a == 1 ? 16'h0050 : 16'h0040;
+    end
+    row[1] = row[0];
+    for (int i = 0; i < 8000; i++) begin
+      if (offers.size() < 2) begin
+        if (random_below(100) < 60) begin
+          int a = random_below(8);
+          offer(random_below(2), bank[a], row[a], column[a], 1);
+        end else begin
+          offer_random();
+        end
+      end
+      tick(1);
+    end
+    drain();
+    $display("FIGURE order_requests %0d", board.served);
+    $display("FIGURE order_same_address_pairs %0d", board.same_address_ordered);
+    if (board.same_address_ordered < 100)
+      fail($sformatf("only %0d requests were served ahead of a queued request to the same address",
+                     board.same_address_ordered));
+  endtask
+
+  task automatic test_wait_bound();
+    int hot_bank;
+    int hot_row;
+    int blocked_bank;
+    start(2048);
+
+    // hot page beside an urgent miss
+    hot_bank = 5;
+    hot_row = 16'h0100;
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 500; i++) begin
+        if (i == 40)
+          offer(0, hot_bank, 16'h0200 + k, random_column(), 1);
+        else if (offers.size() < 2) begin
+          if (i % 3 == 0)
+            offer(random_below(4) == 0, hot_bank, hot_row, random_column());
+          else
+            offer_random(0, hot_bank, hot_bank);
+        end
+        tick(1);
+      end
+    end
+    drain();
+
+    // one bank with four writes to different rows queued
+    for (int k = 0; k < 40; k++) begin
+      offer(1, 12, 16'h0300 + k, random_column(), 2);
+      offer_random(0, 12, 12, 0);
+      while (offers.size() > 2)
+        tick(1);
+    end
+    drain();
+
+    // an over-budget miss beside a served row of another row group
+    ring_write(REGISTER_THRESHOLD, 6);
+    advance_epoch();
+    blocked_bank = 9;
+    for (int k = 0; k < 6; k++)
+      offer(0, blocked_bank, 16'h0400 + k * 3, random_column());
+    wait_served();
+    offer(0, blocked_bank, 16'h0400 + 100, random_column());
+    offer_random(0, blocked_bank, blocked_bank);
+    for (int i = 0; i < 900; i++) begin
+      if (offers.size() < 2) begin
+        if (i % 4 == 0)
+          offer(random_below(4) == 0, blocked_bank, 16'h0800, random_column(), 3);
+        else if (i % 97 == 0)
+          offer(0, blocked_bank, 16'h0c00 + (i / 97) * 16'h0400, random_column(), 3);
+        else
+          offer_random(0, blocked_bank, blocked_bank);
+      end
+      tick(1);
+    end
+    if (board.over_budget_requests == 0)
+      fail("the blocked request never went over budget");
+    advance_epoch();
+    drain();
+    ring_write(REGISTER_THRESHOLD, THRESHOLD_RESET);
+    drain();
+    $display("FIGURE wait_bound_urgent_miss_max %0d", board.max_wait_group[1]);
+    $display("FIGURE wait_bound_write_bank_max %0d", board.max_wait_group[2]);
+    $display("FIGURE wait_bound_beside_blocked_max %0d", board.max_wait_group[3]);
+    $display("FIGURE wait_bound_all_max %0d", board.max_wait_group[0]);
+  endtask
+
+  task automatic test_hammer();
+    int hammer_bank = 20;
+    int hammer_row = 16'h0c00;
+    start(512);
+    ring_write(REGISTER_THRESHOLD, 16);
+    for (int i = 0; i < 12000; i++) begin
+      if (offers.size() < 1) begin
+        if (random_below(8) == 0) begin
+          offer(0, hammer_bank, hammer_row, random_column(), 1);
+          hammer_row = 16'h0c00 | ((hammer_row + 1) & 16'h03ff);
+        end else begin
+          offer_random(0, hammer_bank, hammer_bank);
+        end
+      end
+      tick(1);
+    end
+    drain(8000);
+    if (board.over_budget_requests == 0)
+      fail("the hammered row group never went over budget");
+    $display("FIGURE hammer_over_budget_requests %0d", board.over_budget_requests);
+    $display("FIGURE hammer_served %0d", board.served_group[1]);
+    $display("FIGURE hammer_release_wait_max %0d", board.max_release_wait);
+    $display("FIGURE hammer_ordinary_wait_max %0d", board.max_wait_group[0]);
+    $display("FIGURE hammer_port_stall_max %0d", max_stall);
+  endtask
+
+  task automatic keep_loaded(int cycles, int avoid_low = -1, int avoid_high = -1);
+    repeat (cycles) begin
+      if (offers.size() < 2)
+        offer_random(0, avoid_low, avoid_high);
+      tick(1);
+    end
+  endtask
+
+  task automatic test_config();
+    int sure_bank = 40;
+    int blocked_bank = 41;
+    start(2048);
+    ring_write(REGISTER_DECAY_RATE, 3);
+    keep_loaded(500);
+
+    // sixteen ACTs to one row group within one epoch
+    advance_epoch();
+    for (int k = 0; k < 16; k++) begin
+      offer(0, sure_bank, 16'h1400 + k, random_column(), 1);
+      offer_random(0, sure_bank, blocked_bank);
+    end
+    while (board.served_group[1] < 16) begin
+      keep_loaded(1, sure_bank, blocked_bank);
+      if (window_count > window_length - 64) begin
+        fail("the loaded row group did not get its sixteen ACTs within one epoch");
+        break;
+      end
+    end
+
+    // four ACTs in the next epoch, then the rate falls to 1 and the epoch moves during the sweep
+    advance_epoch();
+    for (int k = 0; k < 4; k++)
+      offer(0, blocked_bank, 16'h1800 + k, random_column(), 2);
+    while (board.served_group[2] < 4)
+      keep_loaded(1, sure_bank, blocked_bank);
+    keep_loaded(100, sure_bank, blocked_bank);
+    ring_write(REGISTER_DECAY_RATE, 1);
+    keep_loaded(40, sure_bank, blocked_bank);
+    epoch_advance = 1;
+    keep_loaded(700, sure_bank, blocked_bank);
+
+    // at the lowered threshold the first row group is under it and the second over it
+    ring_write(REGISTER_THRESHOLD, 2);
+    ring_flits.push_back(8'h35);
+    tick(4);
+    offer(0, sure_bank, 16'h1400 + 20, random_column(), 3);
+    offer(0, blocked_bank, 16'h1800 + 20, random_column(), 2);
+    keep_loaded(600, sure_bank, blocked_bank);
+    if (board.served_group[3] != 1)
+      fail("the request to the decayed row group was not served after the rate change");
+    if (board.served_group[2] != 4)
+      fail("the request to the row group over budget was served");
+    advance_epoch();
+    ring_write(REGISTER_THRESHOLD, 40);
+    keep_loaded(2000);
+    drain(6000);
+    $display("FIGURE config_over_budget_requests %0d", board.over_budget_requests);
+    $display("FIGURE config_release_wait_max %0d", board.max_release_wait);
+    $display("FIGURE config_wait_max %0d", board.max_wait_group[0]);
+  endtask
+
+  task automatic test_reset();
+    start(1024);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 1500 + random_below(500); i++) begin
+        if (offers.size() < 2)
+          offer_random(0, -1, -1, 50);
+        tick(1);
+      end
+      if (round == 1)
+        while (last_write != cycle)
+          keep_loaded(1);
+      if (round == 2)
+        while (last_act != cycle)
+          keep_loaded(1);
+      if (board.dram.any_open(0) == 0 && board.dram.any_open(1) == 0)
+        fail("no row open before the reset");
+      offers = {};
+      apply_reset();
+      offer(random_below(2), random_below(64), random_below(65536), random_column(), 1);
+      latency_mode = 1;
+      latency_pending = 0;
+      while (reset_phase != 0)
+        tick(1);
+      if (last_handshake != cycle)
+        fail($sformatf("the request offered through the reset was not taken in the first ready cycle %0d", cycle));
+      wait_served(200);
+      latency_mode = 0;
+      if (board.served_group[1] != round + 1)
+        fail("the first request after the reset was not served");
+    end
+    drain();
+    if (resets_checked < 4)
+      fail($sformatf("%0d resets checked", resets_checked));
+    $display("FIGURE reset_to_ready_cycles %0d", reset_to_ready);
+    $display("FIGURE reset_first_command_cycles %0d", latency_max);
+  endtask
+
+  task automatic test_pause();
+    int bank;
+    start(1024);
+    for (int round = 0; round < 4; round++) begin
+      keep_loaded(800);
+      while (offers.size() > 0 || board.queue.size() > 8)
+        tick(1);
+
+      // pause right behind a write, behind an ACT whose read still waits, and with rows idle
+      bank = random_below(64);
+      if (round == 1) begin
+        offer(1, bank, random_below(65536), random_column());
+        while (last_write != cycle)
+          tick(1);
+      end
+      if (round == 2) begin
+        offer(0, bank, random_below(65536), random_column());
+        while (last_act != cycle)
+          tick(1);
+      end
+      if (round == 3)
+        tick(200);
+      if (board.dram.any_open(0) == 0 && board.dram.any_open(1) == 0)
+        fail("no row open before the pause");
+      pause_once(60 + random_below(100), round == 3 ? 0 : 8);
+    end
+    keep_loaded(500);
+    drain();
+    if (pauses_checked < 4)
+      fail($sformatf("%0d pauses checked", pauses_checked));
+    $display("FIGURE pause_to_paused_cycles %0d", pause_to_paused);
+    $display("FIGURE pause_wait_max %0d", board.max_wait_group[0]);
+  endtask
+
+  task automatic test_mixed();
+    int recent_bank[8];
+    int recent_row[8];
+    start(256 + random_below(1024));
+    for (int k = 0; k < 8; k++) begin
+      recent_bank[k] = random_below(64);
+      recent_row[k] = random_below(65536);
+    end
+    for (int phase = 0; phase < 6; phase++) begin
+      int load = 20 + random_below(81);
+      for (int i = 0; i < 2500; i++) begin
+        if (offers.size() < 2 && random_below(100) < load) begin
+          int pick = random_below(100);
+          int k = random_below(8);
+          if (pick < 45) begin
+            offer(random_below(100) < 30, recent_bank[k], recent_row[k], random_column());
+          end else if (pick < 55) begin
+            offer(random_below(2), recent_bank[k], recent_row[k], 16'h0070);
+          end else begin
+            offer_random();
+            if (random_below(4) == 0) begin
+              request_t last = decode_request(offers[$].data);
+              recent_bank[k] = last.bank;
+              recent_row[k] = last.row;
+            end
+          end
+        end
+        tick(1);
+      end
+      case (random_below(3))
+        0: pause_once(40 + random_below(80), random_below(6));
+        1: ring_write(REGISTER_THRESHOLD, 24 + random_below(4072));
+        default: ring_write(REGISTER_DECAY_RATE, 1 + random_below(15));
+      endcase
+    end
+    drain(8000);
+    $display("FIGURE mixed_requests %0d", board.served);
+    $display("FIGURE mixed_wait_max %0d", board.max_wait_group[0]);
+  endtask
+
+  initial begin
+    rst_n = 1;
+    req_valid = 0;
+    req_data = '0;
+    cfg_in_valid = 0;
+    cfg_in_data = '0;
+    epoch = 0;
+    cmd_pause = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    checker_enable = 0;
+    cycle = 0;
+    cycle_limit = 60000;
+    armed = 0;
+    arm_at = NEVER;
+    bench_errors = 0;
+    next_tag = 0;
+    stall = 0;
+    max_stall = 0;
+    last_handshake = NEVER;
+    epoch_running = 0;
+    window_length = WINDOW_LENGTH_RESET;
+    window_count = 0;
+    epoch_advance = 0;
+    ring_in_flight = 0;
+    ring_second_due = 0;
+    reset_phase = 0;
+    resets_checked = 0;
+    pause_phase = 0;
+    pauses_checked = 0;
+    latency_mode = 0;
+    latency_pending = 0;
+    latency_max = 0;
+    latency_count = 0;
+    count_from = NEVER;
+    count_to = NEVER;
+    counted = 0;
+    last_write = NEVER;
+    last_act = NEVER;
+    foreach (opcode_count[i])
+      opcode_count[i] = 0;
+    board = new("channel");
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
+    if (random_state == 0)
+      random_state = 1;
+
+    tick(3);
+    case (test_name)
+      "workload": test_workload();
+      "throughput": test_throughput();
+      "latency": test_latency();
+      "order": test_order();
+      "wait_bound": test_wait_bound();
+      "hammer": test_hammer();
+      "config": test_config();
+      "reset": test_reset();
+      "pause": test_pause();
+      "mixed": test_mixed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    board.final_check();
+    $display("run %s seed %0d: %0d cycles, %0d requests, %0d served, commands ACT %0d PRE %0d PREA %0d RD %0d WR %0d",
+             test_name, seed, cycle, board.requests, board.served, opcode_count[OP_ACT], opcode_count[OP_PRE],
+             opcode_count[OP_PREA], opcode_count[OP_RD], opcode_count[OP_WR]);
+    $display("FIGURE cycles %0d", cycle);
+    if (checker_commands != board.dram.commands)
+      fail($sformatf("checker counted %0d commands, scoreboard %0d", checker_commands, board.dram.commands));
+    if (board.errors + checker_errors + bench_errors == 0 && board.served > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d scoreboard, %0d checker, %0d bench errors", board.errors, checker_errors,
+               bench_errors);
+    $finish;
+  end
+
+endmodule
