@@ -1,0 +1,66 @@
+module fabric_ingress #(
+  parameter int WIDTH = 56
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        test_enable,
+  input  logic        fab_valid,
+  input  logic [WIDTH-1:0] fab_data,
+  output logic        fab_ready,
+  output logic        head_valid,
+  output logic [WIDTH-1:0] head_data,
+  input  logic        head_pop
+);
+
+  logic        spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic        accept;
+  logic        head_free;
+  logic        head_load;
+  logic        spare_load;
+  logic        spare_valid_next;
+  logic        head_clk;
+  logic        spare_clk;
+
+  assign accept = fab_valid & fab_ready;
+  assign head_free = ~head_valid | head_pop;
+
+  assign head_load = head_free & (spare_valid | accept);
+  assign spare_load = accept & ~head_free;
+  assign spare_valid_next = ~head_free & (spare_valid | accept);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      fab_ready <= 1'b0;
+    end else begin
+      head_valid <= ~head_free | spare_valid | accept;
+      spare_valid <= spare_valid_next;
+      fab_ready <= ~spare_valid_next;
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= spare_valid ? spare_data : fab_data;
+  end
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= fab_data;
+  end
+
+endmodule
