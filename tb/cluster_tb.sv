@@ -1,0 +1,832 @@
+module cluster_tb;
+
+  import actsched_ref_pkg::*;
+  import cluster_scoreboard_pkg::*;
+
+  localparam int ORDINARY = 0;
+  localparam int HAMMER = 1;
+  localparam int PROBE = 2;
+  localparam int SETTING = 3;
+  localparam int PROBE_BANK = 63;
+  localparam int JUNK_TAG = 16'hff00;
+
+  localparam longint WATCHDOG_CYCLES = 16000;
+  localparam int DRAIN_CYCLES = 4000;
+  localparam int POWER_UP_RESET_CYCLES = 20;
+  localparam int READY_CYCLES = 200;
+
+  // pause timing seen at the top, counted from the cycle in which cmdN_pause is sampled
+  localparam int PAUSE_COMMAND_CYCLES = 4;
+  localparam int PAUSE_LIMIT_CYCLES = 80;
+  localparam int PAUSED_SLACK_CYCLES = 3;
+  localparam int UNPAUSE_EARLIEST = PAUSE_RELEASE_CYCLES;
+  localparam int UNPAUSE_LATEST = PAUSE_RELEASE_CYCLES + 3;
+
+  // a request after a ring packet waits for both flits to pass all eight partitions
+  localparam int RING_HOLD_CYCLES = RING_FORWARD_CYCLES * CHANNELS + 1 + FIRST_COMMAND_CYCLE;
+  localparam int LATENCY_LIMIT = 32;
+  localparam int OTHER_PORT_HOLD_LIMIT = 64;
+  localparam int WAIT_ALLOWANCE = 48;
+  localparam int HOT_WAITING = 12;
+
+  typedef struct {
+    logic [95:0] word;
+    int kind;
+  } offer_t;
+
+  typedef struct {
+    int tag;
+    int channel;
+    bit after_ring;
+  } probe_t;
+
+  real period_ns = 1.176;
+  string test = "workload";
+  bit clock_running = 0;
+  logic clk = 0;
+  logic check_clk = 0;
+  logic scan_clk = 0;
+  logic rst_n = 0;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic fab_valid [PORTS] = '{default: 1'b0};
+  logic [95:0] fab_data [PORTS] = '{default: '0};
+  logic fab_ready [PORTS];
+  logic cmd_valid [CHANNELS];
+  logic [47:0] cmd_data [CHANNELS];
+  logic cmd_pause [CHANNELS] = '{default: 1'b0};
+  logic cmd_paused [CHANNELS];
+  logic [7:0] notice_valid;
+  logic [127:0] notice_tag;
+
+  actsched_cluster dut (
+    .clk(clk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .fab0_valid(fab_valid[0]),
+    .fab0_data(fab_data[0]),
+    .fab0_ready(fab_ready[0]),
+    .fab1_valid(fab_valid[1]),
+    .fab1_data(fab_data[1]),
+    .fab1_ready(fab_ready[1]),
+    .cmd0_valid(cmd_valid[0]),
+    .cmd0_data(cmd_data[0]),
+    .cmd0_pause(cmd_pause[0]),
+    .cmd0_paused(cmd_paused[0]),
+    .cmd1_valid(cmd_valid[1]),
+    .cmd1_data(cmd_data[1]),
+    .cmd1_pause(cmd_pause[1]),
+    .cmd1_paused(cmd_paused[1]),
+    .cmd2_valid(cmd_valid[2]),
+    .cmd2_data(cmd_data[2]),
+    .cmd2_pause(cmd_pause[2]),
+    .cmd2_paused(cmd_paused[2]),
+    .cmd3_valid(cmd_valid[3]),
+    .cmd3_data(cmd_data[3]),
+    .cmd3_pause(cmd_pause[3]),
+    .cmd3_paused(cmd_paused[3]),
+    .cmd4_valid(cmd_valid[4]),
+    .cmd4_data(cmd_data[4]),
+    .cmd4_pause(cmd_pause[4]),
+    .cmd4_paused(cmd_paused[4]),
+    .cmd5_valid(cmd_valid[5]),
+    .cmd5_data(cmd_data[5]),
+    .cmd5_pause(cmd_pause[5]),
+    .cmd5_paused(cmd_paused[5]),
+    .cmd6_valid(cmd_valid[6]),
+    .cmd6_data(cmd_data[6]),
+    .cmd6_pause(cmd_pause[6]),
+    .cmd6_paused(cmd_paused[6]),
+    .cmd7_valid(cmd_valid[7]),
+    .cmd7_data(cmd_data[7]),
+    .cmd7_pause(cmd_pause[7]),
+    .cmd7_paused(cmd_paused[7]),
+    .notice_valid(notice_valid),
+    .notice_tag(notice_tag),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // dram legality per channel
+  bit checker_enable = 0;
+  int checker_commands [CHANNELS];
+  int checker_errors [CHANNELS];
+
+  for (genvar n = 0; n < CHANNELS; n++) begin : channel_check
+    ddr5_checker #(.CHANNEL(n)) legality (
+      .clk(check_clk),
+      .enable(checker_enable),
+      .cmd_valid(cmd_valid[n]),
+      .cmd_data(cmd_data[n]),
+      .notice_valid(notice_valid[n]),
+      .notice_tag(notice_tag[16 * n +: 16]),
+      .commands(checker_commands[n]),
+      .errors(checker_errors[n])
+    );
+  end
+
+  // inputs change at the falling edge, where outputs are also read, and the checkers sample at
+  // three quarters of the cycle, so nothing in the bench races the design's clock edge
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      if (!clock_running)
+        @(posedge clock_running);
+      #(period_ns / 4) check_clk = 1'b1;
+      #(period_ns / 4) begin
+        check_clk = 1'b0;
+        clk = 1'b1;
+      end
+      #(period_ns / 2) clk = 1'b0;
+    end
+  end
+
+  scoreboard board = new();
+  longint cycle = 0;
+
+  offer_t waiting_words [PORTS][$];
+  int offer_percent [PORTS] = '{100, 100};
+  bit offer_junk [PORTS] = '{0, 0};
+  longint head_since [PORTS] = '{-1, -1};
+  longint hold_max [PORTS][4];
+  int accepted_words [PORTS] = '{0, 0};
+  longint first_ready [PORTS] = '{-1, -1};
+  longint first_accept [PORTS] = '{-1, -1};
+  int next_tag = 1;
+  int bench_errors = 0;
+
+  // pause state per channel: 0 running, 1 stopping, 2 paused, 3 resuming
+  int pause_stage [CHANNELS] = '{default: 0};
+  longint pause_raised [CHANNELS];
+  longint pause_dropped [CHANNELS];
+  longint pause_prea [CHANNELS][2];
+  longint pause_last_column [CHANNELS];
+  longint paused_at [CHANNELS];
+  int pauses_done [CHANNELS] = '{default: 0};
+  bit pause_late_reported [CHANNELS] = '{default: 1'b0};
+
+  function automatic void bench_fail(string text);
+    bench_errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  // cycle by cycle
+
+  always @(negedge clk) begin
+    cycle++;
+    checker_enable = !board.in_reset;
+    observe();
+    offer();
+    board.end_cycle(cycle);
+    if (cycle > WATCHDOG_CYCLES) begin
+      $display("ERROR watchdog: test %s still running after %0d cycles, %0d requests waiting", test, cycle, board.outstanding);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  function automatic bit reset_quiet();
+    if (board.in_reset)
+      return cycle > board.reset_fall + RESET_COMMAND_CYCLES;
+    return cycle <= board.reset_rise + 1 && board.reset_rise > board.reset_fall + RESET_COMMAND_CYCLES;
+  endfunction
+
+  function automatic void observe();
+    for (int c = 0; c < CHANNELS; c++)
+      if (cmd_valid[c]) begin
+        board.command(c, cmd_data[c], cycle, checker_enable);
+        if (!board.in_reset)
+          watch_pause_command(c);
+      end
+    for (int c = 0; c < CHANNELS; c++)
+      if (notice_valid[c])
+        board.notice(c, int'(notice_tag[16 * c +: 16]), cycle);
+
+    if (reset_quiet()) begin
+      for (int p = 0; p < PORTS; p++)
+        if (fab_ready[p])
+          bench_fail($sformatf("fab%0d_ready high while rst_n holds the top in reset", p));
+      if (notice_valid != 0 && (!board.in_reset || cycle > board.reset_fall + RESET_NOTICE_CYCLES))
+        bench_fail($sformatf("notice_valid 0x%02h while rst_n holds the top in reset", notice_valid));
+      for (int c = 0; c < CHANNELS; c++)
+        if (cmd_paused[c])
+          bench_fail($sformatf("cmd%0d_paused high while rst_n holds the top in reset", c));
+    end else if (!board.in_reset) begin
+      for (int p = 0; p < PORTS; p++)
+        if (fab_ready[p] && first_ready[p] < 0)
+          first_ready[p] = cycle;
+      for (int c = 0; c < CHANNELS; c++)
+        watch_pause(c);
+    end
+  endfunction
+
+  function automatic void watch_pause_command(int c);
+    command_t command = decode_command(cmd_data[c]);
+    if (cmd_paused[c])
+      bench_fail($sformatf("channel %0d: %s while cmd%0d_paused is high", c, command_text(cmd_data[c]), c));
+    if (pause_stage[c] != 1)
+      return;
+    if (command.opcode == OP_ACT || command.opcode == OP_RD || command.opcode == OP_WR) begin
+      pause_last_column[c] = cycle;
+      if (cycle > pause_raised[c] + PAUSE_COMMAND_CYCLES)
+        bench_fail($sformatf("channel %0d: %s %0d cycles after cmd%0d_pause rose", c, command_text(cmd_data[c]),
+                             cycle - pause_raised[c], c));
+    end
+    if (command.opcode == OP_PREA) begin
+      int subchannel = command.bank >> 5;
+      if (subchannel == 1 && pause_prea[c][0] < 0)
+        bench_fail($sformatf("channel %0d: pause PREA of sub-channel 1 before sub-channel 0", c));
+      pause_prea[c][subchannel] = cycle;
+    end
+  endfunction
+
+  function automatic void watch_pause(int c);
+    case (pause_stage[c])
+      0:
+        if (cmd_paused[c])
+          bench_fail($sformatf("cmd%0d_paused high without cmd%0d_pause", c, c));
+      1:
+        if (cmd_paused[c]) begin
+          paused_at[c] = cycle;
+          pause_stage[c] = 2;
+          if (pause_prea[c][0] < 0 || pause_prea[c][1] < 0)
+            bench_fail($sformatf("channel %0d: paused without PREA of both sub-channels", c));
+          else if (cycle < pause_prea[c][1] + T_RP || cycle > pause_prea[c][1] + T_RP + PAUSED_SLACK_CYCLES)
+            bench_fail($sformatf("channel %0d: paused %0d cycles after the second PREA, expected %0d to %0d", c,
+                                 cycle - pause_prea[c][1], T_RP, T_RP + PAUSED_SLACK_CYCLES));
+          if (board.any_open(c))
+            bench_fail($sformatf("channel %0d: paused with a bank open", c));
+        end else if (cycle > pause_raised[c] + PAUSE_LIMIT_CYCLES && !pause_late_reported[c]) begin
+          pause_late_reported[c] = 1;
+          bench_fail($sformatf("channel %0d: not paused %0d cycles after cmd%0d_pause rose", c, PAUSE_LIMIT_CYCLES, c));
+        end
+      2:
+        if (!cmd_paused[c])
+          bench_fail($sformatf("cmd%0d_paused fell while cmd%0d_pause is high", c, c));
+      3:
+        if (!cmd_paused[c]) begin
+          if (cycle < pause_dropped[c] + UNPAUSE_EARLIEST)
+            bench_fail($sformatf("cmd%0d_paused fell %0d cycles after cmd%0d_pause, expected at least %0d", c,
+                                 cycle - pause_dropped[c], c, UNPAUSE_EARLIEST));
+          pause_stage[c] = 0;
+          pauses_done[c]++;
+        end else if (cycle > pause_dropped[c] + UNPAUSE_LATEST) begin
+          bench_fail($sformatf("cmd%0d_paused still high %0d cycles after cmd%0d_pause fell", c, cycle - pause_dropped[c], c));
+          pause_stage[c] = 0;
+        end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic logic [95:0] junk_word();
+    logic [95:0] word = {$urandom, $urandom, $urandom};
+    word[95] = 1'b0;
+    word[93:78] = 16'(JUNK_TAG | $urandom_range(255));
+    return word;
+  endfunction
+
+  function automatic void offer();
+    for (int p = 0; p < PORTS; p++) begin
+      if (waiting_words[p].size() > 0 && $urandom_range(99) < offer_percent[p]) begin
+        fab_valid[p] = 1'b1;
+        fab_data[p] = waiting_words[p][0].word;
+        if (head_since[p] < 0)
+          head_since[p] = cycle;
+        if (fab_ready[p])
+          accept(p, waiting_words[p].pop_front());
+      end else if (offer_junk[p] && !fab_ready[p] && $urandom_range(1) == 1) begin
+        fab_valid[p] = 1'b1;
+        fab_data[p] = junk_word();
+      end else begin
+        fab_valid[p] = 1'b0;
+        fab_data[p] = {$urandom, $urandom, $urandom};
+      end
+    end
+  endfunction
+
+  function automatic void accept(int p, offer_t item);
+    longint held = cycle - head_since[p];
+    head_since[p] = -1;
+    if (held > hold_max[p][item.kind])
+      hold_max[p][item.kind] = held;
+    if (first_accept[p] < 0)
+      first_accept[p] = cycle;
+    accepted_words[p]++;
+    if (item.word[95])
+      board.accept_config(p, item.word, cycle);
+    else
+      board.accept_request(p, item.word, cycle);
+  endfunction
+
+  function automatic void clear_holds();
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 4; k++)
+        hold_max[p][k] = 0;
+  endfunction
+
+  // stimulus
+
+  task automatic step(int cycles = 1);
+    repeat (cycles) @(posedge check_clk);
+  endtask
+
+  function automatic int push_request(int port, bit write, logic [37:0] address, int kind = ORDINARY);
+    offer_t item;
+    int tag = next_tag++;
+    address[5:0] = 6'($urandom);
+    item.word = fabric_request(write, tag, address);
+    item.word[77:38] = {8'($urandom), 32'($urandom)};
+    item.kind = kind;
+    waiting_words[port].push_back(item);
+    return tag;
+  endfunction
+
+  function automatic void push_config(int port, int target, int value);
+    offer_t item;
+    item.word = fabric_config(target, value);
+    item.word[94:92] = 3'($urandom);
+    item.word[87:16] = {8'($urandom), 32'($urandom), 32'($urandom)};
+    item.kind = SETTING;
+    waiting_words[port].push_back(item);
+  endfunction
+
+  function automatic logic [37:0] random_address(int channel = -1, int avoid = -1);
+    int chosen = channel;
+    while (chosen < 0 || chosen == avoid)
+      chosen = $urandom_range(CHANNELS - 1);
+    return make_address(chosen, $urandom_range(PROBE_BANK - 1), $urandom_range(16'hffff), $urandom_range(127) << 4);
+  endfunction
+
+  function automatic bit random_write();
+    return $urandom_range(2) == 0;
+  endfunction
+
+  task automatic reset_low();
+    rst_n = 1'b0;
+    board.reset_low(cycle);
+  endtask
+
+  task automatic reset_high();
+    rst_n = 1'b1;
+    board.reset_high(cycle);
+    first_ready = '{-1, -1};
+    first_accept = '{-1, -1};
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    clock_running = 1;
+    step(POWER_UP_RESET_CYCLES);
+    reset_high();
+  endtask
+
+  task automatic drain(int limit = DRAIN_CYCLES);
+    longint start = cycle;
+    while (waiting_words[0].size() + waiting_words[1].size() + board.outstanding > 0) begin
+      if (cycle > start + limit) begin
+        bench_fail($sformatf("%0d requests still waiting %0d cycles after the traffic stopped",
+                             waiting_words[0].size() + waiting_words[1].size() + board.outstanding, limit));
+        return;
+      end
+      step();
+    end
+    step(16);
+  endtask
+
+  function automatic bit served(int tag);
+    return board.requests.exists(tag) && board.requests[tag].served >= 0;
+  endfunction
+
+  task automatic wait_served(int tag, int limit);
+    longint start = cycle;
+    while (!served(tag)) begin
+      if (cycle > start + limit) begin
+        bench_fail($sformatf("tag 0x%04h not served within %0d cycles", tag, limit));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  task automatic raise_pause(int c);
+    if (!board.any_open(c))
+      bench_fail($sformatf("channel %0d has no open row when the pause is raised", c));
+    cmd_pause[c] = 1'b1;
+    pause_stage[c] = 1;
+    pause_raised[c] = cycle;
+    pause_prea[c] = '{-1, -1};
+    pause_last_column[c] = -1;
+  endtask
+
+  task automatic drop_pause(int c);
+    if (pause_stage[c] != 2)
+      bench_fail($sformatf("channel %0d: pause dropped before cmd%0d_paused rose", c, c));
+    cmd_pause[c] = 1'b0;
+    pause_stage[c] = 3;
+    pause_dropped[c] = cycle;
+    $display("pause channel %0d: last ACT, RD or WR %0d cycles after cmd%0d_pause rose, paused after %0d, held %0d cycles",
+             c, pause_last_column[c] < 0 ? 0 : pause_last_column[c] - pause_raised[c], c,
+             paused_at[c] - pause_raised[c], cycle - paused_at[c]);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    longint start;
+    longint stop;
+    power_up();
+    start = cycle;
+    while (cycle < start + 2500) begin
+      for (int p = 0; p < PORTS; p++)
+        while (waiting_words[p].size() < 2)
+          void'(push_request(p, random_write(), random_address()));
+      step();
+    end
+    stop = cycle;
+    drain();
+    $display("FIGURE workload_requests %0d", accepted_words[0] + accepted_words[1]);
+    $display("FIGURE workload_from_ns %0d", longint'((start + READY_CYCLES) * period_ns));
+    $display("FIGURE workload_to_ns %0d", longint'(stop * period_ns));
+    $display("workload: %0d and %0d requests accepted on the two ports in %0d cycles",
+             accepted_words[0], accepted_words[1], stop - start);
+  endtask
+
+  task automatic run_throughput();
+    int channels [PORTS] = '{3, 7};
+    int rate [PORTS];
+    int lowest;
+    longint first [PORTS] = '{-1, -1};
+    power_up();
+    for (int i = 0; i < 1700; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        int bank = ((i & 1) << 5) | (((i >> 1) & 7) << 2);
+        void'(push_request(p, 1'b0, make_address(channels[p], bank, 16'h0040 + (bank >> 2), $urandom_range(127) << 4)));
+      end
+    while (first[0] < 0 || first[1] < 0 || cycle < first[0] + 1300 || cycle < first[1] + 1300) begin
+      for (int p = 0; p < PORTS; p++)
+        if (first[p] < 0 && board.history[channels[p]].size() > 2)
+          first[p] = board.history[channels[p]][2].cycle;
+      step();
+    end
+    lowest = 1000;
+    for (int p = 0; p < PORTS; p++) begin
+      rate[p] = board.commands_between(channels[p], first[p] + 300, first[p] + 1300);
+      $display("throughput: u_channel%0d issued %0d commands in cycles %0d to %0d", channels[p], rate[p],
+               first[p] + 300, first[p] + 1299);
+      if (rate[p] < lowest)
+        lowest = rate[p];
+    end
+    $display("FIGURE issue_rate_permille %0d", lowest);
+    drain();
+  endtask
+
+  task automatic run_hammer();
+    int channel = 2;
+    int bank = 9;
+    int group = 17;
+    int hammer_tags[$];
+    power_up();
+    push_config(0, REGISTER_WINDOW_LENGTH, 256);
+    push_config(0, REGISTER_THRESHOLD, 4);
+    step(READY_CYCLES);
+    clear_holds();
+    for (int h = 0; h < 20; h++) begin
+      hammer_tags.push_back(push_request(0, 1'b0, make_address(channel, bank, (group << 10) | (h + 1), $urandom_range(127) << 4), HAMMER));
+      repeat (3)
+        void'(push_request(0, random_write(), random_address(-1, channel)));
+    end
+    offer_percent[1] = 50;
+    while (waiting_words[0].size() > 0) begin
+      while (waiting_words[1].size() < 2)
+        void'(push_request(1, random_write(), random_address(-1, channel)));
+      step();
+    end
+    drain();
+    $display("FIGURE hammer_hold_cycles %0d", hold_max[0][ORDINARY]);
+    $display("FIGURE hammer_other_port_hold_cycles %0d", hold_max[1][ORDINARY]);
+    $display("hammer: 20 requests to 20 rows of row group %0d of bank %0d on u_channel%0d, the last served in cycle %0d",
+             group, bank, channel, board.requests[hammer_tags[$]].served);
+    if (hold_max[1][ORDINARY] > OTHER_PORT_HOLD_LIMIT)
+      bench_fail($sformatf("port 1 carries no request for u_channel%0d but was held %0d cycles", channel, hold_max[1][ORDINARY]));
+  endtask
+
+  task automatic run_config();
+    int hot_channel [4] = '{0, 3, 4, 7};
+    int hot_bank [4] = '{5, 40, 17, 58};
+    int hot_group [4] = '{9, 50, 33, 2};
+    int hot_tags[$];
+    probe_t probes[$];
+    longint start;
+    power_up();
+    push_config(0, REGISTER_WINDOW_LENGTH, 256);
+    push_config(1, REGISTER_DECAY_RATE, 3);
+    step(READY_CYCLES);
+    offer_percent = '{60, 60};
+    start = cycle;
+    while (cycle < start + 2600) begin
+      longint now = cycle - start;
+      if (now == 800 || now == 1300 || now == 1900 || now == 2300) begin
+        probe_t probe;
+        case (now)
+          800: push_config(0, REGISTER_THRESHOLD, 4);
+          1300: push_config(0, REGISTER_DECAY_RATE, 1);
+          1900: push_config(0, REGISTER_THRESHOLD, 16'hf003);
+          default: begin
+            push_config(0, REGISTER_THRESHOLD, 16'h1000);
+            push_config(0, REGISTER_DECAY_RATE, 16'h0030);
+            push_config(0, REGISTER_WINDOW_LENGTH, 200);
+            push_config(0, 3, 2);
+            push_config(0, 15, 1);
+          end
+        endcase
+        probe.channel = $urandom_range(CHANNELS - 1);
+        probe.tag = push_request(0, 1'b0, make_address(probe.channel, PROBE_BANK, (now / 100) << 10, 0), PROBE);
+        probe.after_ring = now != 2300;
+        probes.push_back(probe);
+      end
+      hot_tags = hot_tags.find(tag) with (!served(tag));
+      for (int p = 0; p < PORTS; p++)
+        while (waiting_words[p].size() < 2) begin
+          if (hot_tags.size() < HOT_WAITING && $urandom_range(1) == 1) begin
+            int which = $urandom_range(3);
+            hot_tags.push_back(push_request(p, random_write(), make_address(hot_channel[which], hot_bank[which],
+                                                                            (hot_group[which] << 10) | $urandom_range(1023),
+                                                                            $urandom_range(127) << 4)));
+          end else begin
+            logic [37:0] address = random_address();
+            while (address_bank(address) inside {hot_bank})
+              address = random_address();
+            void'(push_request(p, random_write(), address));
+          end
+        end
+      step();
+    end
+    drain(6000);
+
+    foreach (probes[i]) begin
+      int index = board.first_command(probes[i].channel, PROBE_BANK, board.requests[probes[i].tag].accepted);
+      longint packet = -1;
+      if (!probes[i].after_ring)
+        continue;
+      foreach (board.thresholds[k])
+        if (board.thresholds[k].order == board.requests[probes[i].tag].order - 1)
+          packet = board.thresholds[k].accepted;
+      foreach (board.rates[k])
+        if (board.rates[k].order == board.requests[probes[i].tag].order - 1)
+          packet = board.rates[k].accepted;
+      if (packet < 0 || index < 0)
+        bench_fail($sformatf("probe tag 0x%04h: no packet before it or no command for it", probes[i].tag));
+      else begin
+        longint first = board.history[probes[i].channel][index].cycle;
+        $display("config: request after a ring packet issued its first command %0d cycles after the packet", first - packet);
+        if (first < packet + RING_HOLD_CYCLES)
+          bench_fail($sformatf("tag 0x%04h after a ring packet issued %0d cycles after it, before the packet could return",
+                               probes[i].tag, first - packet));
+      end
+    end
+  endtask
+
+  task automatic run_reset();
+    int hot_rows [CHANNELS];
+    longint start;
+    longint fall;
+    foreach (hot_rows[c])
+      hot_rows[c] = $urandom_range(16'hffff);
+    offer_junk = '{1, 1};
+    power_up();
+    start = cycle;
+    fall = start + 700 + $urandom_range(15);
+    while (cycle < start + 1300) begin
+      if (cycle == fall) begin
+        $display("reset: rst_n falls in cycle %0d with %0d requests waiting", cycle, board.outstanding);
+        reset_low();
+      end
+      if (cycle == fall + RESET_MIN_CYCLES)
+        reset_high();
+      for (int p = 0; p < PORTS; p++)
+        while (waiting_words[p].size() < 2) begin
+          logic [37:0] address = random_address();
+          if ($urandom_range(1) == 1) begin
+            int c = address_channel(address);
+            address = make_address(c, 8 * p + 1, hot_rows[c], $urandom_range(127) << 4);
+          end
+          void'(push_request(p, random_write(), address));
+        end
+      step();
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      $display("reset: fab%0d_ready rose %0d cycles after rst_n, first word accepted in cycle %0d", p,
+               first_ready[p] - board.reset_rise, first_accept[p]);
+      if (first_ready[p] < 0 || first_accept[p] != first_ready[p])
+        bench_fail($sformatf("port %0d: the word offered in the first ready cycle %0d was accepted in cycle %0d",
+                             p, first_ready[p], first_accept[p]));
+    end
+  endtask
+
+  task automatic run_order();
+    logic [37:0] hot [8];
+    hot[0] = make_address(1, 5, 16'h0100, 16'h040);
+    hot[1] = make_address(1, 5, 16'h0200, 16'h040);
+    hot[2] = make_address(1, 12, 16'h0300, 16'h010);
+    hot[3] = make_address(1, 12, 16'h0300, 16'h020);
+    hot[4] = make_address(6, 33, 16'h1100, 16'h7f0);
+    hot[5] = make_address(6, 33, 16'h2200, 16'h7f0);
+    hot[6] = make_address(6, 60, 16'hffff, 16'h100);
+    hot[7] = make_address(3, 0, 16'h0000, 16'h000);
+    power_up();
+    offer_percent = '{70, 70};
+    offer_junk = '{1, 1};
+    for (int i = 0; i < 450; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(push_request(p, random_write(), $urandom_range(1) == 1 ? hot[$urandom_range(7)] : random_address()));
+    drain();
+  endtask
+
+  task automatic run_wait_bound();
+    int channel = 5;
+    int bank = 20;
+    int misses [2];
+    int hits[$];
+    longint start;
+    longint worst = 0;
+    power_up();
+    start = cycle;
+    while (cycle < start + 1100) begin
+      int waiting_hits = 0;
+      foreach (hits[i])
+        if (!served(hits[i]))
+          waiting_hits++;
+      if (waiting_hits < 6)
+        hits.push_back(push_request(1, 1'b0, make_address(channel, bank, 16'h0123, $urandom_range(127) << 4)));
+      if ((cycle - start) % 16 == 0)
+        hits.push_back(push_request(0, 1'b0, make_address(channel, bank, 16'h0123, $urandom_range(127) << 4)));
+      if (cycle == start + 300)
+        misses[0] = push_request(0, 1'b0, make_address(channel, bank, 16'h4567, 16'h200));
+      if (cycle == start + 650)
+        misses[1] = push_request(1, 1'b1, make_address(channel, bank, 16'h89ab, 16'h310));
+      step();
+    end
+    drain();
+    foreach (misses[i]) begin
+      longint waited = board.requests[misses[i]].served - board.requests[misses[i]].accepted;
+      $display("wait_bound: miss tag 0x%04h served %0d cycles after its handshake", misses[i], waited);
+      if (waited > worst)
+        worst = waited;
+      if (waited < URGENT_AGE)
+        bench_fail($sformatf("miss tag 0x%04h served after %0d cycles, before it could be urgent, so no hit held it", misses[i], waited));
+      if (waited > WAIT_BOUND + WAIT_ALLOWANCE)
+        bench_fail($sformatf("miss tag 0x%04h waited %0d cycles beside the hot page", misses[i], waited));
+    end
+    $display("FIGURE wait_bound_cycles %0d", worst);
+  endtask
+
+  task automatic run_latency();
+    int worst = 0;
+    power_up();
+    step(READY_CYCLES);
+    for (int c = 0; c < CHANNELS; c++) begin
+      int channel_worst = 0;
+      for (int p = 0; p < PORTS; p++)
+        for (int hit = 0; hit < 2; hit++) begin
+          int bank = (p << 5) | (c << 2) | 1;
+          int row = 16'h0800 * c + 16'h0010 * p + 1;
+          int column = hit ? 16'h7f0 : 16'h120;
+          int tag = push_request(p, hit, make_address(c, bank, row, column));
+          int index;
+          wait_served(tag, 400);
+          index = board.first_command(c, -1, board.requests[tag].accepted - 1);
+          if (index < 0)
+            bench_fail($sformatf("channel %0d: no command for tag 0x%04h", c, tag));
+          else begin
+            logic [47:0] first = board.history[c][index].data;
+            int delay = int'(board.history[c][index].cycle - board.requests[tag].accepted);
+            logic [47:0] expected = hit ? {3'(OP_WR), 6'(bank), 16'h0, 11'(column), 12'h0}
+                                        : {3'(OP_ACT), 6'(bank), 16'(row), 11'h0, 12'h0};
+            if (first != expected)
+              bench_fail($sformatf("channel %0d: first command %s, expected %s", c, command_text(first), command_text(expected)));
+            if (delay > channel_worst)
+              channel_worst = delay;
+          end
+          step(30);
+        end
+      $display("latency: u_channel%0d first command %0d cycles after the fabric handshake", c, channel_worst);
+      if (channel_worst > worst)
+        worst = channel_worst;
+    end
+    $display("FIGURE first_command_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      bench_fail($sformatf("first command %0d cycles after the handshake without contention", worst));
+  endtask
+
+  task automatic run_pause();
+    int paused_channels [2] = '{1, 6};
+    longint start;
+    power_up();
+    offer_percent = '{60, 60};
+    offer_junk = '{1, 1};
+    start = cycle;
+    while (cycle < start + 1100) begin
+      longint now = cycle - start;
+      if (now == 350)
+        raise_pause(1);
+      if (now == 390)
+        raise_pause(6);
+      foreach (paused_channels[i]) begin
+        int c = paused_channels[i];
+        if (pause_stage[c] == 2 && cycle == paused_at[c] + 150 - 30 * i)
+          drop_pause(c);
+      end
+      for (int p = 0; p < PORTS; p++)
+        while (waiting_words[p].size() < 2) begin
+          logic [37:0] address = random_address();
+          if ($urandom_range(9) < 6) begin
+            int c = paused_channels[$urandom_range(1)];
+            int bank = $urandom_range(3) * 9;
+            address = make_address(c, bank, 16'h0500 + bank, $urandom_range(127) << 4);
+          end
+          void'(push_request(p, random_write(), address));
+        end
+      step();
+    end
+    drain();
+    foreach (paused_channels[i])
+      if (pauses_done[paused_channels[i]] != 1)
+        bench_fail($sformatf("channel %0d went through %0d pauses, expected one", paused_channels[i], pauses_done[paused_channels[i]]));
+  endtask
+
+  task automatic run_shift();
+    longint start;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    rst_n = 1'b1;
+    repeat (300) begin
+      scan_in = 16'($urandom);
+      #5 scan_clk = 1'b1;
+      #5 scan_clk = 1'b0;
+    end
+    #5;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    #5;
+    power_up();
+    start = cycle;
+    while (cycle < start + 600) begin
+      for (int p = 0; p < PORTS; p++)
+        while (waiting_words[p].size() < 2)
+          void'(push_request(p, random_write(), random_address()));
+      step();
+    end
+    drain();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    clear_holds();
+    case (test)
+      "workload": run_workload();
+      "throughput": run_throughput();
+      "hammer": run_hammer();
+      "config": run_config();
+      "reset": run_reset();
+      "order": run_order();
+      "wait_bound": run_wait_bound();
+      "latency": run_latency();
+      "pause": run_pause();
+      "shift": run_shift();
+      default: $fatal(1, "unknown test %s", test);
+    endcase
+    conclude();
+  end
+
+  task automatic conclude();
+    int errors;
+    step(4);
+    board.finish(cycle);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (checker_commands[c] != board.commands[c])
+        bench_fail($sformatf("channel %0d: the checker saw %0d commands, the bench %0d", c, checker_commands[c], board.commands[c]));
+      bench_errors += checker_errors[c];
+    end
+    $display("notice lag in cycles behind the command, u_channel0 to u_channel7: %0d %0d %0d %0d %0d %0d %0d %0d",
+             board.notice_lag[0], board.notice_lag[1], board.notice_lag[2], board.notice_lag[3],
+             board.notice_lag[4], board.notice_lag[5], board.notice_lag[6], board.notice_lag[7]);
+    $display("reset PREA %0d to %0d cycles after rst_n rose; %0d ACTs checked against the budget, highest value %0d",
+             board.prea_offset_min, board.prea_offset_max, board.activates_checked, board.budget_peak);
+    $display("test %s: %0d cycles, %0d requests, %0d commands", test, cycle, board.requests.size(),
+             board.commands[0] + board.commands[1] + board.commands[2] + board.commands[3]
+             + board.commands[4] + board.commands[5] + board.commands[6] + board.commands[7]);
+    errors = bench_errors + board.errors;
+    if (errors > 0)
+      $display("BENCH FAIL %0d errors", errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+endmodule
