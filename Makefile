@@ -8,6 +8,7 @@ all: bench
 -include model/model.mk
 -include flow/flow.mk
 -include flow/cluster.mk
+-include scripts/checks.mk
 
 bench: bench-channel bench-cluster
 

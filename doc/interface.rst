@@ -330,7 +330,10 @@ Column  Spine registers  Notice lag at the top
 ======  ===============  =======================
 
 The notice lag is the number of cycles from the partition's notice_valid to
-the same notice at the top port.
+the same notice at the top port. A request accepted on a fabric port in cycle
+0 reaches its partition port after three cycles plus the spine registers of
+its column, so with no contention its first command is valid in cycle 9, 10,
+10 or 11 for columns 0 to 3.
 
 fab0_ready and fab1_ready rise at the fourth edge after rst_n rises at the
 port.

@@ -1,0 +1,132 @@
+Project checks
+==============
+
+These runs exercise the project's own checks (scripts/checks.mk) on the
+databases and netlists that existed when the checks were written, and on a bad
+input for each check. The latest real input is the channel after global
+placement and scan stitching (3_3_place_gp.odb). No database after clock tree
+synthesis existed yet, so the clock insertion figures below come from
+unbuffered clock nets and judge nothing about the design.
+
+Four-state reset simulation
+---------------------------
+
+scripts/reset_xcheck.py simulates a level in Icarus Verilog 13 with every
+register and the score memories at X, rst_n low for 16 cycles and every other
+input idle, and then checks every control output in each of 200 cycles
+(partition) or 240 cycles (cluster) after reset. The kit's Verilog cell models
+serve the clock gate and clock mux cells, so no behavioural cell model was
+written.
+
+Icarus cannot read the RTL as written, so the script converts it with yosys
+(read_slang, proc, opt_clean) and simulates the converted Verilog with the
+macro model as written. A mux from the conversion gives X where the RTL's if
+would take its else branch, so the converted run is more pessimistic than the
+RTL. The constructs that Icarus refuses are:
+
+===================================  ====================================================
+Place                                Construct
+===================================  ====================================================
+rtl/cluster/actsched_cluster.sv:52   unpacked array localparam (SPINE_STAGES)
+rtl/channel/pause_control.sv:74      enum state assigned from a ternary without a cast
+rtl/channel/picker.sv:36, 63         bit select of a packed 2-D array element by loop index
+rtl/channel/reorder_queue.sv:227     bit select of a packed 2-D array element by loop index
+rtl/channel/reorder_queue.sv:298     packed 2-D arrays indexed by two loop indices
+rtl/channel/reorder_queue.sv:299     packed 2-D arrays indexed by two loop indices
+===================================  ====================================================
+
+========================================================  ===========================================================
+Run                                                       Result
+========================================================  ===========================================================
+``reset_xcheck.py channel`` (RTL)                         pass, req_ready first high in cycle 130, 40 s
+``reset_xcheck.py cluster`` (RTL)                         pass, fab0_ready and fab1_ready high in cycle 4, about 4 min
+``reset_xcheck.py channel build/channel/synth.v``         pass, req_ready first high in cycle 130, 40 s
+``reset_xcheck.py cluster`` top and channel synthesis     pass, fab0_ready and fab1_ready high in cycle 4, 3 min
+``reset_xcheck.py channel --patch`` lost reset            fail, ``cmd_paused is x in cycle 1 after reset``
+========================================================  ===========================================================
+
+The bad input is tests/cases/reset_xcheck_lost_reset.patch, applied to a copy
+of the RTL under build/checks. It removes the reset of cmd_paused in
+pause_control.sv, and the check fails in all 200 cycles. Both PREA commands of
+the reset sequence fall inside the window, so cmd_data is checked with
+cmd_valid high in two cycles at each level. scan_out is not checked, since in
+a stitched netlist it is chain data without a valid.
+
+The Icarus 12 at /usr/bin leaves the delayed timing-check nets of the kit's
+models undriven, so every flop reads X there. Both simulation scripts refuse
+an Icarus older than 13.
+
+SLVT share and utilization
+--------------------------
+
+scripts/vt_share.tcl counts standard cells whose master ends in _SL, leaving
+out tap, fill and decap cells, and gives utilization as cell and macro area
+over core area. At the top each placed copy of the partition adds the
+partition's own cells.
+
+==================================================================  ==================================================
+Run                                                                 Result
+==================================================================  ==================================================
+channel floorplan database                                          pass, 10,535 of 52,088 cells SLVT (20.2%), 49.6%
+channel after global placement (3_3_place_gp.odb)                   pass, 6,786 of 54,714 cells SLVT (12.4%), 51.0%
+cluster placement (3_place.odb) with the channel floorplan          pass, 19.6% of 431,250 cells, top alone 2.7%
+cluster placement with every third cell made SLVT (bad input)       fail, ``SLVT share 35.16% is over 28.0%``
+channel floorplan with every third cell made SLVT (bad input)       fail, ``SLVT share 46.82% is over 28.0%``
+text file in place of a database                                    fail, ``is not an OpenDB Database``
+==================================================================  ==================================================
+
+The bad database is written under build/checks by
+tests/cases/vt_share_slvt_heavy.tcl, which make check-cases runs on the
+channel floorplan. The partition's synthesized netlist has 52,088 cells,
+twice the plan's 26,000.
+
+Clock insertion and skew
+------------------------
+
+scripts/clock_insertion.tcl reads a database (or, for the flat cluster, both
+levels' netlists and SPEF) with one corner's Liberty in one session, and takes
+the late rising arrival at every flop, latch, clock gate and macro clock pin,
+less the arrival at the clock port. Insertion and skew are judged over all of
+them, and at the top the arrival at each partition clock pin is judged
+separately. Without a SPEF the wires are estimated from placement.
+
+========================================================  =========================================================
+Run                                                       Result
+========================================================  =========================================================
+cluster 3_place.odb, slow corner, no tree                 fail, insertion 1,487 ps, skew 354 ps, partition pins 1,133 ps
+channel 3_3_place_gp.odb, slow corner, no tree            fail, insertion 6,916 ps, skew 1,207 ps
+channel 3_3_place_gp.odb, typical corner, no tree         fail, insertion 4,460 ps, skew 561 ps
+a corner with no Liberty                                  fail, ``no Liberty matches``
+========================================================  =========================================================
+
+The channel run found all 6,825 flops, 8 lockup latches, 125 clock gates and
+the 16 macro clock pins as sinks. The fast corner and the flat cluster run
+have not been tried.
+
+Scan shift
+----------
+
+scripts/scan_shift.py traces each chain from scan_in[k] through buffers and
+inverters to SI pins, lockup latches and scan_out[k], counts the inversions,
+and then shifts a random pattern through every chain at once in Icarus with
+test_mode and scan_en high. Each chain must return its input after exactly
+the traced number of cycles, with the traced polarity.
+
+======================================================  ==========================================================
+Run                                                     Result
+======================================================  ==========================================================
+tests/cases/scan_chain_small.v                          pass, chains of 3 and 2 flops, both inverted
+tests/cases/scan_chain_broken.v (SI tied low)           fail, ``chain 0 is broken after \stage_reg[1]``
+tests/cases/scan_chain_stuck_enable.v (SE tied low)     fail, chain 1 has 32 of 66 bits wrong
+channel synthesized netlist, not stitched               fail, ``chain 0 is broken after scan_in[0]``
+channel floorplan stitched by a copy of the flow hook   pass, 8 chains of 853 and 854 flops, 2 min 53 s
+channel 3_3_place_gp.odb, stitched by the flow          pass, 8 chains of 853 and 854 flops, about 3 min
+======================================================  ==========================================================
+
+The rehearsal sourced flow/channel/scan_stitch.tcl on a run-time copy of the
+channel floorplan database before the flow had placed it. The flow's own
+stitched database then gave the same result. Its netlist is written from the
+database by openroad (write_verilog) under build/checks. Chains 0 to 6 hold
+an odd number of SDFHx1 and come out inverted, chain 7 holds 854 and comes out
+true. The cluster's chains have not been tried, since its flow does not
+stitch them yet.

@@ -1,0 +1,41 @@
+module scan_chain_broken (clk, rst_n, data_in, data_out, scan_en, test_mode, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input data_in;
+  output data_out;
+  input scan_en;
+  input test_mode;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  wire scan_in_buffered;
+  wire gated_clk;
+  wire tie_low;
+  wire \stage_q[0] ;
+  wire \stage_q[1] ;
+  wire \stage_q[2] ;
+  wire \stage_q[3] ;
+  wire \stage_q[4] ;
+  wire stage_3_inverted;
+  wire lockup_0_q;
+  wire lockup_1_q;
+  wire d_0;
+  wire d_4;
+
+  TIELOx1_ASAP7_75t_R tie (.L(tie_low));
+  BUFx2_ASAP7_75t_L input_buffer (.A(scan_in[0]), .Y(scan_in_buffered));
+  AND2x2_ASAP7_75t_R reset_gate (.A(data_in), .B(rst_n), .Y(d_0));
+  SDFHx1_ASAP7_75t_R \stage_reg[0] (.CLK(clk), .D(d_0), .SE(scan_en), .SI(scan_in_buffered), .QN(\stage_q[0] ));
+  SDFHx1_ASAP7_75t_SL \stage_reg[1] (.CLK(clk), .D(\stage_q[0] ), .SE(scan_en), .SI(\stage_q[0] ), .QN(\stage_q[1] ));
+  SDFHx1_ASAP7_75t_R \stage_reg[2] (.CLK(clk), .D(\stage_q[1] ), .SE(scan_en), .SI(tie_low), .QN(\stage_q[2] ));
+  DLLx1_ASAP7_75t_L scan_lockup_0 (.CLK(clk), .D(\stage_q[2] ), .Q(lockup_0_q));
+  assign scan_out[0] = lockup_0_q;
+
+  ICGx1_ASAP7_75t_R clock_gate (.CLK(clk), .ENA(tie_low), .SE(scan_en), .GCLK(gated_clk));
+  SDFHx1_ASAP7_75t_R \stage_reg[3] (.CLK(gated_clk), .D(\stage_q[2] ), .SE(scan_en), .SI(scan_in[1]), .QN(\stage_q[3] ));
+  INVx1_ASAP7_75t_R chain_inverter (.A(\stage_q[3] ), .Y(stage_3_inverted));
+  NOR2x1_ASAP7_75t_R data_gate (.A(\stage_q[3] ), .B(test_mode), .Y(d_4));
+  SDFHx1_ASAP7_75t_R \stage_reg[4] (.CLK(gated_clk), .D(d_4), .SE(scan_en), .SI(stage_3_inverted), .QN(\stage_q[4] ));
+  DLLx1_ASAP7_75t_R scan_lockup_1 (.CLK(gated_clk), .D(\stage_q[4] ), .Q(lockup_1_q));
+  BUFx2_ASAP7_75t_R output_buffer (.A(lockup_1_q), .Y(scan_out[1]));
+  assign data_out = \stage_q[4] ;
+endmodule
