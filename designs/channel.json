@@ -16,7 +16,6 @@
     "rtl/channel/request_input.sv",
     "rtl/channel/reset_sequencer.sv",
     "rtl/channel/score_control.sv",
-    "rtl/channel/score_decay.sv",
     "rtl/channel/score_pipeline.sv",
     "rtl/channel/score_ram.sv",
     "rtl/channel/score_sweep.sv",

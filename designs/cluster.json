@@ -17,7 +17,6 @@
     "rtl/channel/request_input.sv",
     "rtl/channel/reset_sequencer.sv",
     "rtl/channel/score_control.sv",
-    "rtl/channel/score_decay.sv",
     "rtl/channel/score_pipeline.sv",
     "rtl/channel/score_ram.sv",
     "rtl/channel/score_sweep.sv",
@@ -37,18 +36,66 @@
     "rtl/macros/fakeregfile_128x64.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-             {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "cluster_tb",
-            "files": ["tb/ref/actsched_ref_pkg.sv", "tb/ref/ddr5_checker.sv", "tb/cluster_scoreboard.sv", "tb/cluster_tb.sv"],
-            "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=workload", "+test=throughput", "+test=hammer", "+test=config", "+test=reset", "+test=order", "+test=wait_bound", "+test=latency", "+test=pause", "+test=shift"]},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "cluster_tb",
+    "files": [
+      "tb/ref/actsched_ref_pkg.sv",
+      "tb/ref/ddr5_checker.sv",
+      "tb/cluster_scoreboard.sv",
+      "tb/cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=throughput",
+      "+test=hammer",
+      "+test=config",
+      "+test=reset",
+      "+test=order",
+      "+test=wait_bound",
+      "+test=latency",
+      "+test=pause",
+      "+test=shift"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/ref/actsched_ref_pkg.sv",
-  "macros": ["fakeregfile_128x64", "actsched_channel"],
+  "macros": [
+    "fakeregfile_128x64",
+    "actsched_channel"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cluster/config.mk", "sdc": ["constraints/cluster_func.sdc"]},
-  "goal": {"figure": "bench_issue_rate_permille", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cluster/config.mk",
+    "sdc": [
+      "constraints/cluster_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_issue_rate_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -30,8 +30,10 @@ partition     actsched_channel  channel        u_channel0..u_channel7  26,000
 
 The queue depth (QUEUE_DEPTH) sizes the partition. It may lie between 24 and
 40 entries. Throughput does not depend on it, only the reorder window does.
-The value is set from the first synthesis, which counts cells (see the run
-records).
+The first synthesis mapped 52,785 cells at 32 entries, twice the plan's
+estimate. A generic count gave 49,613, 62,354 and 77,400 cells at 24, 32 and
+40 entries. The depth is therefore set to 24, the value nearest the planned
+26,000 cells (see the run records).
 
 Clocks, modes and resets
 ------------------------
@@ -252,8 +254,8 @@ most QUEUE_DEPTH cycles of re-lookup. The bound is
     URGENT_AGE + 41 + 69 (BANK_LIMIT - 1) + 28 + 3 (QUEUE_DEPTH - 1)
     + 8 BANK_LIMIT + QUEUE_DEPTH <= 512.
 
-With BANK_LIMIT = 4 and QUEUE_DEPTH = 32 this gives URGENT_AGE <= 79, and
-URGENT_AGE = 64 leaves 15 cycles of margin. The same values hold up to
+With BANK_LIMIT = 4 and QUEUE_DEPTH = 24 this gives URGENT_AGE <= 111, and
+URGENT_AGE = 64 leaves 47 cycles of margin. The same values hold up to
 QUEUE_DEPTH = 35. A BANK_LIMIT of 5 would need URGENT_AGE <= 2, which gives up
 the row-hit ordering. Cycles in which the partition is paused are not counted.
 

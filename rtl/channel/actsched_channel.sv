@@ -1,5 +1,5 @@
 module actsched_channel #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -117,15 +117,20 @@ module reorder_queue
 
   logic [QUEUE_DEPTH-1:0]                  result_match;
   logic [QUEUE_DEPTH-1:0]                  result_block;
+  logic [QUEUE_DEPTH-1:0]                  slotted;
+  logic [QUEUE_DEPTH-1:0]                  slot_free_for;
   logic [QUEUE_DEPTH-1:0]                  candidate;
-  logic [QUEUE_DEPTH-1:0]                  candidate_above;
+  logic [QUEUE_DEPTH-1:0]                  candidate_miss;
   logic [QUEUE_DEPTH-1:0]                  candidate_onehot;
   logic                                    candidate_valid;
   logic [ENTRY_BITS-1:0]                   candidate_index;
   logic [5:0]                              candidate_bank;
   logic [5:0]                              candidate_row_group;
-  logic [ENTRY_BITS-1:0]                   relookup_last;
-  logic                                    relookup_taken;
+  logic [QUEUE_DEPTH-1:0]                  relookup_grant;
+  logic                                    column_freeing;
+  logic [7:0]                              slot_valid;
+  logic [7:0]                              slot_clear;
+  logic [7:0]                              slot_taken;
 
   assign event_column = event_read | event_write;
   assign kill = relookup_all | relookup_blocked;
@@ -196,26 +201,56 @@ module reorder_queue
     end
   end
 
-  // re-lookup, one candidate a cycle in rotating order
-  // An entry freed in this cycle is left out, because its slot may be allocated at the same edge and
-  // would then take the stale result.
-  assign candidate = valid & ~freeing & pending & ~inflight;
+  // Re-lookup slots, one for each macro, presented from registers until the macro grants them. One
+  // pending entry a cycle moves into the empty slot of its macro, misses before hits.
+  assign column_freeing = (freeing != '0);
+
+  for (genvar m = 0; m < 8; m++) begin : g_slot
+    logic [ENTRY_BITS-1:0] slot_entry;
+    logic [2:0]            slot_bank_low;
+    logic [5:0]            slot_row_group;
+    logic                  slot_load;
+
+    // a slot whose entry takes its column command now is dropped, so that no stale result reaches the
+    // next request allocated to that entry
+    assign slot_clear[m] = slot_valid[m] & column_freeing & (slot_entry == grant_index);
+    assign slot_taken[m] = slot_valid[m] & !slot_clear[m] & relookup_granted[m];
+    assign slot_load = candidate_valid && candidate_bank[5:3] == 3'(m);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_valid[m] <= 1'b0;
+      end else begin
+        slot_valid[m] <= slot_load | (slot_valid[m] & !slot_clear[m] & !slot_taken[m]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (slot_load) begin
+        slot_entry <= candidate_index;
+        slot_bank_low <= candidate_bank[2:0];
+        slot_row_group <= candidate_row_group;
+      end
+    end
+
+    assign relookup_valid[m] = slot_valid[m] & !slot_clear[m];
+    assign relookup_entry[m] = slot_entry;
+    assign relookup_bank_low[m] = slot_bank_low;
+    assign relookup_row_group[m] = slot_row_group;
+  end
+
+  assign candidate = valid & ~freeing & pending & ~inflight & ~slotted & slot_free_for;
+  assign candidate_miss = candidate & ~hit;
 
   always_comb begin
-    logic taken_above;
+    logic [QUEUE_DEPTH-1:0] source;
     logic taken;
-    logic [QUEUE_DEPTH-1:0] first_above;
-    logic [QUEUE_DEPTH-1:0] first;
-    taken_above = 1'b0;
+    source = (candidate_miss != '0) ? candidate_miss : candidate;
     taken = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      candidate_above[i] = candidate[i] && ENTRY_BITS'(i) > relookup_last;
-      first_above[i] = candidate_above[i] & !taken_above;
-      first[i] = candidate[i] & !taken;
-      taken_above = taken_above | candidate_above[i];
-      taken = taken | candidate[i];
+      candidate_onehot[i] = source[i] & !taken;
+      taken = taken | source[i];
     end
-    candidate_onehot = taken_above ? first_above : first;
     candidate_valid = taken;
   end
 
@@ -227,23 +262,6 @@ module reorder_queue
       candidate_index = candidate_index | ({ENTRY_BITS{candidate_onehot[i]}} & ENTRY_BITS'(i));
       candidate_bank = candidate_bank | ({6{candidate_onehot[i]}} & entry_bank[i]);
       candidate_row_group = candidate_row_group | ({6{candidate_onehot[i]}} & row_group[i]);
-    end
-  end
-
-  for (genvar m = 0; m < 8; m++) begin : g_relookup
-    assign relookup_valid[m] = candidate_valid && candidate_bank[5:3] == 3'(m);
-    assign relookup_entry[m] = candidate_index;
-    assign relookup_bank_low[m] = candidate_bank[2:0];
-    assign relookup_row_group[m] = candidate_row_group;
-  end
-
-  assign relookup_taken = ((relookup_granted & relookup_valid) != 8'd0);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      relookup_last <= '0;
-    end else if (candidate_valid) begin
-      relookup_last <= candidate_index;
     end
   end
 
@@ -311,6 +329,7 @@ module reorder_queue
     logic                  blocked_q;
     logic                  pending_q;
     logic                  inflight_q;
+    logic                  slotted_q;
     logic [AGE_BITS-1:0]   age_q;
     logic                  depends_q;
     logic [ENTRY_BITS-1:0] dependency_q;
@@ -334,6 +353,7 @@ module reorder_queue
     logic                  blocked_next;
     logic                  pending_next;
     logic                  inflight_next;
+    logic                  slotted_next;
     logic [AGE_BITS-1:0]   age_next;
     logic                  depends_next;
     logic                  activate_kind;
@@ -393,6 +413,10 @@ module reorder_queue
       .count_next      (count_next)
     );
 
+    // re-lookup slot of this entry's macro
+    assign slot_free_for[i] = !slot_valid[payload_bank[5:3]];
+    assign relookup_grant[i] = slotted_q & slot_taken[payload_bank[5:3]];
+
     // next state
     assign broadcast_event = broadcast_valid && payload_bank == broadcast_bank && payload_row[15:10] == broadcast_row_group;
     assign result_accept = result_match[i] & inflight_q;
@@ -420,7 +444,8 @@ module reorder_queue
         depends_next = 1'b0;
       end
       pending_next = (pending_q & !result_accept) | (relookup_all & !activated_next) | (relookup_blocked & blocked_next);
-      inflight_next = !kill & ((inflight_q & !result_match[i]) | (candidate_onehot[i] & relookup_taken));
+      inflight_next = !kill & ((inflight_q & !result_match[i]) | relookup_grant[i]);
+      slotted_next = candidate_onehot[i] | (slotted_q & !relookup_grant[i] & !freeing[i]);
       if (loading) begin
         valid_next = 1'b1;
         hit_next = head_hit;
@@ -428,6 +453,7 @@ module reorder_queue
         blocked_next = 1'b0;
         pending_next = 1'b1;
         inflight_next = lookup_granted & !kill;
+        slotted_next = 1'b0;
         age_next = AGE_BITS'(1);
         depends_next = head_depends;
       end
@@ -448,10 +474,12 @@ module reorder_queue
       if (reset) begin
         valid_q <= 1'b0;
         inflight_q <= 1'b0;
+        slotted_q <= 1'b0;
         eligible_q <= 1'b0;
       end else begin
         valid_q <= valid_next;
         inflight_q <= inflight_next;
+        slotted_q <= slotted_next;
         eligible_q <= eligible_next;
       end
     end
@@ -479,6 +507,7 @@ module reorder_queue
     assign blocked[i] = blocked_q;
     assign pending[i] = pending_q;
     assign inflight[i] = inflight_q;
+    assign slotted[i] = slotted_q;
     assign aged[i] = (age_q == AGE_BITS'(URGENT_AGE));
     assign tail[i] = tail_q;
     assign entry_hit[i] = hit_q;

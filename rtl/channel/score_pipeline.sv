@@ -33,9 +33,9 @@ module score_pipeline #(
   input  logic                  clearing,
   input  logic [6:0]            clear_word,
   input  logic [3:0]            epoch,
-  input  logic [3:0]            rate,
-  input  logic [3:0]            dead_age,
+  input  logic [7:0][3:0]       shift_by_stamp,
   input  logic [7:0][12:0]      limit_by_stamp,
+  input  logic [11:0]           threshold_less,
 
   output logic                  result_valid,
   output logic [ENTRY_BITS-1:0] result_entry,
@@ -44,7 +44,7 @@ module score_pipeline #(
   output logic                  update_done,
   output logic [6:0]            update_done_word,
   output logic [1:0]            update_done_lane,
-  output logic [11:0]           update_count
+  output logic                  update_blocked
 );
 
   logic                  sweep_first;
@@ -89,6 +89,7 @@ module score_pipeline #(
   logic [63:0]           s2_data;
 
   logic [3:0][11:0]      decayed;
+  logic [3:0][11:0]      incremented;
   logic [3:0][11:0]      new_count;
   logic [3:0]            lane_update;
   logic [3:0]            lane_write;
@@ -112,7 +113,7 @@ module score_pipeline #(
   assign lookup_open = lookup_enable & ~update_request & ~sweep_first;
   assign lookup_granted = lookup_request & lookup_open & ~lookup_clash;
   assign relookup_granted = relookup_request & lookup_open & ~lookup_request & ~s2_modify;
-  assign sweep_granted = sweep_request & ~update_request & ~sweep_clash & (sweep_overdue | ~(lookup_granted | relookup_granted));
+  assign sweep_granted = sweep_request & ~update_request & ~sweep_clash & (sweep_overdue | ~(lookup_granted | (relookup_request & lookup_enable)));
   assign read_enable = update_request | lookup_granted | relookup_granted | sweep_granted;
 
   always_comb begin
@@ -234,17 +235,10 @@ module score_pipeline #(
   assign s2_modify = s2_update | s2_sweep;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
-    score_decay u_decay (
-      .stored       (s2_data[16*i+4 +: 12]),
-      .stamp        (s2_data[16*i +: 3]),
-      .epoch        (epoch[2:0]),
-      .rate         (rate),
-      .dead_age     (dead_age),
-      .count        (decayed[i])
-    );
-
+    assign decayed[i] = s2_data[16*i+4 +: 12] >> shift_by_stamp[s2_data[16*i +: 3]];
+    assign incremented[i] = (decayed[i] == 12'hfff) ? 12'hfff : decayed[i] + 12'd1;
     assign lane_update[i] = s2_update & (s2_lane == 2'(i));
-    assign new_count[i] = lane_update[i] ? update_count : decayed[i];
+    assign new_count[i] = lane_update[i] ? incremented[i] : decayed[i];
     assign lane_write[i] = s2_sweep | lane_update[i] | (s2_update & s2_absorb);
     assign post_word[16*i +: 16] = lane_write[i] ? {new_count[i], epoch} : s2_data[16*i +: 16];
     assign write_mask[16*i +: 16] = {16{lane_write[i] | clearing}};
@@ -255,11 +249,11 @@ module score_pipeline #(
   assign write_word = clearing ? clear_word : s2_word;
   assign write_data = clearing ? 64'd0 : post_word;
 
-  // update result for the broadcast
+  // update result for the broadcast, count + 1 >= threshold taken as count >= threshold - 1
   assign update_done = s2_update;
   assign update_done_word = s2_word;
   assign update_done_lane = s2_lane;
-  assign update_count = (decayed[s2_lane] == 12'hfff) ? 12'hfff : decayed[s2_lane] + 12'd1;
+  assign update_blocked = s2_update & (decayed[s2_lane] >= threshold_less);
   assign sweep_busy = s1_sweep | s2_sweep;
 
 endmodule

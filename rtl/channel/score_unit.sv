@@ -56,8 +56,7 @@ module score_unit #(
   logic              kill;
   logic              lookup_enable;
   logic [6:0]        clear_word;
-  logic [3:0]        rate_used;
-  logic [3:0]        dead_age;
+  logic [7:0][3:0]   shift_by_stamp;
   logic [7:0][12:0]  limit_by_stamp;
 
   logic [7:0]        sweep_request;
@@ -74,12 +73,12 @@ module score_unit #(
   logic [7:0]        update_done;
   logic [7:0][6:0]   update_done_word;
   logic [7:0][1:0]   update_done_lane;
-  logic [7:0][11:0]  update_count;
+  logic [7:0]        update_blocked;
+  logic [11:0]       threshold_less;
 
   logic [2:0]        done_macro;
   logic [6:0]        done_word;
   logic [1:0]        done_lane;
-  logic [11:0]       done_count;
 
   score_control u_control (
     .clk              (clk),
@@ -121,8 +120,7 @@ module score_unit #(
     .epoch_step     (epoch_step),
     .build_start    (build_start),
     .building       (building),
-    .rate_used      (rate_used),
-    .dead_age       (dead_age),
+    .shift_by_stamp (shift_by_stamp),
     .limit_by_stamp (limit_by_stamp)
   );
 
@@ -142,6 +140,7 @@ module score_unit #(
   );
 
   assign sweep_idle = sweep_done & (sweep_busy == 8'd0);
+  assign threshold_less = threshold - 12'd1;
 
   // one read and one write port for each macro
   for (genvar m = 0; m < 8; m++) begin : g_macro
@@ -178,8 +177,7 @@ module score_unit #(
       .clearing         (clearing),
       .clear_word       (clear_word),
       .epoch            (epoch_used),
-      .rate             (rate_used),
-      .dead_age         (dead_age),
+      .shift_by_stamp   (shift_by_stamp),
       .limit_by_stamp   (limit_by_stamp),
       .result_valid     (result_valid[m]),
       .result_entry     (result_entry[m]),
@@ -187,7 +185,8 @@ module score_unit #(
       .update_done      (update_done[m]),
       .update_done_word (update_done_word[m]),
       .update_done_lane (update_done_lane[m]),
-      .update_count     (update_count[m])
+      .threshold_less   (threshold_less),
+      .update_blocked   (update_blocked[m])
     );
   end
 
@@ -198,12 +197,10 @@ module score_unit #(
     done_macro = 3'd0;
     done_word = 7'd0;
     done_lane = 2'd0;
-    done_count = 12'd0;
     for (int m = 0; m < 8; m++) begin
       done_macro = done_macro | ({3{update_done[m]}} & 3'(m));
       done_word = done_word | ({7{update_done[m]}} & update_done_word[m]);
       done_lane = done_lane | ({2{update_done[m]}} & update_done_lane[m]);
-      done_count = done_count | ({12{update_done[m]}} & update_count[m]);
     end
   end
 
@@ -218,7 +215,7 @@ module score_unit #(
   always_ff @(posedge clk) begin
     broadcast_bank <= {done_macro, done_word[6:4]};
     broadcast_row_group <= {done_word[3:0], done_lane};
-    broadcast_blocked <= (done_count >= threshold);
+    broadcast_blocked <= (update_blocked != 8'd0);
   end
 
 endmodule
