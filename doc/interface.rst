@@ -66,9 +66,17 @@ scan_in                in         8      scan chain inputs
 scan_out               out        8      scan chain outputs
 =====================  =========  =====  ==========================================
 
-Every input is registered at the partition boundary and every output comes
-straight from a register. req_valid and req_ready form the same handshake as a
-fabric port.
+Every input is registered at the partition boundary except scan_en and
+test_mode, which are static in each mode, and every output comes straight
+from a register. scan_in and scan_out are connected to the chains by the
+flow. In the RTL scan_in is unused and scan_out is 0. req_data and
+cfg_in_data may be unknown while their valid is low.
+
+req_valid and req_ready form the same handshake as a fabric port. The
+partition input holds two requests. req_ready is high in a cycle when fewer
+than two requests wait in the input at its start, so one request can be
+accepted behind a head request that cannot yet be allocated (see
+Scheduling). Requests leave the input in their order of arrival.
 
 Fabric word
 -----------
@@ -83,7 +91,7 @@ Bits       Field        Meaning
 95         kind         0
 94         write        1 for a write, 0 for a read
 93:78      tag          returned in the issue notice of the request
-77:38      reserved     ignored
+77:38      reserved     ignored, not stored
 37:0       address      byte address A[37:0] of a 64-byte line
 =========  ===========  ================================================
 
@@ -107,9 +115,9 @@ decay rate       3:0     1      1 to 15       in each partition, by the ring
 window length    15:0    1024   256 to 65535  at the top
 ===============  ======  =====  ============  ===============================
 
-A packet with an illegal value or an unused register code is dropped and has
-no effect. Bits of the value above the register's width are ignored before the
-legality check.
+A packet with an illegal value or an unused register code is dropped at the
+top, has no effect and holds nothing. Bits of the value above the register's
+width are ignored before the legality check.
 
 Address map
 -----------
@@ -173,31 +181,40 @@ Configuration ring
 The ring carries threshold and decay-rate writes as packets of two flits on
 consecutive cycles.
 
-=======  =====================================================
-Flit     Bits
-=======  =====================================================
-first    bit 7 = 1 (start), bits 6:5 = 0, bit 4 = register (0 threshold,
-         1 decay rate), bits 3:0 = value[11:8]
-second   value[7:0]
-=======  =====================================================
+========  ==============================  ==============================
+Flit      Threshold                       Decay rate
+========  ==============================  ==============================
+first     {1, 00, 0, value[11:8]}         {1, 00, 1, 0000}
+second    value[7:0]                      {0000, rate[3:0]}
+========  ==============================  ==============================
 
-The ring runs top, u_channel0, u_channel1, u_channel2, u_channel3,
-u_channel7, u_channel6, u_channel5, u_channel4, top. Each partition forwards
-every flit unchanged two cycles after it arrives (input and output registers)
-and writes its register at the edge after it has registered the second flit. A
-valid flit without the start bit, received when a first flit is expected, is
-forwarded and otherwise ignored. The top drops returning packets.
+Bit 7 of the first flit is the start bit, and bit 4 selects the register. The
+ring runs top, u_channel0, u_channel1, u_channel2, u_channel3, u_channel7,
+u_channel6, u_channel5, u_channel4, top. Each partition forwards every flit
+unchanged two cycles after it arrives (input and output registers). A
+partition whose cfg_in_valid carries the second flit in cycle s writes its
+register at edge s+1. The partition drops these packets without effect:
 
-Only one ring packet is in flight at a time. A word that follows a
-threshold or decay-rate packet on the same fabric port, of either kind, is
-held at the steering until the second flit of that packet has returned to the
-top, so no request can overtake the write in any partition. Words on the other
-port go on, except a second ring packet, which waits for the first to return.
-When both ports offer a configuration packet in one cycle they are taken in
-turn. A window-length packet is applied at the top at once and holds nothing.
-A new window length applies at once, and a window that has already run longer
-than the new length ends at the next edge. The epoch advances by one every
-window-length cycles.
+- a start flit with bits 6:5 other than 00, with the flit that follows it
+- a packet whose second flit does not arrive in the next cycle
+- a packet with a value of 0
+
+A valid flit without the start bit, received when a first flit is expected,
+is forwarded and otherwise ignored.
+
+At the top, the decoder takes at most one configuration packet a cycle from
+the fabric ports. When both ports offer one it takes them in turn, port 0
+first after reset. Only one ring packet is in flight at a time. Once a
+threshold or decay-rate packet is taken from a port, every later word on that
+port waits, window-length packets and dropped packets too, until the
+packet's second flit has returned to the top. No request can therefore
+overtake the write in any partition. Words on the other port go on, except a
+second ring packet, which waits for the first to return. The top drops
+returning packets.
+
+A window-length packet holds nothing and applies at once. A window that has
+already run longer than the new length ends at the next edge. The epoch
+advances by one every window-length cycles and wraps from 15 to 0.
 
 DDR5 timing
 -----------
@@ -227,30 +244,34 @@ RD to WR                        sub-ch.   3       CL + BL/2 + 2 - CWL nCK
 tFAW allows a fifth ACT in a sub-channel only 8 or more cycles after the ACT
 four before it. A RD or WR needs its bank open on its row. An ACT needs its bank
 closed. The two sub-channels are independent apart from sharing the command
-port. Refresh is issued outside the partition during a pause.
+port. While tRRD_S is 2 cycles tFAW cannot bind, but the partition enforces
+it. Refresh is issued outside the partition during a pause.
 
 Scheduling
 ----------
 
-A request is allocated a queue entry when it leaves the partition's input
-register. A bank holds at most BANK_LIMIT = 4 allocated requests, and a
-request to a full bank, or any request while the queue is full, waits in the
-input register with req_ready low.
+A request is allocated a queue entry at the edge at which it leaves the
+partition input. A bank holds at most BANK_LIMIT = 4 allocated requests. A
+request to a full bank, or any request while the queue is full, waits at the
+head of the input, and one more request can be accepted behind it.
 
 The score of a row group is the decayed count held in the score memory. At
 epoch E a lane with count C and stamp S has the value C >> (rate x ((E - S)
 mod 16)), and 0 once that shift reaches 12. Every ACT adds one to the value of
 its row group (saturating at 4095) and stamps it with E. A row group is over
-budget when its value is at least the threshold. An ACT is never issued to a row
-group that is over budget. RD and WR to an open row are issued whatever the
-budget.
+budget when its value is at least the threshold. An ACT is never issued to a
+row group that is over budget. RD and WR to an open row are issued whatever
+the budget. A new request may not activate before its own lookup has
+completed.
 
-A request is urgent when it has been allocated for URGENT_AGE = 64 cycles or
-more and it is neither over budget nor waiting for its lookup. Among
-eligible commands the oldest urgent request is served first, then the oldest
-row hit, then the oldest of the rest. While a bank has an urgent request that
-misses the open row, younger row hits to that bank wait, and the urgent
-request's PRE is held only by older hits.
+A request allocated at edge a is urgent for every pick at edge a+64 or later
+(URGENT_AGE = 64), while it is neither over budget nor waiting for a lookup.
+Among eligible commands the oldest urgent request is served first, then the
+oldest row hit, then the oldest of the rest. The PRE of a request that is not
+urgent waits while any queued request hits the open row of its bank. While a
+bank has an urgent request that misses the open row, younger row hits to that
+bank wait, and the urgent request's PRE is held only by older hits. These hold
+rules are applied to the queue as it was one cycle before the pick.
 
 Requests to the same address keep their order of arrival at the partition
 port. Requests to one address from one fabric port keep that port's order.
@@ -261,79 +282,106 @@ No request that is never over budget while queued waits more than 512 cycles
 from allocation to its RD or WR, not counting cycles in which the partition is
 paused.
 
-Decay-rate change
------------------
+Configuration changes
+---------------------
+
+A threshold write applies at the edge at which the partition writes it.
+Every queued request is then looked up again before it may activate,
+including those whose lookup is in flight and those whose row is open from
+their own ACT, since that row may be closed again before the column command.
 
 A decay-rate write does not change the value of any row group at the current
-epoch. The partition first sweeps all 128 words of each score memory at the
-old rate, rewriting each lane decayed to the current epoch with that epoch as
-its stamp. Its epoch is held at its value during the sweep, and an epoch
-change that arrives meanwhile takes effect when the sweep ends, at which point
-the new rate is applied. Scheduling, lookups and updates go on at the old rate
-during the sweep. After the rate is applied every request that has not issued
-its ACT is looked up again.
-
-A threshold write applies at once. Every request that has not issued its ACT
-is then looked up again before it may activate, including those whose lookup
-is in flight.
+epoch. The partition first rewrites every score word at the old rate,
+decayed to the current epoch and stamped with it, while scheduling, lookups
+and updates go on at the old rate. Its epoch is held from the write until the
+new rate applies, and epoch changes that arrive meanwhile take effect
+afterwards, one a cycle. When the new rate applies, requests are looked up
+again as after a threshold write. A decay-rate write during the clearing after
+reset applies at once.
 
 Pause
 -----
 
 cmd_pause asks the partition to stop and close every bank, so that refresh or
-other maintenance can run outside it. After cmd_pause is registered high the
-partition issues no further ACT, RD or WR, waits until every bank may be
-precharged, issues PREA to sub-channel 0 and then to sub-channel 1, waits tRP,
-and raises cmd_paused. No command is issued while cmd_paused is high. The
-partition lowers cmd_paused two cycles after cmd_pause is sampled low and then
-resumes with every bank closed. Requests are accepted during a pause while
-there is room. The outside logic must keep cmd_pause high until its own
-commands are finished and their timing (tRFC included) has elapsed.
+other maintenance can run outside it. With cmd_pause sampled high in cycle p:
+
+- No ACT, RD or WR is picked after edge p. One picked at edge p is valid in
+  cycle p+2.
+- PREA to sub-channel 0 is valid in cycle p+4 if every bank allows a
+  precharge by then, and otherwise as soon as they all do. PREA to
+  sub-channel 1 follows in the next cycle.
+- cmd_paused rises tRP (14 cycles) after the second PREA, in cycle p+19 at
+  the earliest.
+
+No command is valid while cmd_paused is high. With cmd_pause sampled low in
+cycle q while cmd_paused is high, cmd_paused is low from cycle q+2, and
+commands may be valid again from cycle q+4, with every bank closed.
+
+If cmd_pause falls before the first PREA, the pause is dropped and scheduling
+goes on. If it falls after the PREAs, the sequence runs to its end (both
+PREAs and tRP) without raising cmd_paused, and scheduling then resumes with
+every bank closed. A pause requested during the reset sequence starts when
+that sequence ends. Requests are accepted during a pause while there is room.
+The outside logic must keep cmd_pause high until its own commands are
+finished and their timing (tRFC included) has elapsed.
 
 Reset
 -----
 
-rst_n must be held low for at least 16 cycles of clk. The top brings it
-through a two-stage synchronizer and one spine register, and each partition
-registers it once more. While a level's reset is asserted, no ready, command
-valid, notice valid, ring valid or cmd_paused is high at that level's ports.
-Commands already in flight may leave a partition for up to four cycles after
-rst_n falls at the top, because of that pipeline.
+rst_n must be held low for at least 16 cycles of clk, with clk running. While
+a level's reset is asserted, no ready, command valid, notice valid, ring valid
+or cmd_paused is high at that level's ports, and the notice tags at the top
+are 0.
 
-After its reset ends a partition clears its score memories, writing zero to
-all 128 words of the eight memories in 128 cycles. During the clearing it
-issues PREA to sub-channel 0 and then to sub-channel 1, 48 cycles after its
-reset ends, because the DRAM may still have rows open from before the reset.
-req_ready rises when the clearing is done and tRP has elapsed since the
-second PREA, 130 cycles after the partition's reset ends. The epoch seen by
-the partition restarts at 0. Scan shift also leaves the memories with arbitrary
-contents, so a reset must follow it.
+At a partition, with rst_n sampled low in cycle k, every output is low from
+cycle k+2. With r the first cycle in which rst_n is sampled high again:
+
+- PREA to sub-channel 0 is valid in cycle r+48 and PREA to sub-channel 1 in
+  cycle r+49, because the DRAM may still have rows open from before the reset.
+- The score memories are cleared to zero, which takes 128 cycles.
+- req_ready is high from cycle r+130.
+- The partition's epoch restarts at 0, and the threshold and the decay rate
+  take their reset values.
+
+At the top, rst_n passes through a two-stage synchronizer and one spine
+register, which resets the top's own logic and drives rst_n of every
+partition. With rst_n sampled low at the top port in cycle k, the top's own
+outputs are low from cycle k+4 and the command ports from cycle k+5. With r
+the first cycle in which the top samples rst_n high, fab0_ready and fab1_ready
+rise at the fourth edge after rst_n rises and are high from cycle r+4. Every
+partition then has its own r at r+3, so both PREAs are valid on every command
+port in cycles r+51 and r+52, and the partitions take requests from cycle
+r+133. The synchronizer can add one cycle to each of these times.
+
+Scan shift leaves the score memories with arbitrary contents, so a reset must
+follow it.
 
 Latency
 -------
 
 With the handshake at a partition port in cycle 0 and no contention, the
-request's first command is valid in cycle 6. The requirement is cycle 7 at
-the latest.
+request's first command is valid in cycle 6, for a row hit as for a miss. The
+requirement is cycle 7 at the latest.
 
 The top adds its spine registers. Channel n sits in column n mod 4 of its
-row, and each column has its own number of spine registers, the same on the
-request, credit, notice and epoch paths.
+row, and each column has its own number of spine registers, the same each way
+on the request, credit, notice and epoch paths. The command and pause ports
+connect a partition to the top's ports without registers.
 
-======  ===============  =======================
-Column  Spine registers  Notice lag at the top
-======  ===============  =======================
-0       0                1
-1       1                2
-2       1                2
-3       2                3
-======  ===============  =======================
+======  ===============  =====================  ========================
+Column  Spine registers  Notice lag at the top  First command after the
+                                                fabric handshake
+======  ===============  =====================  ========================
+0       0                1                      cycle 9
+1       1                2                      cycle 10
+2       1                2                      cycle 10
+3       2                3                      cycle 11
+======  ===============  =====================  ========================
 
 The notice lag is the number of cycles from the partition's notice_valid to
-the same notice at the top port. A request accepted on a fabric port in cycle
-0 reaches its partition port after three cycles plus the spine registers of
-its column, so with no contention its first command is valid in cycle 9, 10,
-10 or 11 for columns 0 to 3.
-
-fab0_ready and fab1_ready rise at the fourth edge after rst_n rises at the
-port.
+the same notice at the top port, one more than the spine registers. A request
+accepted on a fabric port in cycle 0 reaches its partition port after three
+cycles plus the spine registers of its column, so with no contention its
+first command is valid in cycle 3 + spine registers + 6. The credit loop of a
+column-3 channel is 6 cycles and its request buffer holds 8, so every channel
+can take a request in every cycle.

@@ -74,25 +74,26 @@ Reset length
 The minimum length of rst_n is 16 cycles of clk. The reset takes at most four
 edges to reach every partition register (two synchronizer stages, the spine
 register and the partition register), and one more for an edge lost to
-metastability. The deepest pipeline that must be cleared is the partition's
-request path, six stages from the input register to the command register,
-and the spine adds at most two registers each way. Sixteen cycles cover all of
-them with six to spare. In shift mode the reset is not used, and a reset of
+metastability. The spine register resets the top's own logic and drives
+rst_n of every partition. The deepest pipeline that must be cleared is the
+partition's request path, six stages from the input register to the command
+register, and the spine adds at most two registers each way. Sixteen cycles
+cover all of them with six to spare. In shift mode the reset is not used, and a reset of
 the minimum length must follow a shift before functional operation.
 
 Time from reset to ready
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 When a partition's reset ends it clears all 128 words of its eight score
-memories in parallel, which takes 128 cycles, and issues PREA to both
-sub-channels 48 cycles after its reset ends. The 48 cycles exceed the longest
-time after which a bank may be precharged (WR to PRE, 41 cycles), counted from
-the last command before reset, since that command left at least 16 cycles
-before the partition's reset ended. req_ready rises 130 cycles after the
-partition's reset ends, when the clearing is done and tRP has elapsed since
-the second PREA. At the top, fab0_ready and fab1_ready rise a few cycles after
-the synchronized reset ends, and requests for a partition that is still
-clearing wait in its request buffer.
+memories in parallel, one word a cycle, and issues PREA to both sub-channels
+during the clearing. The times at the ports are given in the interface
+chapter (Reset). The first PREA comes more than 41 cycles (WR to PRE, the
+longest wait before a bank may be precharged) after the last command that can
+leave before the reset, because that command leaves within two cycles of the
+reset reaching the partition and the reset lasts at least 16 cycles.
+req_ready rises once the clearing is done and tRP has elapsed since the second
+PREA. The fabric ports are ready long before that, and requests for a
+partition that is still clearing wait in its request buffer.
 
 Top level
 ---------
@@ -112,25 +113,34 @@ notice merge           each partition's notice registered in the spine, eight la
 test and clocking      clock mux, reset synchronizer, scan stitching
 =====================  =================================================================
 
+Request data and ring data move through the top without reset and may be
+unknown while their valid is low. Clock gates hold
+the skid buffer entries, the steering outputs, the request buffer entries,
+the spine data registers and the notice tags, with scan_en as their test
+enable.
+
 Request buffer depth
 ~~~~~~~~~~~~~~~~~~~~
 
 A channel can take one request per cycle only if its credits cover the credit
-loop. For an east partition (column 3) the loop is the credit counter update,
-two spine registers out, the buffer write, the partition's acceptance, and two
-spine registers back, about seven cycles. Eight entries per channel therefore
-keep every channel at one request per cycle, where four would give about 4/7.
-Spine registers are placed one per 150 um of spine, which gives 0, 1, 1 and 2
-registers each way for the four columns of a row.
+loop. Spine registers are placed one per 150 um of spine, which gives 0, 1, 1
+and 2 registers each way for the four columns of a row (channel n sits in
+column n mod 4), the same on the request, credit, notice and epoch paths. For
+an east partition (column 3) the loop is the credit counter update, two spine
+registers out, the buffer write, the partition's acceptance and two spine
+registers back, 6 cycles. Eight entries per channel therefore keep every
+channel at one request per cycle with two to spare, where four would give
+4/6.
 
 Configuration order
 ~~~~~~~~~~~~~~~~~~~
 
 A threshold or decay-rate packet travels round the ring (about 20 cycles)
-while requests can reach an early partition in fewer cycles. A request that
-follows such a packet on the same fabric port is therefore held at the
-steering until the packet returns, so no request overtakes a configuration
-write in any partition. A decay rate of 0 is illegal and the window length has
+while requests can reach an early partition in fewer cycles. The fabric port
+that carried such a packet is therefore held until the packet has returned to
+the top, so no request overtakes a configuration write in any partition. The
+rules seen at the ports are given in the interface chapter (Configuration
+ring). A decay rate of 0 is illegal and the window length has
 a maximum of 65535 cycles, so every count decays and every throttle ends.
 
 Back-pressure
@@ -141,7 +151,8 @@ The fabric ports are in order. When over-budget requests fill a bank
 out, and each fabric port stalls as soon as its head request is for that
 channel, until decay releases the throttled requests. This is the intended
 back-pressure of the throttle on in-order ports. The hammer runs of the
-benches measure how long ordinary traffic to other channels is held.
+benches measure how long ordinary traffic to other channels is held (see
+Results).
 
 Partition
 ---------
@@ -149,7 +160,7 @@ Partition
 ============== =========================================================================
 Unit           Function
 ============== =========================================================================
-request input  input register, field decode, bank occupancy check
+request input  input and hold registers, field decode, bank occupancy check
 reorder queue  QUEUE_DEPTH entries with request fields, age, row-hit, blocked,
                lookup-pending and same-address dependency bits
 timing tracker per bank open row and timers, per bank group and sub-channel spacing
@@ -175,58 +186,156 @@ n+5     command in the output register
 ======  ========================================================================
 
 With the handshake in cycle 0, cmd_valid is first high in cycle 6, one cycle
-inside the limit of seven.
+inside the limit of seven. A row hit takes as long as a miss, because a new
+entry is not picked before its lookup result is in the mask.
+
+req_ready is registered, so one more request can arrive after the head
+request has been found unable to leave. The input therefore has two
+registers, the input register and a hold register between it and the queue,
+which keeps the head request while it cannot leave.
 
 Score memory
 ~~~~~~~~~~~~
 
-The wrapper score_ram holds the kit's 1R1W macro fakeregfile_128x64 (128 words
-of 64 bits, separate read and write clocks, bit write mask). Macro m covers
-banks 8m to 8m+7. The word address is {bank[2:0], row_group[5:2]}, the lane is
-row_group[1:0], and a 16-bit lane holds {count[11:0], stamp[3:0]}. The macro
-returns X for a word read and written at the same edge, so the design
-forwards the written lane in that case and never uses the read data.
+The wrapper score_ram holds the kit's 1R1W macro fakeregfile_128x64 (128
+words of 64 bits, separate read and write clocks, bit write mask). Both clocks
+are clk, and in test mode the wrapper holds both enables low, so scan shift
+does not reach the array. Macro m covers banks 8m to 8m+7, which are two bank
+groups of one sub-channel. The word address is {bank[2:0], row_group[5:2]},
+the lane is row_group[1:0], and a 16-bit lane holds {count[11:0],
+stamp[3:0]}.
 
-Each ACT reads its word, decays the lane to the current epoch, adds one and
-writes that lane alone with the current stamp. A read of a word whose write
-is still in flight takes the in-flight lane. Each update broadcasts its bank,
-row group and new blocked state to the queue, and every entry of that row
-group takes it. Two ACTs to one row group are at least tRAS + tRP = 42 cycles
-apart, since a row group belongs to one bank, so the broadcast latency is not
-critical. The forwarding is.
+The kit's behavioural model of the macro has the wrong ports, so the project
+keeps its own simulation model in rtl/macros.
 
-After an epoch change every blocked entry is looked up again, because decay
-can only lower a value. After a threshold write every entry that has not
-issued its ACT is looked up again, including lookups in flight. The read port
-of each macro serves, in order of priority, the update, an overdue sweep, a
-new lookup, a re-lookup and the sweep.
+=========  =========  =====  =============================================
+Pin        Direction  Width  Function
+=========  =========  =====  =============================================
+rclk       in         1      read clock
+wclk       in         1      write clock
+ren_in     in         1      read enable, active high
+wen_in     in         1      write enable, active high
+raddr_in   in         7      read word
+waddr_in   in         7      write word
+wdata_in   in         64     write data
+wmask_in   in         64     write mask, a 1 writes that bit
+rdata_out  out        64     read data, held while ren_in is low
+=========  =========  =====  =============================================
 
-A stamp has four bits, so a lane untouched for 16 epochs would alias. The sweep
-rewrites every word decayed to the current epoch at least once every eight
-epochs, and a sweep write never overwrites a lane that an update wrote after
-the sweep's read. The window length is at least 256 cycles, so eight epochs
-give at least 2,048 cycles for 128 reads.
+A read of the word that is written at the same edge returns X in every bit.
+The design never makes such a read.
 
-A decay-rate write is applied only after a sweep of all words at the old rate
-with the partition's epoch held, so that every lane carries the current epoch
-as its stamp when the rate changes. The value of a row group at the current
-epoch is the same under both rates, and the result does not depend on when
-the sweep last ran.
+Lookup and update
+~~~~~~~~~~~~~~~~~
+
+The score unit works at its own epoch, the epoch used, which steps by one a
+cycle toward the epoch at the port. The epoch used is held during the
+clearing after reset, while the limit table is rebuilt, and from a decay-rate
+write until the new rate applies.
+
+A new entry's lookup reads its word at edge n+1, selects and forwards its
+lane at n+2 and compares at n+3. The compare uses a limit table with one
+value per stamp: count >> shift reaches the threshold exactly when count
+reaches the limit of the lane's stamp. The shift table holds min(rate x age,
+12) for each stamp, where the age is the epoch used minus the stamp. Both
+tables are indexed by stamp[2:0] (see the sweep below). The limit table is
+rebuilt one stamp a cycle, in eight cycles, after a threshold write and
+after a new decay rate is applied.
+
+Each ACT reads its word, decays every lane to the epoch used, adds one to its
+own lane (saturating at 4095) and writes that lane alone, stamped with the
+epoch used, through the write mask. An ACT valid on cmd_valid in cycle U is
+read at edge U and written at edge U+2, and its bank, row group and new
+blocked state are broadcast to the queue in cycle U+3. Every entry of that row
+group takes the broadcast, including entries whose lookup is in flight, and
+every lookup result from cycle U+3 on includes the update. Two ACTs to one
+row group are at least tRAS + tRP = 42 cycles apart, because a row group
+belongs to one bank, so the broadcast latency is not critical.
+
+The read port of each macro serves, in order of priority, the update of an
+ACT, an overdue sweep, a new lookup, a re-lookup and a sweep. A read at edge t
+of a word that is written at edge t+1 takes the written word, which is
+forwarded from the write stage. A read and a write of one word at the same
+edge are prevented rather than forwarded:
+
+- A new lookup of the word written at that edge is refused, and its entry is
+  allocated lookup-pending.
+- A re-lookup is refused at every edge at which its macro writes.
+- A sweep read of the word written at that edge is deferred.
+- An update that reads the word that a sweep writes at that edge cancels the
+  sweep's write and writes the whole word itself, every lane decayed and its
+  own lane incremented. This is the only case in which an update writes more
+  than one lane.
+
+A sweep therefore never overwrites a lane that an update wrote after the
+sweep's read.
+
+Re-lookup
+~~~~~~~~~
+
+Two pulses make queue entries lookup-pending, and a lookup-pending entry may
+not activate. relookup_blocked is high in the first cycle of each new epoch
+used and makes every blocked entry pending, because decay can only lower a
+value. It stays high a second cycle when a broadcast computed at the old epoch
+lands in that cycle, so an entry that the broadcast blocks is made pending as
+well. relookup_all is high in the cycle after a threshold write or the
+application of a new decay rate, and makes pending the entries named in the
+interface chapter (Configuration changes).
+
+If relookup_all or relookup_blocked is high in cycle X, the lookups granted in
+cycles X-2 and X-1 give no result and their entries stay pending, and no
+lookup is granted in cycle X. Every result computed under an old threshold,
+rate or epoch is discarded this way.
+
+A threshold write is applied at edge T. relookup_all is high in cycle T+1,
+and no new lookup is granted in cycles T+1 to T+8, while the limit table is
+rebuilt.
+
+Each macro has one re-lookup slot, a register that presents one pending entry
+until the macro grants its read. In each cycle one pending entry moves into
+the empty slot of its macro, misses before hits and then the lowest entry
+number first. Pending row hits are looked up too. A slot is emptied when its
+entry takes its column command.
+
+Epoch, sweep and decay-rate change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stamp has four bits, so a lane left untouched for 16 epochs would alias.
+The sweep reads a word, decays every lane to the epoch used and writes the
+whole word back. A pass over the 128 words of every memory starts each time
+the epoch used enters a multiple of 4, at the lowest priority. Two epochs
+later a pass that has not finished becomes overdue, and it then finishes in
+at most 256 cycles. This assumes a window of at least 256 cycles and at most
+four ACTs in eight cycles to one memory, which the ACT spacing of its two bank
+groups guarantees (tRRD_S is 2 cycles). Every lane's age therefore stays at or
+below 7, which is why the shift and limit tables use stamp[2:0]. An age
+misread from three bits could only be too small, which over-counts.
+
+A decay-rate write is applied only after a pass of all words at the old rate
+with the epoch used held, so that every lane carries the epoch used as its
+stamp when the rate changes. Lookups, updates and ACTs go on at the old rate
+during the pass. The rate pass runs at the lowest priority until an epoch
+change waits at the port, and then at the overdue priority. Once the pass ends
+the rate applies, relookup_all follows and new lookups pause for eight cycles
+for the rebuild, as after a threshold write. A decay-rate write during the
+clearing after reset applies without a pass, because every word is being
+cleared.
+
+The clearing writes zero to word w of every memory at edge r+1+w, where r is
+the first cycle in which the partition samples rst_n high. It starts with the
+epoch used at 0, the threshold at 4095 and the decay rate at 1.
 
 Pick
 ~~~~
 
-An entry is eligible for its next command (PRE, ACT, RD or WR) when the
-tracker allows it and no older entry holds the same address. An ACT also needs
-the entry to be neither blocked nor lookup-pending. A PRE is eligible only
-when no queued entry hits the open row, except for an urgent entry, whose PRE
-is held only by hits older than itself. While a bank has an urgent miss,
-younger hits to that bank are not eligible. An entry is urgent when its age is
-at least URGENT_AGE and it is neither blocked nor lookup-pending, so an
-over-budget request never closes a row that a younger request could use. The
-mask is registered, so in the pick cycle it is qualified by the previous
-pick's bank, bank group and sub-channel. Priority is urgent first, then row
-hits, then the rest, oldest first within each class.
+The eligibility rules and the priority order are given in the interface
+chapter (Scheduling). An entry is not urgent while it is blocked or
+lookup-pending, so an over-budget request never closes a row that a younger
+request could use. The eligibility mask is registered, so in the pick cycle
+it is qualified by the previous pick's bank, bank group and sub-channel. The
+row-hit hold rules are computed from the registered queue state, which is one
+cycle old at the pick. The pick and its age-matrix update take one cycle, so
+picks go back to back.
 
 Bank limit, urgent age and the wait bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,9 +356,9 @@ and tRP + tRCD for R:
 
 R and the older requests of bank b lose a pick only to older urgent entries,
 each of which needs at most three commands, so the command port adds at most
-3 (QUEUE_DEPTH - 1) cycles. tFAW delays each of the BANK_LIMIT activates by at
-most 8 cycles, and one threshold or decay-rate write during the wait adds at
-most QUEUE_DEPTH cycles of re-lookup. The bound is
+3 (QUEUE_DEPTH - 1) cycles. ACT spacing (tRRD and tFAW) delays each of the
+BANK_LIMIT activates by at most 8 cycles, and one threshold or decay-rate
+write during the wait adds at most QUEUE_DEPTH cycles of re-lookup. The bound is
 
     URGENT_AGE + 41 + 69 (BANK_LIMIT - 1) + 28 + 3 (QUEUE_DEPTH - 1)
     + 8 BANK_LIMIT + QUEUE_DEPTH <= 512.
@@ -314,7 +423,9 @@ Every register is a scan flop. Each partition has eight balanced chains of
 about 800 flops, each ending in a lockup latch. At the top, chain k (0 to 7)
 runs through chain k of u_channel0 to u_channel3 and chain 8+k through
 u_channel4 to u_channel7, with the top's own registers shared among the
-sixteen chains. No chain ends on a synchronizer's first stage.
+sixteen chains. No chain ends on a synchronizer's first stage. The chains
+are stitched by the flow. In the RTL a partition's scan_in is unused and its
+scan_out is tied to 0.
 
 Power grid and bumps
 --------------------
@@ -361,3 +472,24 @@ what it does not measure: scan shift through every chain, a four-state
 simulation after reset, flat timing of the whole cluster, clock insertion and
 skew, utilization, the SLVT share (at most 28% of cells), and IR at 1.25 times
 peak with the sum of both levels.
+
+Results
+-------
+
+The partition figures come from the partition bench at QUEUE_DEPTH = 24, run
+with ``signoff run signoff/channel.toml --only lock,design,bench`` at commit
+7944fe0. The cluster figures come from a run of the cluster bench on the RTL
+of about that commit, which was not recorded exactly.
+
+===============================================  ===========  ========
+Figure                                           Specified    Measured
+===============================================  ===========  ========
+partition issue rate, per mille                  1000         1000
+first command after partition handshake, cycle   7 at most    6
+partition reset to req_ready, cycles             130          130
+cmd_pause to cmd_paused, cycles                  19           19
+worst wait of a request never over budget        512 at most  278
+cluster issue rate, u_channel3 and u_channel7    1000         1000
+hammer, stall of its own fabric port, cycles                  141
+hammer, stall of the other fabric port, cycles                0
+===============================================  ===========  ========

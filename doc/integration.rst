@@ -1,0 +1,162 @@
+Integration notes
+=================
+
+The cluster (actsched_cluster) is one hard block with eight channel partitions
+inside. It takes requests and configuration packets on two fabric ports,
+issues DDR5 commands on eight command ports, one per channel, and returns an
+issue notice for every RD and WR. The processor places two clusters. Port
+formats and timing rules are given in the interface chapter, and this chapter
+adds what chip integration has to provide and can rely on.
+
+Clocks
+------
+
+clk is the core clock at 850 MHz. scan_clk is the scan shift clock at
+100 MHz, asynchronous to clk. A clock mux at the root of the block selects
+scan_clk while test_mode is high and clk otherwise, and it drives the whole
+tree, partitions included. The insertion from the clk port to any sink is
+held under 595 ps so that the block balances with the data path and the PHY
+blocks on the same clock, and the skew across the block is at most 100 ps.
+
+The input and output budgets outside the block are these.
+
+===========================  ==========  ===================================
+Ports                        Direction   Budget outside the block
+===========================  ==========  ===================================
+fab0_*, fab1_*               in and out  530 ps
+cmdN_valid, cmdN_data        out         590 ps
+cmdN_paused                  out         590 ps
+cmdN_pause                   in          590 ps
+notice_valid, notice_tag     out         470 ps
+scan_en, scan_in, scan_out   in and out  50% of the clk period in func,
+                                         30% of the scan_clk period in shift
+===========================  ==========  ===================================
+
+Reset
+-----
+
+rst_n is active low and asynchronous at the port. It must be held low for at
+least 16 cycles with clk running. It passes a two-stage synchronizer and
+spine and partition registers, so the ports go quiet four to five cycles
+after it is sampled low, and no port shows a transfer while the logic behind
+it is in reset. There is one reset for the whole block. scan_clk drives the
+same registers in shift mode and needs no reset of its own.
+
+After release the fabric ports are ready first, each command port then
+issues PREA to both sub-channels, and the partitions take requests once their
+score memories are cleared, 133 cycles after the block first samples rst_n
+high (the exact times are in the interface chapter, Reset). Requests accepted
+meanwhile wait in the request buffers. A reset must follow every scan shift
+before functional use, because shift leaves the score memories with
+arbitrary contents.
+
+Refresh and pause
+-----------------
+
+The block issues no REF and no other maintenance command. For each channel
+the integrator's refresh logic raises cmdN_pause, waits for cmdN_paused,
+issues its own commands to the DRAM, and lowers cmdN_pause once their timing
+(tRFC included) has elapsed. When cmdN_paused is high every bank of the
+channel is closed and tRP has elapsed. cmdN_paused rises 19 cycles after
+cmdN_pause at the earliest, and later when a recent WR or ACT delays the
+precharge (WR to PRE is 41 cycles). The refresh logic must allow for that
+delay in its postponement budget. A pause raised during the reset sequence
+starts when the sequence ends. Each channel is paused on its own, and a
+paused channel still accepts requests while its queue has room.
+
+Commands and notices
+--------------------
+
+Each command port carries at most one command a cycle, without
+back-pressure, and the command and pause ports have no registers between the
+partition and the block's port. A notice for a RD or WR reaches lane n of
+notice_valid and notice_tag 1, 2, 2 or 3 cycles after the command appears on
+cmdN, for channels in columns 0 to 3 (channel n is in column n mod 4). The
+notice tags are 0 during reset.
+
+The DFI adapter of each PHY must take a command in every cycle in which
+cmdN_valid is high and pass it to the DRAM with the same latency for every
+command, because the block counts the DDR5 timing at its own port. It must
+pass on the PREA pair after reset and after each pause.
+
+Configuration
+-------------
+
+The registers, their legal values and reset values (threshold 4095, decay
+rate 1, window length 1024 cycles) are given in the interface chapter. A
+packet with an illegal value or register code is dropped silently. There is
+no read-back and no acknowledgement. A threshold or decay-rate packet applies
+in every partition before any later word on the same fabric port, which is
+held for the ring's round trip (about 20 cycles). Packets on different ports
+are taken in turn. A window length may be written at any time and applies at
+once. A decay-rate change holds the partitions' epochs until the score
+memories have been rewritten at the old rate, so frequent changes delay
+decay.
+
+Back-pressure
+-------------
+
+The fabric ports are in order. When throttled requests fill a bank or a
+queue, that channel stops accepting, and each fabric port stalls as soon as
+its head word is for that channel, until decay releases the throttled
+requests. This is the intended back-pressure of the throttle. The cluster
+bench's hammer run measures how long each port is held (see the
+specification, Results).
+
+Scan
+----
+
+The block has 16 scan chains on scan_in[15:0] and scan_out[15:0]. Chain k (0
+to 7) runs through chain k of u_channel0 to u_channel3 and chain 8+k through
+u_channel4 to u_channel7, with the top's own registers shared among them.
+Every partition chain ends in a lockup latch. scan_en and test_mode are static
+in each mode (both low in func, both high in shift) and are not registered.
+Sign-off covers the func and shift modes only. The chains exist in the
+netlist, where the flow stitches them. In the RTL scan_out is 0.
+
+Power
+-----
+
+Bumps lie on a 50 um grid over the whole die, alternating VDD and VSS in a
+checkerboard. The bump map is signoff/cluster_bumps.csv (name, net, position
+and pad size of each bump), written by ``make cluster-bumps``. The block takes
+its current from each bump's footprint on M9. The top has vertical M7 straps
+that land on the partitions' M6 supply straps, horizontal M8 and vertical M9
+straps. Signals use M1 to M7, and M8 and M9 carry power only. The peak power
+estimate is about 300 mW, from the bench's row-miss workload on all eight
+channels with both fabric ports accepting every cycle.
+
+The static IR limit of 3% per rail at 1.25 times peak power is shared between
+the levels: 0.4% for the partition and 2.0% for the top at peak power, which
+is 0.5% and 2.5% at 1.25 times peak. The whole limit is used inside the block,
+measured from the bumps, so the package and anything above the bumps are
+outside it.
+
+Hand-off views
+--------------
+
+==========  ===================================  ===============================
+View        Levels                               Corners or modes
+==========  ===================================  ===============================
+GDS         cluster, channel                     none
+LEF         cluster, channel (abstract)          none
+Liberty     cluster, channel                     SS, FF and TT, one file each
+netlist     cluster, channel (Verilog)           none
+SPEF        cluster, channel                     SS, FF and TT
+SDC         cluster, channel                     func and shift
+==========  ===================================  ===============================
+
+The SDC files are constraints/cluster_func.sdc, cluster_shift.sdc,
+channel_func.sdc and channel_shift.sdc. The Makefile target ``views`` is meant
+to build the other views from the final databases. It is declared but has no
+rule yet. Today ``make cluster-channel-views`` writes the partition's LEF and
+its Liberty views, one corner per session.
+
+Estimates
+---------
+
+The score macro fakeregfile_128x64 has a typical view only. Its timing is
+derated by 10% at every corner, and its power is taken as 2 mW at full rate
+in place of the Liberty's placeholder energies. Every timing, power and IR
+figure that rests on the macro, and so every figure of the partition's
+Liberty views, is an estimate.
