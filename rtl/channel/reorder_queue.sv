@@ -325,7 +325,6 @@ module reorder_queue
 
     logic                  valid_q;
     logic                  hit_q;
-    logic                  activated_q;
     logic                  blocked_q;
     logic                  pending_q;
     logic                  inflight_q;
@@ -349,7 +348,6 @@ module reorder_queue
 
     logic                  valid_next;
     logic                  hit_next;
-    logic                  activated_next;
     logic                  blocked_next;
     logic                  pending_next;
     logic                  inflight_next;
@@ -424,16 +422,13 @@ module reorder_queue
     always_comb begin
       valid_next = valid_q & !freeing[i];
       hit_next = hit_q;
-      activated_next = activated_q;
       blocked_next = blocked_q;
       age_next = (age_q == AGE_BITS'(URGENT_AGE)) ? age_q : age_q + 1'b1;
       depends_next = depends_q;
       if (activate_event) begin
         hit_next = row_event;
-        activated_next = grant[i];
       end else if (close_event) begin
         hit_next = 1'b0;
-        activated_next = 1'b0;
       end
       if (broadcast_event) begin
         blocked_next = broadcast_blocked;
@@ -443,13 +438,12 @@ module reorder_queue
       if (event_column && dependency_q == grant_index) begin
         depends_next = 1'b0;
       end
-      pending_next = (pending_q & !result_accept) | (relookup_all & !activated_next) | (relookup_blocked & blocked_next);
+      pending_next = (pending_q & !result_accept) | relookup_all | (relookup_blocked & blocked_next);
       inflight_next = !kill & ((inflight_q & !result_match[i]) | relookup_grant[i]);
       slotted_next = candidate_onehot[i] | (slotted_q & !relookup_grant[i] & !freeing[i]);
       if (loading) begin
         valid_next = 1'b1;
         hit_next = head_hit;
-        activated_next = 1'b0;
         blocked_next = 1'b0;
         pending_next = 1'b1;
         inflight_next = lookup_granted & !kill;
@@ -486,7 +480,6 @@ module reorder_queue
 
     always_ff @(posedge clk) begin
       hit_q <= hit_next;
-      activated_q <= activated_next;
       blocked_q <= blocked_next;
       pending_q <= pending_next;
       age_q <= age_next;
