@@ -34,37 +34,37 @@ are from one run on one core with rumur 2025.02.02.
    * - command
      - as specified
      - 2,591,938
-     - 143
+     - 162
      - no error
    * - score_plain
      - no ring writes, two entries
      - 1,859,323
-     - 188
+     - 164
      - no error
    * - score_threshold
      - threshold writes, one entry
      - 189,026
-     - 18
+     - 16
      - no error
    * - score_rate
      - decay-rate writes, one entry
      - 329,525
-     - 31
+     - 33
      - no error
    * - command_fault1
      - over-budget request may be urgent
      - 3,047,306
-     - 160
+     - 144
      - request waits past the bound
    * - command_fault2
      - no PREA after reset
      - 296,672
-     - 13
+     - 11
      - ACT to an open bank
    * - command_fault3
      - reset PREA without the clearing wait
      - 13,014
-     - 0
+     - 1
      - PREA before write recovery
    * - command_fault4
      - pause PREA without waiting
@@ -74,7 +74,7 @@ are from one run on one core with rumur 2025.02.02.
    * - command_fault5
      - urgent PRE held by every row hit
      - 2,657,240
-     - 152
+     - 139
      - request waits past the bound
    * - command_fault6
      - youngest row hit first, no same-address check
@@ -99,7 +99,7 @@ are from one run on one core with rumur 2025.02.02.
    * - score_fault4
      - new decay rate applied at once
      - 4,143
-     - 1
+     - 0
      - memory value differs
    * - score_fault5
      - no sweep
@@ -109,7 +109,7 @@ are from one run on one core with rumur 2025.02.02.
    * - score_fault6
      - broadcast kept across an epoch change
      - 68,194
-     - 3
+     - 4
      - settled entry disagrees
 
 Command model
