@@ -1,0 +1,84 @@
+CLUSTER_BUILD := build/cluster
+CLUSTER_WORK := $(CURDIR)/$(CLUSTER_BUILD)/orfs
+CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/cluster/base
+CLUSTER_ABSTRACT := $(CURDIR)/$(CLUSTER_BUILD)/abstract
+CLUSTER_CORES ?= 4
+
+# The platform sets DONT_USE_CELLS itself, so the flop without a scan twin is barred on the command line.
+CLUSTER_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/cluster/config.mk WORK_HOME=$(CLUSTER_WORK) \
+	NUM_CORES=$(CLUSTER_CORES) CLUSTER_ABSTRACT=$(CLUSTER_ABSTRACT) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
+
+# partition views
+# Views written from the channel flow's database are taken once the LEF and all three corners
+# exist. Until then the top works from the estimate that scripts/channel_abstract.py writes from
+# the RTL ports, with the outline and pins of the channel flow's placement where that exists.
+CHANNEL_VIEWS ?= $(CLUSTER_BUILD)/channel_views
+CHANNEL_DB_RESULTS ?= build/channel/results/asap7/channel/base
+CHANNEL_DB ?= $(firstword $(wildcard $(CHANNEL_DB_RESULTS)/6_final.odb $(CHANNEL_DB_RESULTS)/4_cts.odb))
+CHANNEL_PLACED := $(wildcard $(CHANNEL_DB_RESULTS)/3_place.odb)
+CHANNEL_VIEW_FILES := $(wildcard $(CHANNEL_VIEWS)/actsched_channel.lef $(CHANNEL_VIEWS)/actsched_channel_SS.lib \
+	$(CHANNEL_VIEWS)/actsched_channel_TT.lib $(CHANNEL_VIEWS)/actsched_channel_FF.lib)
+
+.PHONY: cluster-channel-views cluster-abstract cluster-synth cluster-floorplan cluster-place cluster-bumps cluster-ir-estimate \
+	cluster-early cluster-picture cluster-clean
+
+cluster-channel-views:
+	test -n "$(CHANNEL_DB)" || { echo "no channel database with a clock tree under $(CHANNEL_DB_RESULTS)"; exit 1; }
+	for corner in SS TT FF; do \
+	  CHANNEL_ODB=$(CHANNEL_DB) CHANNEL_SPEF=$(CHANNEL_DB_RESULTS)/6_final.spef CHANNEL_SDC=constraints/channel_func.sdc \
+	  CHANNEL_CORNER=$$corner CHANNEL_VIEWS=$(CHANNEL_VIEWS) openroad -no_init -exit scripts/channel_views.tcl || exit 1; \
+	done
+
+cluster-abstract: $(CLUSTER_ABSTRACT)/abstract.json
+
+$(CLUSTER_ABSTRACT)/abstract.json: scripts/channel_abstract.py $(wildcard rtl/channel/*.sv) $(CHANNEL_VIEW_FILES) $(CHANNEL_PLACED)
+	mkdir -p $(CLUSTER_ABSTRACT)
+ifeq ($(words $(CHANNEL_VIEW_FILES)),4)
+	cp $(CHANNEL_VIEW_FILES) $(CLUSTER_ABSTRACT)/
+	echo '{"estimate": false, "from": "$(CHANNEL_VIEWS)"}' > $@
+else ifneq ($(CHANNEL_PLACED),)
+	echo "read_db $(CHANNEL_PLACED); write_abstract_lef -bloat_occupied_layers $(CLUSTER_BUILD)/channel_placed.lef" \
+	  | openroad -no_init -exit
+	python3 scripts/channel_abstract.py --out $(CLUSTER_ABSTRACT) --lef $(CLUSTER_BUILD)/channel_placed.lef
+else
+	python3 scripts/channel_abstract.py --out $(CLUSTER_ABSTRACT)
+endif
+
+cluster-synth: cluster-abstract
+	$(CLUSTER_ORFS) synth
+
+cluster-floorplan: cluster-synth
+	$(CLUSTER_ORFS) floorplan
+
+cluster-place: cluster-floorplan
+	$(CLUSTER_ORFS) place
+
+# bump map and feed points
+# Both are committed: the bump map follows the die, the feed points follow the M9 straps.
+cluster-bumps:
+	python3 scripts/cluster_bumps.py $(CLUSTER_RESULTS)/cluster_plan.json --out signoff/cluster_bumps.csv
+	CLUSTER_ODB=$(CLUSTER_RESULTS)/2_floorplan.odb CLUSTER_BUMPS=signoff/cluster_bumps.csv \
+	CLUSTER_SOURCES=signoff/cluster_sources.toml openroad -no_init -exit scripts/cluster_sources.tcl
+
+# drop at peak and at 1.25 times peak: the sheet estimate that sized the straps, then the
+# placed grid solved with the committed feed points
+cluster-ir-estimate:
+	python3 scripts/cluster_ir_estimate.py --plan $(CLUSTER_RESULTS)/cluster_plan.json \
+		--grid $(CLUSTER_RESULTS)/cluster_grid.json --bumps signoff/cluster_bumps.csv
+	mkdir -p $(CLUSTER_BUILD)/ir
+	for scale in 1.0 1.25; do \
+	  CLUSTER_ODB=$(CLUSTER_RESULTS)/3_place.odb CLUSTER_SOURCES=signoff/cluster_sources.toml CLUSTER_IR_SCALE=$$scale \
+	  CLUSTER_IR_OUT=$(CLUSTER_BUILD)/ir openroad -no_init -threads $(CLUSTER_CORES) -exit scripts/cluster_ir_grid.tcl \
+	    > $(CLUSTER_BUILD)/ir/grid_$$scale.log || exit 1; \
+	  grep '^IR ' $(CLUSTER_BUILD)/ir/grid_$$scale.log; \
+	done
+
+cluster-early:
+	signoff run signoff/cluster.toml --early $(CLUSTER_RESULTS)/3_place.odb --out $(CLUSTER_BUILD)/early
+
+cluster-picture:
+	python3 scripts/cluster_picture.py $(CLUSTER_RESULTS)/3_place.odb --out runs/cluster_placed.png
+
+cluster-clean:
+	rm -rf $(CLUSTER_BUILD)

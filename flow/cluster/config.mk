@@ -1,0 +1,60 @@
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export DESIGN_NAME = actsched_cluster
+export DESIGN_NICKNAME = cluster
+export PLATFORM = asap7
+
+# partition views
+# flow/cluster.mk fills this folder, from the channel flow's abstract once it exists.
+export CLUSTER_ABSTRACT ?= $(PROJECT_ROOT)/build/cluster/abstract
+export ADDITIONAL_LEFS = $(CLUSTER_ABSTRACT)/actsched_channel.lef
+export ADDITIONAL_LIBS = $(CLUSTER_ABSTRACT)/actsched_channel_SS.lib
+
+# synthesis
+# The partition is a black box by its Liberty view, so its RTL is not read here.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*_pkg.sv $(PROJECT_ROOT)/rtl/cluster/*_pkg.sv)) \
+                       $(sort $(filter-out %_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/common/*.sv $(PROJECT_ROOT)/rtl/cluster/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/cluster_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CLUSTER_ABSTRACT)/actsched_channel_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CLUSTER_ABSTRACT)/actsched_channel_FF.lib
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# floorplan
+# The die follows from the partition outline and the top's own cell area (die.tcl).
+export CLUSTER_SPINE_HEIGHT = 30.24
+export CLUSTER_CHANNEL_WIDTH = 10.8
+export CLUSTER_EDGE_GAP = 8.1
+export CLUSTER_EAST_GAP = 4.32
+export CLUSTER_FRONT_END_WIDTH = 19.872
+export CLUSTER_UTILIZATION = 45
+export CLUSTER_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/cluster/die.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/cluster/partitions.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/cluster/pins.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(PROJECT_ROOT)/flow/cluster/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export SCAN_ENABLE_FREE = 1
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/cluster/test_mode.tcl
+# legalization after repair can add a few ps of slew
+export SLEW_MARGIN = 10
+
+# reports
+# The platform gives M8 and M9 no resistance, which stops the final drop analysis.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/cluster/layer_rc.tcl

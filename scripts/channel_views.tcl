@@ -1,0 +1,35 @@
+# Each corner's view is written in a session of its own, since with several corners loaded every
+# view gets the slow clock-to-output.
+
+set corner $::env(CHANNEL_CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries [glob $lib_dir/asap7sc7p5t_*_{L,R,SL}VT_${corner}_nldm_{211120,220122,220123}.lib*]
+lappend libraries $lib_dir/fakeregfile_128x64.lib
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $::env(CHANNEL_ODB)
+
+# The clock port's driving cell would be counted into every arc of the model, so the views are
+# written from the partition's SDC without its set_driving_cell.
+rename set_driving_cell set_driving_cell_unused
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc $::env(CHANNEL_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_unused set_driving_cell
+
+if {[info exists ::env(CHANNEL_SPEF)] && [file exists $::env(CHANNEL_SPEF)]} {
+  read_spef $::env(CHANNEL_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(CHANNEL_VIEWS)
+write_timing_model -library_name actsched_channel_$corner $::env(CHANNEL_VIEWS)/actsched_channel_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(CHANNEL_VIEWS)/actsched_channel.lef
+}
