@@ -99,7 +99,7 @@ def main():
     with open(arguments.grid) as stream:
         grid = json.load(stream)
     with open(arguments.bumps) as stream:
-        rows = list(csv.DictReader(stream))
+        rows = list(csv.DictReader(line for line in stream if not line.startswith("#")))
     if not rows:
         sys.exit("the bump map is empty")
     plan["bumps"] = [{"net": row["net"], "x": float(row["x_um"]), "y": float(row["y_um"])} for row in rows]
