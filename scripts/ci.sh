@@ -2,35 +2,55 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-
-passed=0
-failed=0
-failures=()
+rm -f build/ci/results
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "== $name"
   if "$@" >"build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
+    echo "pass $name $((SECONDS - start))" >>build/ci/results
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-    tail -n 25 "build/ci/$name.log" | sed 's/^/   | /'
+    echo "FAIL $name $((SECONDS - start))" >>build/ci/results
+    return 1
   fi
-  grep -E '^SIGNOFF ' "build/ci/$name.log" | tail -n 1 | sed 's/^/   /'
 }
+
+# layout chain: the partition through placement, its checks and early sign-off, then the top's
+# netlist and its early sign-off
+layout() {
+  step channel-place make channel-place || return
+  step channel-check make channel-check
+  step channel-check-cases make channel-check-cases
+  step channel-early make channel-early
+  step cluster-synth make cluster-synth || return
+  step cluster-early signoff run signoff/cluster.toml --early build/cluster/orfs/results/asap7/cluster/base/1_2_yosys.v \
+    --out build/ci/cluster-early
+}
+
+layout &
+layout_pid=$!
 
 # function checks
 step channel-bench signoff run signoff/channel.toml --only lock,design,bench --out build/ci/channel-bench
 step cluster-bench signoff run signoff/cluster.toml --only lock,design,bench --out build/ci/cluster-bench
+step channel-mutants signoff run signoff/channel.toml --only mutants --out build/ci/channel-mutants
+step cluster-mutants signoff run signoff/cluster.toml --only mutants --out build/ci/cluster-mutants
 
-echo
-if ((failed)); then
-  echo "failed: ${failures[*]}"
-fi
+wait "$layout_pid"
+
+passed=0
+failed=0
+while read -r verdict name seconds; do
+  echo "$verdict $name (${seconds} s)"
+  grep -hE '^SIGNOFF ' "build/ci/$name.log" | tail -n 1 | sed 's/^/    /'
+  if [[ $verdict == pass ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -n 30 "build/ci/$name.log" | sed 's/^/    | /'
+  fi
+done <build/ci/results
+
 echo "ci: $passed passed, $failed failed"
-((failed == 0))
+((failed == 0 && passed > 0))

@@ -1,0 +1,89 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+CHANNEL_WORK := build/channel
+CHANNEL_RESULTS := $(CHANNEL_WORK)/results/asap7/channel/base
+CHANNEL_THREADS := 6
+# DFFHQx4 has no scan twin, and the platform's own list would replace this one if it were set
+# in the design configuration.
+CHANNEL_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+CHANNEL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/channel/config.mk WORK_HOME=$(CURDIR)/$(CHANNEL_WORK) \
+  NUM_CORES=$(CHANNEL_THREADS) DONT_USE_CELLS='$(CHANNEL_DONT_USE)'
+
+CHANNEL_RTL := $(sort $(wildcard rtl/common/*.sv rtl/channel/*.sv))
+CHANNEL_INPUTS_synth := $(CHANNEL_RTL) constraints/channel_func.sdc \
+  flow/channel/config.mk flow/channel/synth.mk
+CHANNEL_INPUTS_floorplan := $(CHANNEL_WORK)/synth.v flow/channel/floorplan.mk \
+  flow/channel/outline.tcl flow/channel/pins.tcl flow/channel/macros.tcl flow/channel/pdn.tcl
+CHANNEL_INPUTS_global := $(CHANNEL_WORK)/floorplan.odb flow/channel/place.mk \
+  flow/channel/scan_stitch.tcl flow/common/checks.tcl
+CHANNEL_INPUTS_place := $(CHANNEL_WORK)/global_placed.odb flow/channel/place.mk \
+  flow/channel/place_repair.tcl flow/common/checks.tcl
+
+.PHONY: channel-synth channel-floorplan channel-global-place channel-place channel-check channel-check-cases channel-early channel-inputs
+
+channel-synth: $(CHANNEL_WORK)/synth.v
+channel-floorplan: $(CHANNEL_WORK)/floorplan.odb
+channel-global-place: $(CHANNEL_WORK)/global_placed.odb
+channel-place: $(CHANNEL_WORK)/placed.odb
+
+# input digests
+# Each stage depends on a digest of its inputs' content, which is rewritten only when that
+# content changes, so a touched but unchanged file redoes nothing.
+$(CHANNEL_WORK)/%.inputs: channel-inputs
+	@mkdir -p $(@D)
+	@sha256sum $(CHANNEL_INPUTS_$*) > $@.new
+	@echo '$(CHANNEL_DONT_USE) $(CHANNEL_THREADS)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHANNEL_WORK)/floorplan.inputs: $(CHANNEL_WORK)/synth.v
+$(CHANNEL_WORK)/global.inputs: $(CHANNEL_WORK)/floorplan.odb
+$(CHANNEL_WORK)/place.inputs: $(CHANNEL_WORK)/global_placed.odb
+
+# stages
+$(CHANNEL_WORK)/synth.v: $(CHANNEL_WORK)/synth.inputs
+	$(CHANNEL_ORFS) clean_synth
+	$(CHANNEL_ORFS) synth
+	cp $(CHANNEL_RESULTS)/1_2_yosys.v $@
+
+$(CHANNEL_WORK)/floorplan.odb: $(CHANNEL_WORK)/floorplan.inputs
+	$(CHANNEL_ORFS) do-floorplan
+	cp $(CHANNEL_RESULTS)/2_floorplan.odb $@
+
+# Global placement ends with scan stitching and the flow checks, which is as far as CI goes.
+$(CHANNEL_WORK)/global_placed.odb: $(CHANNEL_WORK)/global.inputs
+	$(CHANNEL_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(CHANNEL_RESULTS)/3_3_place_gp.odb $@
+
+$(CHANNEL_WORK)/placed.odb: $(CHANNEL_WORK)/place.inputs
+	$(CHANNEL_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(CHANNEL_RESULTS)/3_place.sdc $(CHANNEL_WORK)/placed.sdc
+	cp $(CHANNEL_RESULTS)/3_place.odb $@
+
+# checks on the placed partition
+CHANNEL_CHECK = openroad -no_init -threads $(CHANNEL_THREADS) -exit scripts/check_floorplan.tcl
+
+CHANNEL_CHECKED ?= $(CHANNEL_WORK)/placed.odb
+
+channel-check: $(CHANNEL_CHECKED)
+	CHECK_ODB=$< CHECK_CONFIG=flow/channel/config.mk $(CHANNEL_CHECK)
+
+# bad inputs, each of which the check must refuse
+channel-check-cases: $(CHANNEL_CHECKED)
+	CHECK_SOURCE=$< CHECK_ODB=$(CHANNEL_WORK)/turned_macro.odb \
+	  openroad -no_init -exit tests/cases/floorplan_turned_macro.tcl
+	! CHECK_ODB=$(CHANNEL_WORK)/turned_macro.odb CHECK_CONFIG=flow/channel/config.mk $(CHANNEL_CHECK) \
+	  > $(CHANNEL_WORK)/turned_macro.log
+	grep -q 'pins away from the queue' $(CHANNEL_WORK)/turned_macro.log
+	grep -q 'req_valid is on the south edge' $(CHANNEL_WORK)/turned_macro.log
+	! CHECK_ODB=$< CHECK_CONFIG=tests/cases/channel_m7.mk $(CHANNEL_CHECK) > $(CHANNEL_WORK)/m7.log
+	grep -q 'MAX_ROUTING_LAYER is M7' $(CHANNEL_WORK)/m7.log
+	for fault in sdc endpoint macro supply; do \
+	  ! SCAN_ENABLE_FREE=1 CHANNEL_SDC=constraints/channel_func.sdc REPORTS_DIR=$(CHANNEL_WORK) CHECK_ODB=$< \
+	    CHECK_FAULT=$$fault openroad -no_init -threads $(CHANNEL_THREADS) -exit tests/cases/flow_checks_fault.tcl \
+	    > $(CHANNEL_WORK)/fault_$$fault.log || exit 1; \
+	  grep -q 'FLW-0941' $(CHANNEL_WORK)/fault_$$fault.log || exit 1; \
+	done
+
+channel-early: $(CHANNEL_CHECKED)
+	signoff run signoff/channel.toml --early $< --out $(CHANNEL_WORK)/early

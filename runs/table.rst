@@ -1,0 +1,17 @@
+Runs
+====
+
+=========================  =================  =========  =========  ===========  =========  =====  =========
+Run                        Stage reached      WNS ps     TNS ns     Hold ps      Overflow   DRC    Area um2
+=========================  =================  =========  =========  ===========  =========  =====  =========
+channel run 1, depth 32    detailed place,    -81.8      -24.3      -0.8 (ideal  0.0988     --     9,703
+                           failed DPL-0033                          clock)
+channel run 2, depth 32    detailed place     -0.4       not kept   not kept     0.0992     --     9,563
+channel run 3, depth 24    detailed place     +0.5       0          +0.8 (ideal  0.0998     --     8,308
+                                                                    clock)
+=========================  =================  =========  =========  ===========  =========  =====  =========
+
+WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
+figure, and its database was replaced by run 3 before it was reported. The
+overflow is the global placer's final density overflow. DRC is counted only
+after routing, which no run has reached. Area is cells and macros.

@@ -1,0 +1,49 @@
+include = "signoff/channel.limits.toml"
+design = "designs/channel.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[files]
+synth = "build/channel/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/channel_shift.sdc"]
+
+# port budgets of the partition, outside the partition
+[[timing.port]]
+name = ["cmd_valid", "cmd_data*", "cmd_paused"]
+modes = ["func"]
+output_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = ["cmd_valid", "cmd_data*", "cmd_paused"]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
