@@ -1,11 +1,14 @@
-Channel placement, run 3
-========================
+Channel placement, runs 3 and 4
+===============================
 
 The partition was built by ``make channel-place`` from synthesis through
-detailed placement (QUEUE_DEPTH 24, 44,158 cells, 5,621 flops) with six
-threads. Stage times were 8 min for synthesis, 2.5 min for the floorplan,
-13 min for global placement, 3 min for repair_design and 8 min for detailed
-placement with its setup repair.
+detailed placement with six threads, at QUEUE_DEPTH 24. Run 3 placed a
+netlist of 44,158 cells and 5,621 flops. Run 4 placed the next RTL (43,672
+cells, 5,597 flops), and after its first attempt (channel_place_supply.rst)
+restarted from the saved floorplan. Stage times were 8 min for synthesis,
+2.5 min for the floorplan, 7 to 13 min for global placement, 3 min for
+repair_design and 6 to 8 min for detailed placement with its setup repair.
+The picture, the checks and the early sign-off below are of run 4.
 
 .. image:: channel_placed.png
 
@@ -18,9 +21,9 @@ Floorplan
 ---------
 
 outline.tcl sized the die from the scan netlist's cell and macro area
-(8,247 um2) at 50% utilization and a height of 1.5 times the width, so the
-outline is 108.86 by 163.62 um with a 2.16 um margin round the core. The core
-is 159.3 um tall, so each macro column holds four macros (a column needs
+(8,141 um2 in run 4) at 50% utilization and a height of 1.5 times the width,
+so the outline is 108.0 by 162.0 um with a 2.16 um margin round the core
+(108.86 by 163.62 um in run 3). The core is 157.7 um tall, so each macro column holds four macros (a column needs
 134.4 um). The west column is mirrored (MY) so that every macro's pins face
 the queue. 110 ports lie on the spine edge in the order of pins.tcl, with clk
 at its middle, and the 51 command ports on the opposite edge, all on M5
@@ -34,32 +37,37 @@ Timing is at SS with the slow Liberty only, the functional SDC (5% derates,
 estimated from placement (scripts/report_placed.tcl). Hold before the clock
 tree is shown for completeness and judges nothing.
 
-==================================  =============  =============
-Figure                              Before setup   Placed
-                                    repair         (3_place.odb)
-==================================  =============  =============
-worst setup slack                   -49.2 ps       +0.5 ps
-total negative slack                -5.28 ns       0
-endpoints failing setup             368            0
-worst hold slack, ideal clock                      +0.8 ps
-global placement overflow                          0.0998
-design area (cells and macros)      8,306 um2      8,308 um2
-utilization, scan flops included                   49.9%
-standard cells                                     43,517
-SLVT share                                         15.8%
-==================================  =============  =============
+==================================  =============  =============  =============
+Figure                              Run 3 before   Run 3 placed   Run 4 placed
+                                    setup repair
+==================================  =============  =============  =============
+worst setup slack                   -49.2 ps       +0.5 ps        -0.3 ps
+worst functional setup slack                       +0.5 ps        +2.5 ps
+total negative slack                -5.28 ns       0              -0.0003 ns
+endpoints failing setup             368            0              1
+worst hold slack, ideal clock                      +0.8 ps        -0.1 ps
+global placement overflow                          0.0998         0.0986
+design area (cells and macros)      8,306 um2      8,308 um2      8,273 um2
+utilization, scan flops included                   49.9%          50.6%
+standard cells                                     43,517         43,712
+SLVT share                                         15.8%          15.0%
+==================================  =============  =============  =============
 
-Most of the 368 endpoints before the repair were the scan enable pins, which
-the flow times from scan_en at 60% of the period so that shift paths get hold
-repair, and scan_out, whose lockup latches launch at mid-cycle. The repair
-resized 37 cells (27 by Vt) and added one buffer.
+Most of the 368 endpoints before run 3's repair were the scan enable pins,
+which the flow times from scan_en at 60% of the period so that shift paths get
+hold repair, and scan_out, whose lockup latches launch at mid-cycle. The
+repair resized 37 cells (27 by Vt) and added one buffer. In run 4 the repair
+started from -48.8 ps on 17 endpoints, all of them scan_out, and resized 18
+cells. Its one failing endpoint is scan_out[0] at -0.3 ps, a test-only output
+timed at the functional clock.
 
 =========================================  ==========================================================
 Check                                      Result
 =========================================  ==========================================================
 flow checks (flow/common/checks.tcl)       pass after global and after detailed placement
-``make channel-check``                     pass, chains of 702 and 703 flops, hold buffer room
-                                           beside the macros 9% to 18% full
+``make channel-check``                     pass, chains of 699 and 700 flops, hold buffer room
+                                           beside the macros 9% to 18% full;
+                                           also passes on global_placed.odb
 floorplan_turned_macro.tcl case            fail: macro pins away from the queue, a row in its halo,
                                            ``port req_valid is on the south edge``
 channel_m7.mk case                         fail: ``MAX_ROUTING_LAYER is M7, the floorplan wants M6``
@@ -80,8 +88,8 @@ removed; new cells from repair are already connected.
 Worst paths
 -----------
 
-The three tightest path families after the repair all lie within the
-partition's own pipeline stages:
+The three tightest path families of run 3 after the repair all lie within
+the partition's own pipeline stages:
 
 ==============================================  ===========================================  ========
 From                                            To                                           Slack
@@ -107,11 +115,16 @@ The worst one, stage by stage (arrival in ps):
    1141  required (1,176 less 35 ps uncertainty; setup 23.5 ps at the clock)
 
 About 250 ps of it is fanout buffering of the allocation to the 32 age-matrix
-rows. The same head-request bank feeds the same-address (peer) bits. Before
-the RTL reached QUEUE_DEPTH 24, the worst path at depth 32 (run 1) went from
-the same register to u_queue.g_entry[*].eligible_q at -81.8 ps without
-repair. Registering the bank-tally result, or computing the allocation one
-cycle ahead from the input register, would give this stage the most margin.
+rows. The same head-request bank feeds the same-address (peer) bits. In run 4
+the worst functional path leaves the same register and ends at
+u_queue.g_entry[11].slotted_q (+2.5 ps, 25 stages, arrival 1,102 ps against
+1,104 ps): an INVx13 with fanout 31 at 242 ps, the bank match by 468 ps, an
+OR4 and AO21 reduction to 697 ps, then buffers of fanout 10 and 28 and the
+entry update logic. Before the RTL reached QUEUE_DEPTH 24, the worst path at
+depth 32 (run 1) went from the same register to
+u_queue.g_entry[*].eligible_q at -81.8 ps without repair. Registering the
+bank-tally result, or computing the allocation one cycle ahead from the input
+register, would give this stage the most margin.
 
 Not checked
 -----------

@@ -9,6 +9,10 @@ channel run 1, depth 32    detailed place,    -81.8      -24.3      -0.8 (ideal 
 channel run 2, depth 32    detailed place     -0.4       not kept   not kept     0.0992     --     9,563
 channel run 3, depth 24    detailed place     +0.5       0          +0.8 (ideal  0.0998     --     8,308
                                                                     clock)
+channel run 4, depth 24    global place,      --         --         --           0.0986     --     8,271
+                           checks failed
+channel run 4 restarted    detailed place     -0.3       -0.0003    -0.1 (ideal  0.0986     --     8,273
+                                                                    clock)
 =========================  =================  =========  =========  ===========  =========  =====  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own

@@ -80,6 +80,7 @@ module channel_tb;
   typedef struct {
     logic [49:0] data;
     int group;
+    bit exact;
   } offer_t;
 
   offer_t offers[$];
@@ -122,7 +123,9 @@ module channel_tb;
   // figures
   bit     latency_mode;
   bit     latency_pending;
+  bit     latency_exact;
   longint latency_handshake;
+  int     exact_count;
   int     latency_max;
   int     latency_count;
   longint count_from;
@@ -130,7 +133,9 @@ module channel_tb;
   int     counted;
   int     opcode_count[8];
   longint last_write;
+  longint last_read;
   longint last_act;
+  longint last_command;
 
   function automatic int unsigned random32();
     random_state ^= random_state << 13;
@@ -306,13 +311,16 @@ module channel_tb;
 
     if (armed && cmd_valid) begin
       opcode_count[command.opcode]++;
+      last_command = cycle;
       if (command.opcode == OP_WR)
         last_write = cycle;
+      if (command.opcode == OP_RD)
+        last_read = cycle;
       if (command.opcode == OP_ACT)
         last_act = cycle;
       if (cycle >= count_from && cycle < count_to)
         counted++;
-      if (latency_mode && latency_pending) begin
+      if ((latency_mode || latency_exact) && latency_pending) begin
         automatic int latency = int'(cycle - latency_handshake);
         latency_pending = 0;
         latency_count++;
@@ -321,6 +329,14 @@ module channel_tb;
         if (latency > FIRST_COMMAND_LIMIT)
           fail($sformatf("first command %s in cycle %0d after the handshake, limit %0d",
                          command_text(cmd_data), latency, FIRST_COMMAND_LIMIT));
+
+        // the stimulus made this command legal from cycle 6 with nothing else to issue
+        if (latency_exact) begin
+          exact_count++;
+          if (latency != FIRST_COMMAND_CYCLE)
+            fail($sformatf("first command %s in cycle %0d after the handshake, legal and uncontended from cycle %0d",
+                           command_text(cmd_data), latency, FIRST_COMMAND_CYCLE));
+        end
       end
     end
 
@@ -366,6 +382,7 @@ module channel_tb;
         fail("handshake of a word that the bench did not offer");
       else begin
         board.request(cycle, req_data, offers[0].group);
+        latency_exact = offers[0].exact;
         void'(offers.pop_front());
       end
       last_handshake = cycle;
@@ -414,9 +431,26 @@ module channel_tb;
     offer_t entry;
     entry.data = make_request(write, next_tag, bank, row, column);
     entry.group = group;
+    entry.exact = 0;
     next_tag = (next_tag + 1) & 16'hffff;
     offers.push_back(entry);
   endfunction
+
+  // the stimulus makes the first command of this request legal from cycle 6, with nothing else queued to issue
+  function automatic void offer_exact(bit write, int bank, int row, int column, int group = 0);
+    offer(write, bank, row, column, group);
+    offers[$].exact = 1;
+  endfunction
+
+  // handshake in the given cycle, or in the next one if that has passed
+  task automatic offer_at(longint handshake, bit write, int bank, int row, int column);
+    while (cycle < handshake - 1)
+      tick(1);
+    offer_exact(write, bank, row, column);
+    tick(1);
+    if (last_handshake != cycle)
+      fail($sformatf("request offered for cycle %0d was not taken", cycle));
+  endtask
 
   function automatic int random_column();
     return random_below(128) << 4;
@@ -567,7 +601,10 @@ module channel_tb;
   task automatic test_latency();
     int bank;
     int row;
-    start(1024);
+
+    // The window outlasts the run. An epoch change next to a handshake delays that request's
+    // lookup, and the measured cycle would then not be the one without contention.
+    start(1 << 30);
     latency_mode = 1;
     for (int i = 0; i < 40; i++) begin
       case (i % 4)
@@ -580,15 +617,44 @@ module channel_tb;
         default: bank = random_below(64);
       endcase
       latency_pending = 0;
-      offer(random_below(2), bank, row, random_column());
+      offer_exact(random_below(2), bank, row, random_column());
       wait_served(400);
       tick(100);
+    end
+
+    // each bank is closed in the first cycle that tRAS, tRTP and then write recovery allow
+    for (int bank = 0; bank < 64; bank++) begin
+      longint opened;
+      longint column_at;
+      row = 16'h4000 + 4 * bank;
+
+      offer_exact(0, bank, row, random_column());
+      wait_served(400);
+      opened = last_act;
+      offer_at(opened + T_RAS - FIRST_COMMAND_CYCLE, 0, bank, row + 1, random_column());
+      wait_served(400);
+
+      // a late read hit makes tRTP, not tRAS, the bound of the next precharge
+      opened = last_act;
+      offer_at(opened + T_RAS - T_RTP + 1 - FIRST_COMMAND_CYCLE, 0, bank, row + 1, random_column());
+      wait_served(400);
+      column_at = last_read;
+      offer_at(column_at + T_RTP - FIRST_COMMAND_CYCLE, 0, bank, row + 2, random_column());
+      wait_served(400);
+
+      opened = last_act;
+      offer_at(opened + T_RCD + 8 - FIRST_COMMAND_CYCLE, 1, bank, row + 2, random_column());
+      wait_served(400);
+      column_at = last_write;
+      offer_at(column_at + T_WR - FIRST_COMMAND_CYCLE, 0, bank, row + 3, random_column());
+      wait_served(400);
     end
     latency_mode = 0;
     drain();
     $display("FIGURE first_command_cycles %0d", latency_max);
-    if (latency_count < 40)
-      fail($sformatf("only %0d isolated requests measured", latency_count));
+    $display("FIGURE first_command_exact %0d", exact_count);
+    if (exact_count < 40 + 64 * 6)
+      fail($sformatf("only %0d first commands measured", exact_count));
   endtask
 
   task automatic test_order();
@@ -686,6 +752,72 @@ module channel_tb;
     $display("FIGURE wait_bound_all_max %0d", board.max_wait_group[0]);
   endtask
 
+  // one row group on each lane of each score memory is taken to a threshold of two
+  task automatic budget_lanes();
+    int target_bank[32];
+    int target_group[32];
+    int held = 0;
+    int depth = 0;
+
+    window_length = 1 << 30;
+    ring_write(REGISTER_THRESHOLD, 2);
+    advance_epoch();
+    for (int t = 0; t < 32; t++) begin
+      target_bank[t] = 8 * (t / 4) + 2 * (t % 4);
+      target_group[t] = (((t / 4 + t) % 16) << 2) | (t % 4);
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int t = 0; t < 32; t++)
+        offer(random_below(2), target_bank[t], (target_group[t] << 10) | (16 * round + t), random_column(), 2);
+      wait_served(1200);
+      if (offers.size() > 0 || board.queue.size() > 0)
+        fail($sformatf("%0d requests to row groups under the threshold still wait", offers.size() + board.queue.size()));
+    end
+
+    // the pause closes every bank, so that each probe opens with an ACT
+    pause_once(30, 0);
+
+    // over-budget requests fill the queue, each followed by a probe to a row group under the threshold
+    while (depth == 0 && held < 48) begin
+      int probe_bank;
+      int served_before = board.served_group[2];
+      int limit = 64;
+      offer(0, target_bank[held % 32], (target_group[held % 32] << 10) | (16'h0100 + held), random_column(), 3);
+      held++;
+      while (offers.size() > 0)
+        tick(1);
+      tick(12);
+      probe_bank = 8 * (held % 8) + 1 + 2 * ((held / 8) % 4);
+      offer_exact(0, probe_bank, ((40 + held / 32) << 10) | held, random_column(), 2);
+      while ((offers.size() > 0 || board.served_group[2] == served_before) && limit > 0) begin
+        tick(1);
+        limit--;
+      end
+      if (board.served_group[2] == served_before) begin
+        depth = held;
+        latency_pending = 0;
+      end
+    end
+    latency_exact = 0;
+    $display("FIGURE budget_queue_depth %0d", depth);
+    if (depth < QUEUE_DEPTH_MIN || depth > 40)
+      fail($sformatf("the queue held %0d over-budget requests, outside the depths of 24 to 40", depth));
+
+    // the sweep of a rate write keeps every value, so the held requests stay held
+    ring_write(REGISTER_DECAY_RATE, 1);
+    tick(600);
+    if (board.served_group[3] != 0)
+      fail($sformatf("%0d requests to row groups at the threshold were served", board.served_group[3]));
+
+    // each epoch halves the counts to one, under the threshold
+    for (int e = 0; e < 3 && board.queue.size() > 0; e++) begin
+      advance_epoch();
+      wait_served(800);
+    end
+    if (board.queue.size() > 0)
+      fail($sformatf("%0d requests still held three epochs after their row groups went over budget", board.queue.size()));
+  endtask
+
   task automatic test_hammer();
     int hammer_bank = 20;
     int hammer_row = 16'h0c00;
@@ -705,6 +837,7 @@ module channel_tb;
     drain(8000);
     if (board.over_budget_requests == 0)
       fail("the hammered row group never went over budget");
+    budget_lanes();
     $display("FIGURE hammer_over_budget_requests %0d", board.over_budget_requests);
     $display("FIGURE hammer_served %0d", board.served_group[1]);
     $display("FIGURE hammer_release_wait_max %0d", board.max_release_wait);
@@ -718,6 +851,40 @@ module channel_tb;
         offer_random(0, avoid_low, avoid_high);
       tick(1);
     end
+  endtask
+
+  // row groups over budget and then untouched for eight and for sixteen epochs have decayed to zero
+  task automatic stale_lanes();
+    int stale_bank[32];
+    int stale_group[32];
+
+    for (int k = 0; k < 32; k++) begin
+      stale_bank[k] = 8 * (k % 8) + 1 + 2 * (k / 8);
+      stale_group[k] = ((k % 16) << 2) | ((k % 8 + k / 8) % 4);
+    end
+    window_length = 1 << 30;
+    advance_epoch();
+    for (int round = 0; round < 12; round++) begin
+      for (int k = 0; k < 32; k++)
+        offer(0, stale_bank[k], (stale_group[k] << 10) | round, random_column());
+      wait_served(1200);
+    end
+    ring_write(REGISTER_THRESHOLD, 2);
+
+    // windows of the shortest legal length
+    window_length = 256;
+    window_count = 0;
+    for (int age = 1; age <= 16; age++) begin
+      wait_epoch_change();
+      if (age == 8 || age == 16) begin
+        for (int k = 0; k < 32; k++)
+          if ((k / 8) % 2 == age / 16)
+            offer(random_below(2), stale_bank[k], (stale_group[k] << 10) | (16'h0100 + age), random_column(), 1);
+      end
+    end
+    wait_served(600);
+    if (board.served_group[1] != 16 + 32)
+      fail($sformatf("%0d of 32 requests to row groups that decayed to zero were served", board.served_group[1] - 16));
   endtask
 
   task automatic test_config();
@@ -768,6 +935,7 @@ module channel_tb;
     ring_write(REGISTER_THRESHOLD, 40);
     keep_loaded(2000);
     drain(6000);
+    stale_lanes();
     $display("FIGURE config_over_budget_requests %0d", board.over_budget_requests);
     $display("FIGURE config_release_wait_max %0d", board.max_release_wait);
     $display("FIGURE config_wait_max %0d", board.max_wait_group[0]);
@@ -917,13 +1085,17 @@ module channel_tb;
     pauses_checked = 0;
     latency_mode = 0;
     latency_pending = 0;
+    latency_exact = 0;
     latency_max = 0;
     latency_count = 0;
+    exact_count = 0;
     count_from = NEVER;
     count_to = NEVER;
     counted = 0;
     last_write = NEVER;
+    last_read = NEVER;
     last_act = NEVER;
+    last_command = NEVER;
     foreach (opcode_count[i])
       opcode_count[i] = 0;
     board = new("channel");

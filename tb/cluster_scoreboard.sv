@@ -78,6 +78,7 @@ package cluster_scoreboard_pkg;
     int port_order[PORTS];
     int same_address[longint][$];
     int row_waiting[longint][$];
+    int bank_waiting[CHANNELS][64];
     int outstanding;
 
     column_t columns[CHANNELS][$];
@@ -122,6 +123,7 @@ package cluster_scoreboard_pkg;
         for (int b = 0; b < 64; b++) begin
           bank_open[c][b] = 0;
           bank_row[c][b] = 0;
+          bank_waiting[c][b] = 0;
         end
       end
       started = 0;
@@ -173,6 +175,7 @@ package cluster_scoreboard_pkg;
       requests[request.tag] = request;
       same_address[address_key(port, request.channel, request.bank, request.row, request.column)].push_back(request.tag);
       row_waiting[row_key(request.channel, request.bank, request.row)].push_back(request.tag);
+      bank_waiting[request.channel][request.bank]++;
       outstanding++;
     endfunction
 
@@ -277,8 +280,16 @@ package cluster_scoreboard_pkg;
             candidates.push_back(waiting[i]);
           activates.push_back(activate);
         end
-        OP_PRE:
+        OP_PRE: begin
+          longint key = row_key(channel, bank, bank_row[channel][bank]);
+          int hits = row_waiting.exists(key) ? row_waiting[key].size() : 0;
+          if (!bank_open[channel][bank])
+            fail(cycle, $sformatf("channel %0d: %s to a closed bank", channel, command_text(data)));
+          else if (bank_waiting[channel][bank] <= hits)
+            fail(cycle, $sformatf("channel %0d: %s closes row 0x%04h, which no waiting request misses",
+                                  channel, command_text(data), bank_row[channel][bank]));
           bank_open[channel][bank] = 0;
+        end
         OP_PREA:
           for (int b = 0; b < 32; b++)
             bank_open[channel][(bank & 32) + b] = 0;
@@ -377,6 +388,7 @@ package cluster_scoreboard_pkg;
       else
         row_waiting[key] = queue;
       requests[tag] = request;
+      bank_waiting[request.channel][request.bank]--;
       outstanding--;
       returned_by(request);
     endfunction
@@ -414,6 +426,9 @@ package cluster_scoreboard_pkg;
         end
       same_address.delete();
       row_waiting.delete();
+      for (int c = 0; c < CHANNELS; c++)
+        for (int b = 0; b < 64; b++)
+          bank_waiting[c][b] = 0;
       for (int c = 0; c < CHANNELS; c++)
         columns[c].delete();
     endfunction

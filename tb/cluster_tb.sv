@@ -10,7 +10,7 @@ module cluster_tb;
   localparam int PROBE_BANK = 63;
   localparam int JUNK_TAG = 16'hff00;
 
-  localparam longint WATCHDOG_CYCLES = 16000;
+  localparam longint WATCHDOG_CYCLES = 24000;
   localparam int DRAIN_CYCLES = 4000;
   localparam int POWER_UP_RESET_CYCLES = 20;
   localparam int READY_CYCLES = 200;
@@ -25,6 +25,9 @@ module cluster_tb;
   // a request after a ring packet waits for both flits to pass all eight partitions
   localparam int RING_HOLD_CYCLES = RING_FORWARD_CYCLES * CHANNELS + 1 + FIRST_COMMAND_CYCLE;
   localparam int LATENCY_LIMIT = 32;
+  localparam int FABRIC_TO_PARTITION = 3;
+  localparam int SPINE_REGISTERS [4] = '{0, 1, 1, 2};
+  localparam int BUDGET_THRESHOLD = 2;
   localparam int OTHER_PORT_HOLD_LIMIT = 64;
   localparam int WAIT_ALLOWANCE = 48;
   localparam int HOT_WAITING = 12;
@@ -148,6 +151,8 @@ module cluster_tb;
 
   scoreboard board = new();
   longint cycle = 0;
+  int budget_held[$];
+  int sweeps_running;
 
   offer_t waiting_words [PORTS][$];
   int offer_percent [PORTS] = '{100, 100};
@@ -434,6 +439,182 @@ module cluster_tb;
              paused_at[c] - pause_raised[c], cycle - paused_at[c]);
   endtask
 
+  function automatic int random_column();
+    return $urandom_range(127) << 4;
+  endfunction
+
+  // first command of a request that nothing holds back, counted from its fabric handshake
+  function automatic int first_command_cycles(int c);
+    return FABRIC_TO_PARTITION + SPINE_REGISTERS[c % 4] + FIRST_COMMAND_CYCLE;
+  endfunction
+
+  function automatic longint command_after(int c, int bank, int opcode, longint after);
+    longint found = -1;
+    for (int i = board.history[c].size() - 1; i >= 0 && board.history[c][i].cycle > after; i--)
+      if (int'(board.history[c][i].data[44:39]) == bank && int'(board.history[c][i].data[47:45]) == opcode)
+        found = board.history[c][i].cycle;
+    return found;
+  endfunction
+
+  function automatic longint last_command(int c, int bank, int opcode);
+    for (int i = board.history[c].size() - 1; i >= 0; i--)
+      if (int'(board.history[c][i].data[44:39]) == bank && int'(board.history[c][i].data[47:45]) == opcode)
+        return board.history[c][i].cycle;
+    return -1;
+  endfunction
+
+  task automatic wait_command(int c, int bank, int opcode, longint after);
+    longint start = cycle;
+    while (command_after(c, bank, opcode, after) < 0) begin
+      if (cycle > start + 400) begin
+        bench_fail($sformatf("channel %0d: no %s to bank %0d within 400 cycles", c, opcode_name(opcode), bank));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // handshake in the given cycle, or later when the port is taken by another channel's request
+  task automatic request_at(longint at, int c, bit write, int bank, int row, int column, output int tag);
+    while (cycle < at - 1)
+      step();
+    tag = push_request(c / 4, write, make_address(c, bank, row, column));
+    while (!board.requests.exists(tag))
+      step();
+  endtask
+
+  // the stimulus made this command legal at the request's first command cycle, with no other command due
+  task automatic expect_first(int c, int tag, int bank, int opcode);
+    longint due = board.requests[tag].accepted + first_command_cycles(c);
+    bit found = 0;
+    while (cycle < due)
+      step();
+    for (int i = board.history[c].size() - 1; i >= 0 && board.history[c][i].cycle >= due; i--)
+      if (board.history[c][i].cycle == due && int'(board.history[c][i].data[44:39]) == bank
+          && int'(board.history[c][i].data[47:45]) == opcode)
+        found = 1;
+    if (!found) begin
+      int index = board.first_command(c, bank, board.requests[tag].accepted);
+      bench_fail($sformatf("channel %0d: tag 0x%04h did not issue %s to bank %0d %0d cycles after its handshake; first to the bank: %s after %0d",
+                           c, tag, opcode_name(opcode), bank, first_command_cycles(c),
+                           index < 0 ? "none" : command_text(board.history[c][index].data),
+                           index < 0 ? 0 : board.history[c][index].cycle - board.requests[tag].accepted));
+    end
+  endtask
+
+  // one bank is closed in the first cycle that tRAS, tRTP and then write recovery allow
+  task automatic sweep_bank(int c, int bank);
+    int row = 16'h4000 + 4 * bank;
+    int lat = first_command_cycles(c);
+    int first;
+    int second;
+    int opcode = !board.bank_open[c][bank] ? OP_ACT : board.bank_row[c][bank] == row ? OP_RD : OP_PRE;
+
+    request_at(cycle + 1, c, 1'b0, bank, row, random_column(), first);
+    expect_first(c, first, bank, opcode);
+    wait_command(c, bank, OP_RD, board.requests[first].accepted);
+    request_at(last_command(c, bank, OP_ACT) + T_RAS - lat, c, 1'b0, bank, row + 1, random_column(), first);
+    expect_first(c, first, bank, OP_PRE);
+    wait_command(c, bank, OP_RD, board.requests[first].accepted);
+
+    // a late read hit, so that tRTP and not tRAS bounds the next precharge
+    request_at(last_command(c, bank, OP_ACT) + T_RAS - T_RTP + 1 - lat, c, 1'b0, bank, row + 1, random_column(), first);
+    request_at(board.requests[first].accepted + T_RTP, c, 1'b0, bank, row + 2, random_column(), second);
+    expect_first(c, first, bank, OP_RD);
+    expect_first(c, second, bank, OP_PRE);
+    wait_command(c, bank, OP_RD, board.requests[second].accepted + lat);
+
+    // two write hits, the second one allocated after the first one's WR
+    request_at(last_command(c, bank, OP_ACT) + T_RCD + 8 - lat, c, 1'b1, bank, row + 2, 16'h010, first);
+    request_at(board.requests[first].accepted + 6, c, 1'b1, bank, row + 2, 16'h020, second);
+    expect_first(c, first, bank, OP_WR);
+    expect_first(c, second, bank, OP_WR);
+    request_at(board.requests[second].accepted + T_WR, c, 1'b0, bank, row + 3, random_column(), first);
+    expect_first(c, first, bank, OP_PRE);
+    wait_command(c, bank, OP_RD, board.requests[first].accepted);
+  endtask
+
+  // one row group for each lane of each score memory
+  function automatic int lane_bank(int t);
+    return 8 * (t / 4) + 2 * (t % 4);
+  endfunction
+
+  function automatic int lane_group(int t);
+    return (((t / 4 + t) % 16) << 2) | (t % 4);
+  endfunction
+
+  // over-budget requests fill the queue, each followed by a probe to a row group under the threshold
+  task automatic fill_queue(int c);
+    int held = 0;
+    int depth = 0;
+    while (depth == 0 && held < 48) begin
+      int tag;
+      int probe_bank;
+      int opcode;
+      longint start;
+      request_at(cycle + 1, c, 1'b0, lane_bank(held % 32), (lane_group(held % 32) << 10) | (16'h0100 + held),
+                 random_column(), tag);
+      budget_held.push_back(tag);
+      held++;
+      step(first_command_cycles(c) + 4);
+      probe_bank = 8 * (held % 8) + 1 + 2 * ((held / 8) % 4);
+      opcode = board.bank_open[c][probe_bank] ? OP_PRE : OP_ACT;
+      request_at(cycle + 1, c, 1'b0, probe_bank, ((40 + held / 32) << 10) | held, random_column(), tag);
+      start = cycle;
+      while (!served(tag) && cycle < start + 64)
+        step();
+      if (served(tag))
+        expect_first(c, tag, probe_bank, opcode);
+      else
+        depth = held;
+    end
+    $display("budget: u_channel%0d held %0d over-budget requests with its queue full", c, depth);
+    if (depth < QUEUE_DEPTH_MIN || depth > 40)
+      bench_fail($sformatf("channel %0d: the queue held %0d over-budget requests, outside the depths of 24 to 40", c, depth));
+  endtask
+
+  task automatic budget_lanes();
+
+    // port 1 offers six threshold packets against one of port 0, which must not wait for all six
+    reset_low();
+    step(RESET_MIN_CYCLES);
+    reset_high();
+    push_config(0, REGISTER_WINDOW_LENGTH, 16'hffff);
+    push_config(0, REGISTER_THRESHOLD, THRESHOLD_RESET);
+    repeat (6)
+      push_config(1, REGISTER_THRESHOLD, BUDGET_THRESHOLD);
+    step(READY_CYCLES + 300);
+
+    for (int round = 0; round < BUDGET_THRESHOLD; round++) begin
+      int tags[$];
+      for (int t = 0; t < 32; t++)
+        for (int c = 0; c < CHANNELS; c++)
+          tags.push_back(push_request(c / 4, random_write(),
+                                      make_address(c, lane_bank(t), (lane_group(t) << 10) | (16 * round + t), random_column())));
+      foreach (tags[i])
+        wait_served(tags[i], 1500);
+    end
+
+    sweeps_running = CHANNELS;
+    for (int c = 0; c < CHANNELS; c++)
+      fork
+        automatic int channel = c;
+        begin
+          fill_queue(channel);
+          sweeps_running--;
+        end
+      join_none
+    while (sweeps_running > 0)
+      step();
+
+    step(200);
+    foreach (budget_held[i])
+      if (served(budget_held[i]))
+        bench_fail($sformatf("tag 0x%04h to a row group at the threshold was served", budget_held[i]));
+    push_config(0, REGISTER_THRESHOLD, THRESHOLD_RESET);
+    drain();
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -513,6 +694,8 @@ module cluster_tb;
              group, bank, channel, board.requests[hammer_tags[$]].served);
     if (hold_max[1][ORDINARY] > OTHER_PORT_HOLD_LIMIT)
       bench_fail($sformatf("port 1 carries no request for u_channel%0d but was held %0d cycles", channel, hold_max[1][ORDINARY]));
+    offer_percent[1] = 100;
+    budget_lanes();
   endtask
 
   task automatic run_config();
@@ -646,6 +829,16 @@ module cluster_tb;
       for (int p = 0; p < PORTS; p++)
         void'(push_request(p, random_write(), $urandom_range(1) == 1 ? hot[$urandom_range(7)] : random_address()));
     drain();
+
+    // every queue full, six banks a channel cycling through three rows, so that addresses repeat
+    offer_percent = '{100, 100};
+    offer_junk = '{0, 0};
+    for (int i = 0; i < 120; i++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        int bank = 9 * (i % 6) + c % 4;
+        void'(push_request(c / 4, random_write(), make_address(c, bank, 16'h0100 * (1 + (i / 6) % 3) + c, 16'h040)));
+      end
+    drain();
   endtask
 
   task automatic run_wait_bound();
@@ -689,6 +882,9 @@ module cluster_tb;
   task automatic run_latency();
     int worst = 0;
     power_up();
+
+    // the longest window, so that no epoch change meets a lookup during the run
+    push_config(0, REGISTER_WINDOW_LENGTH, 16'hffff);
     step(READY_CYCLES);
     for (int c = 0; c < CHANNELS; c++) begin
       int channel_worst = 0;
@@ -722,6 +918,22 @@ module cluster_tb;
     $display("FIGURE first_command_cycles %0d", worst);
     if (worst > LATENCY_LIMIT)
       bench_fail($sformatf("first command %0d cycles after the handshake without contention", worst));
+
+    // every bank of every channel, the channels of one port started a few cycles apart
+    sweeps_running = CHANNELS;
+    for (int c = 0; c < CHANNELS; c++)
+      fork
+        automatic int channel = c;
+        begin
+          step(1 + 7 * (channel % 4));
+          for (int bank = 0; bank < 64; bank++)
+            sweep_bank(channel, bank);
+          sweeps_running--;
+        end
+      join_none
+    while (sweeps_running > 0)
+      step();
+    drain();
   endtask
 
   task automatic run_pause();
