@@ -73,6 +73,7 @@ set_input_delay {*}$outside -min 0 [get_ports cmd_pause]
 set_input_delay {*}$outside -max $budget [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 # Each chain ends in a lockup latch that opens on the falling edge, so scan_out is valid only
-# from mid-cycle and the outside gets 40% of the period.
-set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_out[*]}]
+# from mid-cycle. With the built tree the latch opens up to 80 ps after the mean arrival, which
+# leaves the outside 25% of the period.
+set_output_delay {*}$outside -max [expr {0.25 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -19,13 +19,23 @@ CHANNEL_INPUTS_global := $(CHANNEL_WORK)/floorplan.odb flow/channel/place.mk \
   flow/channel/scan_stitch.tcl flow/common/checks.tcl
 CHANNEL_INPUTS_place := $(CHANNEL_WORK)/global_placed.odb flow/channel/place.mk \
   flow/channel/place_repair.tcl flow/common/checks.tcl
+CHANNEL_INPUTS_cts := $(CHANNEL_WORK)/placed.odb flow/channel/cts.mk flow/channel/route.mk flow/channel/cts_pre.tcl \
+  flow/channel/cts_post.tcl flow/common/post_cts.tcl constraints/channel_func.sdc
+CHANNEL_INPUTS_grt := $(CHANNEL_WORK)/cts.odb flow/channel/route.mk
+CHANNEL_INPUTS_route := $(CHANNEL_WORK)/grt.odb flow/channel/route.mk
+CHANNEL_INPUTS_final := $(CHANNEL_WORK)/routed.odb flow/channel/route.mk
 
-.PHONY: channel-synth channel-floorplan channel-global-place channel-place channel-check channel-check-cases channel-early channel-inputs
+.PHONY: channel-cts channel-grt channel-route channel-final
+.PHONY: channel-synth channel-floorplan channel-global-place channel-place channel-check channel-check-cases channel-early channel-report channel-inputs
 
 channel-synth: $(CHANNEL_WORK)/synth.v
 channel-floorplan: $(CHANNEL_WORK)/floorplan.odb
 channel-global-place: $(CHANNEL_WORK)/global_placed.odb
 channel-place: $(CHANNEL_WORK)/placed.odb
+channel-cts: $(CHANNEL_WORK)/cts.odb
+channel-grt: $(CHANNEL_WORK)/grt.odb
+channel-route: $(CHANNEL_WORK)/routed.odb
+channel-final: $(CHANNEL_WORK)/final.odb
 
 # input digests
 # Each stage depends on a digest of its inputs' content, which is rewritten only when that
@@ -39,6 +49,10 @@ $(CHANNEL_WORK)/%.inputs: channel-inputs
 $(CHANNEL_WORK)/floorplan.inputs: $(CHANNEL_WORK)/synth.v
 $(CHANNEL_WORK)/global.inputs: $(CHANNEL_WORK)/floorplan.odb
 $(CHANNEL_WORK)/place.inputs: $(CHANNEL_WORK)/global_placed.odb
+$(CHANNEL_WORK)/cts.inputs: $(CHANNEL_WORK)/placed.odb
+$(CHANNEL_WORK)/grt.inputs: $(CHANNEL_WORK)/cts.odb
+$(CHANNEL_WORK)/route.inputs: $(CHANNEL_WORK)/grt.odb
+$(CHANNEL_WORK)/final.inputs: $(CHANNEL_WORK)/routed.odb
 
 # stages
 $(CHANNEL_WORK)/synth.v: $(CHANNEL_WORK)/synth.inputs
@@ -59,6 +73,29 @@ $(CHANNEL_WORK)/placed.odb: $(CHANNEL_WORK)/place.inputs
 	$(CHANNEL_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(CHANNEL_RESULTS)/3_place.sdc $(CHANNEL_WORK)/placed.sdc
 	cp $(CHANNEL_RESULTS)/3_place.odb $@
+
+# The tree step takes the macros' clock pins off the tree and hangs them on the register tree,
+# then repairs timing with the SDC read again (cts_pre.tcl, cts_post.tcl).
+$(CHANNEL_WORK)/cts.odb: $(CHANNEL_WORK)/cts.inputs
+	$(CHANNEL_ORFS) do-cts
+	cp $(CHANNEL_RESULTS)/4_cts.sdc $(CHANNEL_WORK)/cts.sdc
+	cp $(CHANNEL_RESULTS)/4_cts.odb $@
+
+$(CHANNEL_WORK)/grt.odb: $(CHANNEL_WORK)/grt.inputs
+	$(CHANNEL_ORFS) do-5_1_grt
+	cp $(CHANNEL_RESULTS)/5_1_grt.odb $@
+
+$(CHANNEL_WORK)/routed.odb: $(CHANNEL_WORK)/route.inputs
+	$(CHANNEL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(CHANNEL_RESULTS)/5_route.odb $@
+
+# density fill, the final report, and the GDS (the macro's cell stays empty: it has no layout)
+$(CHANNEL_WORK)/final.odb: $(CHANNEL_WORK)/final.inputs
+	$(CHANNEL_ORFS) do-finish do-gds
+	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_WORK)/final.gds
+	cp $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_WORK)/final.v
+	cp $(CHANNEL_RESULTS)/6_final.sdc $(CHANNEL_WORK)/final.sdc
+	cp $(CHANNEL_RESULTS)/6_final.odb $@
 
 # checks on the placed partition
 CHANNEL_CHECK = openroad -no_init -threads $(CHANNEL_THREADS) -exit scripts/check_floorplan.tcl
@@ -87,3 +124,11 @@ channel-check-cases: $(CHANNEL_CHECKED)
 
 channel-early: $(CHANNEL_CHECKED)
 	signoff run signoff/channel.toml --early $< --out $(CHANNEL_WORK)/early
+
+# timing at SS and the placement picture for runs/
+channel-report: $(CHANNEL_CHECKED)
+	mkdir -p $(CHANNEL_WORK)/reports
+	REPORT_ODB=$< REPORT_SDC=constraints/channel_func.sdc REPORT_OUT=$(CHANNEL_WORK)/reports/placed_func.rpt \
+	  openroad -no_init -threads $(CHANNEL_THREADS) -exit scripts/report_placed.tcl
+	IMAGE_ODB=$< IMAGE_BOXES=$(CHANNEL_WORK)/placed_boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(CHANNEL_WORK)/placed_boxes.txt $(CHANNEL_WORK)/placed.png 400

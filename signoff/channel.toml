@@ -7,6 +7,8 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [files]
 synth = "build/channel/synth.v"
+odb = "build/channel/final.odb"
+gds = "build/channel/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,7 +30,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["scan_out*"]
-output_pct = [0, 40]
+output_pct = [0, 25]
 
 [[timing.port]]
 name = ["*"]
