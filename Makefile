@@ -21,5 +21,15 @@ bench-cluster:
 ci:
 	bash scripts/ci.sh
 
+# every level to GDS from the checkout, then the sign-off command at each level and the
+# project's own checks; a failure of one step does not stop the others, and the log says which
+# failed
+signoff:
+	bash scripts/signoff_all.sh
+
+# hand-off views of both levels, collected under build/views
+views: channel-final channel-views cluster-final
+	bash scripts/collect_views.sh
+
 clean:
 	rm -rf build/*

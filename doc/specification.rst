@@ -457,6 +457,20 @@ sum        2.4%           3.0%
 
 The 3% limit applies to the sum, because the drops of the two levels add.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit b61e55a, the last change to rtl/. A later change
+to the RTL needs a reason from a run report, a row of the design review or a
+failing test, named in its commit.
+
+The frozen partition maps to 43,672 cells (5,597 of them scan flops after
+scan replacement) and 5,965 um2 of standard cells beside 2,247 um2 of score
+macros (channel run 4). At 50% utilization and 3:2 that gives the outline of
+108.0 by 162.0 um, so each macro column takes four macros. The clock tree
+and hold repair bring the partition to 53,609 cells and 6,824 um2 (channel
+run 5, global route).
+
 Verification
 ------------
 

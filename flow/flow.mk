@@ -25,7 +25,7 @@ CHANNEL_INPUTS_grt := $(CHANNEL_WORK)/cts.odb flow/channel/route.mk
 CHANNEL_INPUTS_route := $(CHANNEL_WORK)/grt.odb flow/channel/route.mk
 CHANNEL_INPUTS_final := $(CHANNEL_WORK)/routed.odb flow/channel/route.mk
 
-.PHONY: channel-cts channel-grt channel-route channel-final
+.PHONY: channel-cts channel-grt channel-route channel-final channel-views
 .PHONY: channel-synth channel-floorplan channel-global-place channel-place channel-check channel-check-cases channel-early channel-report channel-inputs
 
 channel-synth: $(CHANNEL_WORK)/synth.v
@@ -96,6 +96,19 @@ $(CHANNEL_WORK)/final.odb: $(CHANNEL_WORK)/final.inputs
 	cp $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_WORK)/final.v
 	cp $(CHANNEL_RESULTS)/6_final.sdc $(CHANNEL_WORK)/final.sdc
 	cp $(CHANNEL_RESULTS)/6_final.odb $@
+
+# hand-off views for the top: the abstract LEF and one Liberty view a corner, each corner in a
+# session of its own (scripts/channel_views.tcl)
+CHANNEL_VIEWS_DIR := $(CHANNEL_WORK)/views
+channel-views: $(CHANNEL_VIEWS_DIR)/actsched_channel_FF.lib
+
+$(CHANNEL_VIEWS_DIR)/actsched_channel_FF.lib: $(CHANNEL_WORK)/final.odb scripts/channel_views.tcl constraints/channel_func.sdc
+	rm -rf $(CHANNEL_VIEWS_DIR)
+	for corner in SS TT FF; do \
+	  CHANNEL_ODB=$< CHANNEL_SPEF=$(CHANNEL_RESULTS)/6_final.spef CHANNEL_SDC=constraints/channel_func.sdc \
+	  CHANNEL_CORNER=$$corner CHANNEL_VIEWS=$(CHANNEL_VIEWS_DIR) openroad -no_init -exit scripts/channel_views.tcl \
+	    > $(CHANNEL_WORK)/views_$$corner.log || exit 1; \
+	done
 
 # checks on the placed partition
 CHANNEL_CHECK = openroad -no_init -threads $(CHANNEL_THREADS) -exit scripts/check_floorplan.tcl

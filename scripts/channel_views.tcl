@@ -19,11 +19,18 @@ read_sdc $::env(CHANNEL_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_unused set_driving_cell
 
-if {[info exists ::env(CHANNEL_SPEF)] && [file exists $::env(CHANNEL_SPEF)]} {
+# Views of a routed partition take its extracted parasitics; estimated ones are used only when
+# asked for, for views written from the tree stage.
+if {[info exists ::env(CHANNEL_SPEF)] && $::env(CHANNEL_SPEF) ne ""} {
+  if {![file exists $::env(CHANNEL_SPEF)]} {
+    error "no parasitics at $::env(CHANNEL_SPEF)"
+  }
   read_spef $::env(CHANNEL_SPEF)
-} else {
+} elseif {[info exists ::env(CHANNEL_ESTIMATE)] && $::env(CHANNEL_ESTIMATE)} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
+} else {
+  error "CHANNEL_SPEF is not set, and CHANNEL_ESTIMATE does not ask for estimated parasitics"
 }
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]

@@ -36,6 +36,8 @@ step channel-bench signoff run signoff/channel.toml --only lock,design,bench --o
 step cluster-bench signoff run signoff/cluster.toml --only lock,design,bench --out build/ci/cluster-bench
 step channel-mutants signoff run signoff/channel.toml --only mutants --out build/ci/channel-mutants
 step cluster-mutants signoff run signoff/cluster.toml --only mutants --out build/ci/cluster-mutants
+step channel-coverage signoff run signoff/channel.toml --only coverage --out build/ci/channel-coverage
+step cluster-coverage signoff run signoff/cluster.toml --only coverage --out build/ci/cluster-coverage
 
 wait "$layout_pid"
 

@@ -1,0 +1,17 @@
+#!/usr/bin/env bash
+set -eu
+cd "$(dirname "$0")/.."
+out=build/views
+rm -rf "$out"
+mkdir -p "$out/channel" "$out/cluster"
+
+channel=build/channel/results/asap7/channel/base
+cp "$channel/6_final.gds" "$channel/6_final.v" "$channel/6_final.spef" "$channel/6_final.sdc" "$out/channel/"
+cp build/channel/views/actsched_channel.lef build/channel/views/actsched_channel_{SS,TT,FF}.lib "$out/channel/"
+
+cluster=build/cluster/orfs/results/asap7/cluster/base
+cp "$cluster/6_final.gds" "$cluster/6_final.v" "$cluster/6_final.spef" "$cluster/6_final.sdc" "$out/cluster/"
+if [[ -f "$cluster/actsched_cluster.lef" ]]; then
+  cp "$cluster/actsched_cluster.lef" "$out/cluster/"
+fi
+ls -l "$out"/*
