@@ -28,9 +28,9 @@ check_libs = $(foreach vt,RVT LVT SLVT,$(CHECKS_LIB)/asap7sc7p5t_*_$(vt)_$(CHECK
   $(CHECKS_LIB)/fakeregfile_128x64.lib
 
 .PHONY: checks check-reset-xcheck check-reset-xcheck-netlist check-vt-share check-clock-insertion \
-  check-clock-insertion-flat check-scan-shift check-cases
+  check-clock-insertion-flat check-scan-shift check-cases check-ir check-ir-cases
 
-checks: check-reset-xcheck check-reset-xcheck-netlist check-vt-share check-clock-insertion check-scan-shift
+checks: check-reset-xcheck check-reset-xcheck-netlist check-vt-share check-clock-insertion check-scan-shift check-ir
 
 # four-state reset
 check-reset-xcheck:
@@ -101,3 +101,117 @@ check-cases:
 	! python3 scripts/scan_shift.py tests/cases/scan_chain_stuck_enable.v --chains 2 \
 	  --out $(CHECKS_WORK)/cases/scan_stuck_enable > $(CHECKS_WORK)/cases/scan_stuck_enable.log
 	grep -q 'chain 1: .* bits wrong' $(CHECKS_WORK)/cases/scan_stuck_enable.log
+	! python3 scripts/scan_shift.py tests/cases/scan_chain_sync_end.v --chains 2 \
+	  --out $(CHECKS_WORK)/cases/scan_sync_end > $(CHECKS_WORK)/cases/scan_sync_end.log
+	grep -q "chain 1 ends on the synchronizer's first stage" $(CHECKS_WORK)/cases/scan_sync_end.log
+
+# static IR at 1.25 times peak, each level and the sum of both
+# Peak power is the specification's estimate of each level's own logic (35 mW a partition with its
+# score macros at 2 mW each, 15 mW at the top), or the netlist's own figure at TT where that is
+# higher. The partition is fed where the top's M7 straps cross its pins, the top at the bumps.
+# Every run goes on when one fails, since ir_map.py reads each verdict back from its log.
+CHECK_IR_WORK := $(CHECKS_WORK)/ir
+CHECK_IR_SCALE := 1.25
+CHECK_IR_SUM_PCT := 3.0
+CHECK_IR_CHANNEL_MW := 35
+CHECK_IR_CLUSTER_MW := 15
+check_ir_peak = $$(sed -n 's/^IR POWER level=channel .* peak_mw=\([0-9.]*\) .*/\1/p' $(CHECK_IR_WORK)/channel/power.log)
+
+check-ir:
+	rm -rf $(CHECK_IR_WORK)/channel $(CHECK_IR_WORK)/cluster
+	mkdir -p $(CHECK_IR_WORK)/channel $(CHECK_IR_WORK)/cluster
+	-IR_LEVEL=channel IR_ODB=$(CHECK_CHANNEL_ODB) IR_SDC=$(CHECK_CHANNEL_SDC) IR_LIBS="$(call check_libs,typical)" \
+	  IR_PEAK_MW=$(CHECK_IR_CHANNEL_MW) IR_SCALE=$(CHECK_IR_SCALE) IR_OUT=$(CHECK_IR_WORK)/channel \
+	  $(CHECKS_OPENROAD) scripts/ir_power.tcl > $(CHECK_IR_WORK)/channel/power.log 2>&1
+	-IR_LEVEL=channel IR_ODB=$(CHECK_CHANNEL_ODB) IR_LIMITS=signoff/channel.limits.toml IR_SCALE=$(CHECK_IR_SCALE) \
+	  IR_POWER=$(CHECK_IR_WORK)/channel/power.tsv IR_FEED_ODB=$(CHECK_CLUSTER_ODB) IR_OUT=$(CHECK_IR_WORK)/channel \
+	  $(CHECKS_OPENROAD) scripts/ir_drop.tcl > $(CHECK_IR_WORK)/channel/drop.log 2>&1
+	-IR_LEVEL=cluster IR_ODB=$(CHECK_CLUSTER_ODB) IR_SDC=$(CHECK_CLUSTER_SDC) IR_LIBS="$(call check_libs,typical)" \
+	  IR_PEAK_MW=$(CHECK_IR_CLUSTER_MW) IR_PARTITION_MW=$(check_ir_peak) IR_SCALE=$(CHECK_IR_SCALE) \
+	  IR_OUT=$(CHECK_IR_WORK)/cluster $(CHECKS_OPENROAD) scripts/ir_power.tcl > $(CHECK_IR_WORK)/cluster/power.log 2>&1
+	-IR_LEVEL=cluster IR_ODB=$(CHECK_CLUSTER_ODB) IR_LIMITS=signoff/cluster.limits.toml IR_SCALE=$(CHECK_IR_SCALE) \
+	  IR_POWER=$(CHECK_IR_WORK)/cluster/power.tsv IR_SOURCES=signoff/cluster_sources.toml IR_OUT=$(CHECK_IR_WORK)/cluster \
+	  $(CHECKS_OPENROAD) scripts/ir_drop.tcl > $(CHECK_IR_WORK)/cluster/drop.log 2>&1
+	$(PYTHON_EXE) scripts/ir_map.py $(CHECK_IR_WORK) --levels channel:1.0 cluster:2.0 --sum-limit $(CHECK_IR_SUM_PCT)
+
+# a partition without a grid, and one at ten times its peak estimate
+check-ir-cases:
+	rm -rf $(CHECK_IR_WORK)/cases
+	mkdir -p $(CHECK_IR_WORK)/cases/heavy
+	IR_SOURCE_ODB=$(CHECK_CASE_ODB) IR_FAULT_ODB=$(CHECK_IR_WORK)/cases/no_grid.odb \
+	  $(CHECKS_OPENROAD) tests/cases/ir_drop_no_grid.tcl
+	! IR_LEVEL=channel IR_ODB=$(CHECK_IR_WORK)/cases/no_grid.odb IR_LIMITS=signoff/channel.limits.toml \
+	  IR_POWER=$(CHECK_IR_WORK)/cases/none.tsv IR_FEED_ODB=$(CHECK_CLUSTER_ODB) IR_OUT=$(CHECK_IR_WORK)/cases/no_grid \
+	  $(CHECKS_OPENROAD) scripts/ir_drop.tcl > $(CHECK_IR_WORK)/cases/no_grid.log
+	grep -q 'VDD has no power grid' $(CHECK_IR_WORK)/cases/no_grid.log
+	IR_LEVEL=channel IR_ODB=$(CHECK_CHANNEL_ODB) IR_SDC=$(CHECK_CHANNEL_SDC) IR_LIBS="$(call check_libs,typical)" \
+	  IR_PEAK_MW=350 IR_OUT=$(CHECK_IR_WORK)/cases/heavy $(CHECKS_OPENROAD) scripts/ir_power.tcl \
+	  > $(CHECK_IR_WORK)/cases/heavy/power.log
+	! IR_LEVEL=channel IR_ODB=$(CHECK_CHANNEL_ODB) IR_LIMITS=signoff/channel.limits.toml \
+	  IR_POWER=$(CHECK_IR_WORK)/cases/heavy/power.tsv IR_FEED_ODB=$(CHECK_CLUSTER_ODB) IR_OUT=$(CHECK_IR_WORK)/cases/heavy \
+	  $(CHECKS_OPENROAD) scripts/ir_drop.tcl > $(CHECK_IR_WORK)/cases/heavy/drop.log
+	grep -q 'channel VDD drops .* over 0.500%' $(CHECK_IR_WORK)/cases/heavy/drop.log
+	! $(PYTHON_EXE) scripts/ir_map.py $(CHECK_IR_WORK)/cases --levels heavy:1.0 --sum-limit $(CHECK_IR_SUM_PCT) \
+	  > $(CHECK_IR_WORK)/cases/heavy.log
+	grep -q 'IR DROP FAIL: heavy VDD drops' $(CHECK_IR_WORK)/cases/heavy.log
+
+# flat timing of the whole cluster, one session a mode and corner
+# Both netlists are linked as one design, and each partition copy takes its own SPEF by read_spef -path.
+# A SPEF setting may hold % for the corner, as sign-off's parasitics folders do, or name one file for
+# every corner, such as a flow's 6_final.spef.
+CHECK_FLAT_WORK := $(CHECKS_WORK)/flat
+CHECKS_STA := sta -no_init -threads 2 -exit
+CHECK_FLAT_MODES := func shift
+CHECK_FLAT_CORNERS := slow fast
+CHECK_FLAT_CLUSTER_SPEF ?= $(CHECK_CLUSTER_SPEF)/%.spef
+CHECK_FLAT_CHANNEL_SPEF ?= $(CHECK_CHANNEL_SPEF)/%.spef
+CHECK_FLAT_PARTITIONS := $(foreach k,0 1 2 3 4 5 6 7,u_channel$(k))
+flat_libs = $(foreach vt,R L SL,$(CHECKS_LIB)/asap7sc7p5t_*_$(vt)VT_$(CHECK_VIEW_$(1))_nldm_{211120,220122,220123}.lib*) \
+  $(CHECKS_LIB)/fakeregfile_128x64.lib
+flat_mode = $(firstword $(subst -, ,$(1)))
+flat_corner = $(lastword $(subst -, ,$(1)))
+flat_spef = $(subst %,$(call flat_corner,$(1)),$(CHECK_FLAT_CLUSTER_SPEF)) \
+  $(foreach copy,$(CHECK_FLAT_PARTITIONS),$(copy)=$(subst %,$(call flat_corner,$(1)),$(CHECK_FLAT_CHANNEL_SPEF)))
+
+.PHONY: check-flat-timing check-flat-timing-cases
+
+check-flat-timing: $(foreach mode,$(CHECK_FLAT_MODES),$(addprefix check-flat-timing-$(mode)-,$(CHECK_FLAT_CORNERS)))
+
+check-flat-timing-%:
+	mkdir -p $(CHECK_FLAT_WORK)
+	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_LIBS="$(call flat_libs,$(call flat_corner,$*))" \
+	  FLAT_VERILOG="$(CHECK_CLUSTER_NETLIST) $(CHECK_CHANNEL_NETLIST)" FLAT_SPEF="$(call flat_spef,$*)" \
+	  FLAT_SDC=constraints/cluster_$(call flat_mode,$*).sdc FLAT_REPORT=$(CHECK_FLAT_WORK)/$*.rpt \
+	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECK_FLAT_WORK)/$*.log 2>&1 || { tail -n 5 $(CHECK_FLAT_WORK)/$*.log; exit 1; }
+	grep '^flat_timing ' $(CHECK_FLAT_WORK)/$*.log
+	grep -q '^FLAT TIMING PASS' $(CHECK_FLAT_WORK)/$*.log
+
+# bad inputs on a small hierarchy of two copies, after one clean run of it
+CHECK_FLAT_CASES := $(CHECK_FLAT_WORK)/cases
+flat_case = FLAT_MODE=func FLAT_CORNER=slow FLAT_TOP=flat_top FLAT_SDC=tests/cases/flat_timing.sdc \
+  FLAT_LIBS="$(CHECKS_LIB)/asap7sc7p5t_*_RVT_SS_nldm_{211120,220122,220123}.lib* $(CHECKS_LIB)/fakeregfile_128x64.lib" \
+  FLAT_VERILOG="tests/cases/flat_timing_top.v tests/cases/flat_timing_part.v" FLAT_REPORT=$(CHECK_FLAT_CASES)/$(1).rpt \
+  FLAT_SPEF="tests/cases/flat_timing_top.spef u_channel0=tests/cases/flat_timing_part.spef $(2)"
+
+check-flat-timing-cases:
+	mkdir -p $(CHECK_FLAT_CASES)
+	$(call flat_case,clean,u_channel1=tests/cases/flat_timing_part.spef) \
+	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECK_FLAT_CASES)/clean.log
+	grep -q 'FLAT TIMING PASS' $(CHECK_FLAT_CASES)/clean.log
+	! $(call flat_case,no_spef,) $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECK_FLAT_CASES)/no_spef.log
+	grep -q 'no SPEF for partition u_channel1' $(CHECK_FLAT_CASES)/no_spef.log
+	! $(call flat_case,missing_spef,u_channel1=tests/cases/flat_timing_absent.spef) \
+	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECK_FLAT_CASES)/missing_spef.log
+	grep -q 'cannot read tests/cases/flat_timing_absent.spef' $(CHECK_FLAT_CASES)/missing_spef.log
+	! $(call flat_case,truncated,u_channel1=tests/cases/flat_timing_part_truncated.spef) \
+	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECK_FLAT_CASES)/truncated.log
+	grep -q '0 loaded drivers have no parasitics and 1 only part of them' $(CHECK_FLAT_CASES)/truncated.log
+	! $(call flat_case,unlinked,u_channel1=tests/cases/flat_timing_part.spef) FLAT_VERILOG=tests/cases/flat_timing_top.v \
+	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECK_FLAT_CASES)/unlinked.log
+	grep -q 'reading the link of flat_top, first: .*module flat_part not found' $(CHECK_FLAT_CASES)/unlinked.log
+	! $(call flat_case,short_period,u_channel1=tests/cases/flat_timing_part.spef) FLAT_SDC=tests/cases/flat_timing_short_period.sdc \
+	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECK_FLAT_CASES)/short_period.log
+	grep -q 'FLAT TIMING FAIL: setup slack -.* in func at slow' $(CHECK_FLAT_CASES)/short_period.log
+	! $(call flat_case,cut,u_channel1=tests/cases/flat_timing_part_cut.spef) \
+	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECK_FLAT_CASES)/cut.log
+	grep -q 'cannot read tests/cases/flat_timing_part_cut.spef: .* line 46, syntax error' $(CHECK_FLAT_CASES)/cut.log

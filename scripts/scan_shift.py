@@ -13,6 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MACRO_MODEL = "rtl/macros/fakeregfile_128x64.sv"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;:.=#]")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SYNCHRONIZER_FIRST_STAGE = re.compile(r"sync\w*[./]meta(?![A-Za-z0-9])")
 
 
 def fail(message):
@@ -255,6 +256,7 @@ def trace_chains(design, top, nets):
         net = nets.get(bit)
         visited = set()
         end = None
+        last = None
         while net is not None:
             found = next_elements(net, inversions)
             if len(found) != 1:
@@ -271,8 +273,12 @@ def trace_chains(design, top, nets):
                 return chains, f"chain {k} loops back to {name}"
             visited.add(name)
             (flops if kind == "flop" else latches).append(name)
+            last = (kind, name)
         if end != ("scan_out", bit[1]):
             return chains, f"chain {k} ends on {end[0]}[{end[1]}], not scan_out[{k}]"
+        # the crossing check refuses a scan_out driven by a synchronizer's first stage
+        if last is not None and last[0] == "flop" and SYNCHRONIZER_FIRST_STAGE.search(last[1]):
+            return chains, f"chain {k} ends on the synchronizer's first stage {last[1]}"
         chains.append({"flops": flops, "latches": latches, "inversions": inversions})
     return chains, None
 
