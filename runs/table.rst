@@ -1,21 +1,29 @@
 Runs
 ====
 
-=========================  =================  =========  =========  ===========  =========  =====  =========
-Run                        Stage reached      WNS ps     TNS ns     Hold ps      Overflow   DRC    Area um2
-=========================  =================  =========  =========  ===========  =========  =====  =========
-channel run 1, depth 32    detailed place,    -81.8      -24.3      -0.8 (ideal  0.0988     --     9,703
+=========================  =================  =========  =========  ===========  =========  ======  =========
+Run                        Stage reached      WNS ps     TNS ns     Hold ps      Overflow   DRC     Area um2
+=========================  =================  =========  =========  ===========  =========  ======  =========
+channel run 1, depth 32    detailed place,    -81.8      -24.3      -0.8 (ideal  0.0988     --      9,703
                            failed DPL-0033                          clock)
-channel run 2, depth 32    detailed place     -0.4       not kept   not kept     0.0992     --     9,563
-channel run 3, depth 24    detailed place     +0.5       0          +0.8 (ideal  0.0998     --     8,308
+channel run 2, depth 32    detailed place     -0.4       not kept   not kept     0.0992     --      9,563
+channel run 3, depth 24    detailed place     +0.5       0          +0.8 (ideal  0.0998     --      8,308
                                                                     clock)
-channel run 4, depth 24    global place,      --         --         --           0.0986     --     8,271
+channel run 4, depth 24    global place,      --         --         --           0.0986     --      8,271
                            checks failed
-channel run 4 restarted    detailed place     -0.3       -0.0003    -0.1 (ideal  0.0986     --     8,273
+channel run 4 restarted    detailed place     -0.3       -0.0003    -0.1 (ideal  0.0986     --      8,273
                                                                     clock)
-=========================  =================  =========  =========  ===========  =========  =====  =========
+channel run 5, depth 24    clock tree         -78.1      -1.17      +19.7        --         --      9,071
+                           (old budget)
+channel run 5              global route       +6.1       0          +36.6 (SS)   0          --      9,071
+channel run 5              detailed route,    --         --         --           --         22,427  --
+                           first pass only                                                  (pass 1)
+=========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
 figure, and its database was replaced by run 3 before it was reported. The
-overflow is the global placer's final density overflow. DRC is counted only
-after routing, which no run has reached. Area is cells and macros.
+overflow is the global placer's final density overflow, or the global
+router's for run 5. Run 5's global-route figures use propagated clocks and
+wires estimated from placement, with the 25% scan_out budget
+(channel_route.rst). DRC is the detailed router's violation count. Area is
+cells and macros.
