@@ -74,9 +74,8 @@ Detailed routing
 The first pass of the detailed router took 40 min and left 22,427
 violations, most of them end-of-line keep-outs (8,316), shorts (2,008) and
 end-of-line spacing (1,459) on M2, with 16.6 GB of memory. The second pass
-was at 30% after 15 min when this record was written. At that rate the
-route does not end within the session, and no routed database, GDS or
-extracted parasitics exist yet. The next run should relieve M2, which
-carries most violations while M6 is almost empty (for example a global
-route adjustment of 0.5 on M2 and a lower one on M4 to M6), and judge the
-change by the first pass's count.
+took 51 min and left 4,411. At that rate the route does not end within the
+session, and no routed database, GDS or extracted parasitics exist yet. The
+next run should relieve M2, which carries most violations while M6 is almost
+empty (for example a global route adjustment of 0.5 on M2 and a lower one on
+M4 to M6), and judge the change by the first pass's count.

@@ -16,8 +16,9 @@ channel run 4 restarted    detailed place     -0.3       -0.0003    -0.1 (ideal 
 channel run 5, depth 24    clock tree         -78.1      -1.17      +19.7        --         --      9,071
                            (old budget)
 channel run 5              global route       +6.1       0          +36.6 (SS)   0          --      9,071
-channel run 5              detailed route,    --         --         --           --         22,427  --
-                           first pass only                                                  (pass 1)
+channel run 5              detailed route,    --         --         --           --         4,411   --
+                           2 passes, not
+                           finished
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
