@@ -19,6 +19,10 @@ set_case_analysis 0 [get_ports test_mode]
 # the shift paths into SI.
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en never changes in functional operation, so its own paths to the 4,400 SE pins and the
+  # clock gates are not timed against clk here. Its shift timing is held by cluster_shift.sdc.
+  set_false_path -from [get_ports scan_en]
 }
 
 # on-chip variation

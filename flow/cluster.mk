@@ -1,4 +1,4 @@
-CLUSTER_BUILD := build/cluster
+CLUSTER_BUILD ?= build/cluster
 CLUSTER_WORK := $(CURDIR)/$(CLUSTER_BUILD)/orfs
 CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/cluster/base
 CLUSTER_ABSTRACT := $(CURDIR)/$(CLUSTER_BUILD)/abstract
@@ -21,7 +21,7 @@ CHANNEL_VIEW_FILES := $(wildcard $(CHANNEL_VIEWS)/actsched_channel.lef $(CHANNEL
 	$(CHANNEL_VIEWS)/actsched_channel_TT.lib $(CHANNEL_VIEWS)/actsched_channel_FF.lib)
 
 .PHONY: cluster-channel-views cluster-abstract cluster-synth cluster-floorplan cluster-place cluster-bumps cluster-ir-estimate \
-	cluster-early cluster-picture cluster-clean
+	cluster-early cluster-picture cluster-clean cluster-cts cluster-grt cluster-route cluster-final
 
 cluster-channel-views:
 	test -n "$(CHANNEL_DB)" || { echo "no channel database with a clock tree under $(CHANNEL_DB_RESULTS)"; exit 1; }
@@ -53,6 +53,28 @@ cluster-floorplan: cluster-synth
 
 cluster-place: cluster-floorplan
 	$(CLUSTER_ORFS) place
+	cp $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_BUILD)/placed.odb
+
+# The tree step takes the partition clock pins off the tree, builds the spine trunk to them and
+# delays the register tree, then repairs timing with the SDC read again (cts_pre.tcl, cts_post.tcl).
+cluster-cts: cluster-place
+	$(CLUSTER_ORFS) cts
+	cp $(CLUSTER_RESULTS)/4_cts.sdc $(CLUSTER_BUILD)/cts.sdc
+	cp $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_BUILD)/cts.odb
+
+cluster-grt: cluster-cts
+	$(CLUSTER_ORFS) grt
+	cp $(CLUSTER_RESULTS)/5_1_grt.odb $(CLUSTER_BUILD)/grt.odb
+
+cluster-route: cluster-grt
+	$(CLUSTER_ORFS) route
+	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_BUILD)/routed.odb
+
+# density fill, the final report and the GDS, in which the partitions' cells stay empty until
+# their own GDS exists (GDS_ALLOW_EMPTY)
+cluster-final: cluster-route
+	$(CLUSTER_ORFS) finish
+	cp $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_BUILD)/final.odb
 
 # bump map and feed points
 # Both are committed: the bump map follows the die, the feed points follow the M9 straps.

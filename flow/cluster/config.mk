@@ -52,9 +52,40 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export SCAN_ENABLE_FREE = 1
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/cluster/test_mode.tcl
+# scan replacement and stitching by the global placement's locations
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cluster/scan_stitch.tcl
 # legalization after repair can add a few ps of slew
 export SLEW_MARGIN = 10
 
 # reports
 # The platform gives M8 and M9 no resistance, which stops the final drop analysis.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/cluster/layer_rc.tcl
+
+# clock tree
+# The tree builder clocks only the top's registers and clock gates. cts_post.tcl builds the spine
+# trunk to the partition clock pins, evens out the clock gates' groups and delays the register
+# tree behind the mux by CLUSTER_REGISTER_OFFSET, the mean insertion of the partition's registers
+# at SS after its clock tree stage (238 ps; 214 to 292 ps over its registers).
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export CLUSTER_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLUSTER_TRUNK_STEP = 100
+export CLUSTER_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export CLUSTER_GATE_DELAY_STEP = 22
+export CLUSTER_REGISTER_OFFSET = 240
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cluster/cts_pre.tcl
+# Port budgets follow the built tree, so timing is repaired after the tree with the SDC read
+# again (cts_post.tcl), not inside the tree step. SDC_FILE is unset by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cluster/cts_post.tcl
+export CLUSTER_SDC = $(SDC_FILE)
+export SKIP_REPORT_METRICS = 1
+
+# routing
+# Signals on M2 to M7 and the clock from M4; M8 and M9 carry only the grid. The partitions block
+# M1 to M6 and take their supply on M6 straps.
+export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/cluster/timing_report.tcl
+
+# final
+# The partition's GDS is not written yet, so its cells stay empty in the top's GDS.
+export GDS_ALLOW_EMPTY = actsched_channel

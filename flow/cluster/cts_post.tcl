@@ -1,0 +1,256 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer_master [$db findMaster $::env(CLUSTER_TRUNK_BUFFER)]
+set delay_master [$db findMaster $::env(CLUSTER_DELAY_BUFFER)]
+
+proc clock_buffer {master name x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_clk]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  set x [expr {$x - [$master getWidth] / 2}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $output_net
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    utl::error FLW 974 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+  }
+  list $x $y
+}
+
+# root at the west edge
+# The tree builder moves the mux towards the middle of its loads and buffers the wires from the
+# clock ports to it. The mux goes back beside the clk port and those buffers go, so that the
+# ports drive the mux directly.
+set mux [$block findInst u_clock_mux.u_mux]
+proc strip_port_buffers {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      utl::error FLW 977 "[$net getName] leads to [[$iterm getInst] getName] from no port"
+    }
+    set input_net [[$driver findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $iterm connect $input_net
+    set net $input_net
+  }
+}
+strip_port_buffers [$mux findITerm A1]
+strip_port_buffers [$mux findITerm B1]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set mux_x [expr {[$core xMin] + [ord::microns_to_dbu 1.0]}]
+set mux_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+$mux setLocation $mux_x $mux_y
+[$block findInst u_clock_mux.u_select_inv] setLocation $mux_x [expr {$mux_y + [ord::microns_to_dbu 0.27]}]
+
+# The mux is on every clock path, and its RVT cell costs about 25 ps of insertion over SLVT.
+$mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+
+# register branch delay
+# The register tree hangs behind a chain of delay buffers beside the mux, so that the top's
+# registers are clocked about one partition insertion after the partition clock pins. Paths from
+# the top into a partition then meet the partition's hold arcs, which carry its own insertion,
+# without hold buffers, and paths out of a partition keep their setup margin.
+lassign [pin_xy [$mux findITerm Y]] mux_x mux_y
+set register_loads {}
+foreach iterm [$::clock_root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_loads $iterm
+  }
+}
+set tree_x 0
+set tree_y 0
+foreach iterm $register_loads {
+  lassign [pin_xy $iterm] x y
+  set tree_x [expr {$tree_x + $x / [llength $register_loads]}]
+  set tree_y [expr {$tree_y + $y / [llength $register_loads]}]
+}
+set register_net [odb::dbNet_create $block clock_register_root]
+$register_net setSigType CLOCK
+foreach iterm $register_loads {
+  $iterm disconnect
+  $iterm connect $register_net
+}
+set delay_inst [odb::dbInst_create $block $delay_master clock_register_delay_0]
+[$delay_inst findITerm A] connect $::clock_root_net
+[$delay_inst findITerm Y] connect $register_net
+$delay_inst setLocation [expr {int($mux_x)}] [expr {int($mux_y)}]
+$delay_inst setPlacementStatus PLACED
+
+# spine trunk
+# One trunk runs from the mux along the spine centre line to its midpoint between the partition
+# columns, splits west and east, and again to each column, where one buffer drives the north
+# and the south partition's clock pin. Equal branches balance the eight pins.
+set columns {}
+for {set column 0} {$column < 4} {incr column} {
+  set north [[$block findInst u_channel$column] findITerm clk]
+  set south [[$block findInst u_channel[expr {$column + 4}]] findITerm clk]
+  lassign [pin_xy $north] north_x north_y
+  lassign [pin_xy $south] south_x south_y
+  lappend columns [list [expr {($north_x + $south_x) / 2}] $north $south]
+  set spine_y [expr {($north_y + $south_y) / 2}]
+}
+set west_x [expr {([lindex $columns 0 0] + [lindex $columns 1 0]) / 2}]
+set east_x [expr {([lindex $columns 2 0] + [lindex $columns 3 0]) / 2}]
+set middle_x [expr {($west_x + $east_x) / 2}]
+
+set trunk_length [expr {abs($middle_x - $mux_x) + abs($spine_y - $mux_y)}]
+set step [ord::microns_to_dbu $::env(CLUSTER_TRUNK_STEP)]
+set repeaters [expr {max(1, int(ceil($trunk_length / double($step))))}]
+set net $::clock_root_net
+for {set i 0} {$i < $repeaters} {incr i} {
+  set fraction [expr {double($i) / $repeaters}]
+  set net [clock_buffer $buffer_master clock_trunk_$i [expr {$mux_x + $fraction * ($middle_x - $mux_x)}] \
+    [expr {$mux_y + $fraction * ($spine_y - $mux_y)}] $net]
+}
+set middle_net [clock_buffer $buffer_master clock_trunk_middle $middle_x $spine_y $net]
+set west_net [clock_buffer $buffer_master clock_trunk_west $west_x $spine_y $middle_net]
+set east_net [clock_buffer $buffer_master clock_trunk_east $east_x $spine_y $middle_net]
+foreach column {0 1 2 3} half_net [list $west_net $west_net $east_net $east_net] {
+  lassign [lindex $columns $column] x north south
+  set column_net [clock_buffer $buffer_master clock_column_$column $x $spine_y $half_net]
+  $north connect $column_net
+  $south connect $column_net
+}
+utl::info FLW 975 "spine trunk: $repeaters repeaters to the midpoint, 7 branch buffers"
+
+# gated branch balance
+# The tree builder gives each clock gate a tree of its own and does not balance them against each
+# other, so the groups behind the gates arrive up to 100 ps apart. Each gate whose registers are
+# clocked early gets delay buffers in front of its clock pin, up to the latest group.
+proc clock_gate_of {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match {ICG*} $master]} {
+      return $driver
+    }
+    if {![string match {BUF*} $master] || [string match {clock_register_delay*} [$driver getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+source /opt/signoff/sdc.tcl
+set_propagated_clock [get_clocks clk]
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name pins means
+set gate_arrivals {}
+set gate_of_net {}
+dict for {pin corners} $pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {![dict exists $gate_of_net $net]} {
+    dict set gate_of_net $net [clock_gate_of $net]
+  }
+  set gate [dict get $gate_of_net $net]
+  if {$gate ne ""} {
+    dict lappend gate_arrivals $gate [sta::time_sta_ui [dict get $corners slow]]
+  }
+}
+set latest 0.0
+dict for {gate values} $gate_arrivals {
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set gate_arrivals $gate $mean
+  set latest [expr {max($latest, $mean)}]
+}
+set step $::env(CLUSTER_GATE_DELAY_STEP)
+set added 0
+dict for {gate mean} $gate_arrivals {
+  set count [expr {int(round(($latest - $mean) / $step))}]
+  set clock_pin [$gate findITerm CLK]
+  lassign [pin_xy $clock_pin] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set input_net [$clock_pin getNet]
+    $clock_pin disconnect
+    set name "[$gate getName]_delay_$i"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    $clock_pin connect [clock_buffer $delay_master $name $x $y $input_net]
+    incr added
+  }
+}
+utl::info FLW 978 [format "%d delay buffers before %d clock gates, latest group at %.1f ps" \
+  $added [dict size $gate_arrivals] $latest]
+estimate_parasitics -placement
+
+# delay to match the partitions
+# The chain grows one buffer at a time until the top's registers are clocked
+# CLUSTER_REGISTER_OFFSET ps after the mean partition clock pin at the slow corner.
+proc partition_pin_arrival {} {
+  set total 0.0
+  for {set n 0} {$n < 8} {incr n} {
+    set vertex [lindex [[sta::find_pin u_channel$n/clk] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    set total [expr {$total + [sta::time_sta_ui [dict get $times clk slow]] / 8.0}]
+  }
+  return $total
+}
+set target $::env(CLUSTER_REGISTER_OFFSET)
+set delay_net $register_net
+for {set count 1} {$count < 40} {incr count} {
+  set register_arrival [mean_clock_arrival clk slow]
+  set pin_arrival [partition_pin_arrival]
+  set offset [expr {$register_arrival - $pin_arrival}]
+  utl::info FLW 976 [format "%d delay buffers: partition pins %.1f ps, registers %.1f ps, offset %.1f ps" \
+    $count $pin_arrival $register_arrival $offset]
+  if {$offset >= $target - 10.0} {
+    break
+  }
+  set fraction [expr {double($count) / 12}]
+  set delay_inst [odb::dbInst_create $block $delay_master clock_register_delay_$count]
+  set input_net [odb::dbNet_create $block clock_register_delay_${count}_clk]
+  $input_net setSigType CLOCK
+  set previous [$block findInst clock_register_delay_[expr {$count - 1}]]
+  [$previous findITerm Y] disconnect
+  [$previous findITerm Y] connect $input_net
+  [$delay_inst findITerm A] connect $input_net
+  [$delay_inst findITerm Y] connect $register_net
+  set x [expr {$mux_x + min(1.0, $fraction) * ($tree_x - $mux_x)}]
+  set y [expr {$mux_y + min(1.0, $fraction) * ($tree_y - $mux_y)}]
+  $delay_inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $delay_inst setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
+# timing repair
+# Port budgets follow the built tree, so the SDC is read again with propagated clocks.
+global_connect
+detailed_placement
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_SDC)
+estimate_parasitics -placement
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
+
+# The tree builder clocks the registers behind clock gates and the ungated ones up to 100 ps
+# apart, so the scan hops between them need more hold buffers than the default cap allows.
+repair_timing_helper -max_buffer_percent 60
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+source [file join [file dirname [info script]] timing_report.tcl]
