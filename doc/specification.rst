@@ -469,7 +469,8 @@ scan replacement) and 5,965 um2 of standard cells beside 2,247 um2 of score
 macros (channel run 4). At 50% utilization and 3:2 that gives the outline of
 108.0 by 162.0 um, so each macro column takes four macros. The clock tree
 and hold repair bring the partition to 53,609 cells and 6,824 um2 (channel
-run 5, global route).
+run 5, global route). On this outline the top's die is 490.8 by 372.6 um
+(cluster global route run).
 
 Verification
 ------------

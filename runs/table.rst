@@ -19,6 +19,10 @@ channel run 5              global route       +6.1       0          +36.6 (SS)  
 channel run 5              detailed route,    --         --         --           --         4,411   --
                            2 passes, not
                            finished
+cluster, tree-stage        placed, ideal      +262       0          --           --         --      --
+views                      clocks
+cluster                    clock tree         +127.8     0          +19.4        --         --      --
+cluster                    global route       +141.6     0          +19.2        0          --      --
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
