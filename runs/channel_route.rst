@@ -74,8 +74,10 @@ Detailed routing
 The first pass of the detailed router took 40 min and left 22,427
 violations, most of them end-of-line keep-outs (8,316), shorts (2,008) and
 end-of-line spacing (1,459) on M2, with 16.6 GB of memory. The second pass
-took 51 min and left 4,411. At that rate the route does not end within the
-session, and no routed database, GDS or extracted parasitics exist yet. The
+took 51 min and left 4,411. The third pass, on a machine shared with other
+runs, was half done with 4,144 after 30 min, and the route was stopped there
+because it could not end within the session. No routed database, GDS or
+extracted parasitics exist yet. The
 next run should relieve M2, which carries most violations while M6 is almost
 empty (for example a global route adjustment of 0.5 on M2 and a lower one on
 M4 to M6), and judge the change by the first pass's count.

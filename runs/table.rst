@@ -17,8 +17,8 @@ channel run 5, depth 24    clock tree         -78.1      -1.17      +19.7       
                            (old budget)
 channel run 5              global route       +6.1       0          +36.6 (SS)   0          --      9,071
 channel run 5              detailed route,    --         --         --           --         4,411   --
-                           2 passes, not
-                           finished
+                           stopped in the
+                           third pass
 cluster, tree-stage        placed, ideal      +262       0          --           --         --      --
 views                      clocks
 cluster                    clock tree         +127.8     0          +19.4        --         --      --
