@@ -1,4 +1,4 @@
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 
 CHANNEL_WORK := build/channel
 CHANNEL_RESULTS := $(CHANNEL_WORK)/results/asap7/channel/base
