@@ -21,8 +21,15 @@ CHANNEL_INPUTS_place := $(CHANNEL_WORK)/global_placed.odb flow/channel/place.mk 
   flow/channel/place_repair.tcl flow/common/checks.tcl
 CHANNEL_INPUTS_cts := $(CHANNEL_WORK)/placed.odb flow/channel/cts.mk flow/channel/route.mk flow/channel/cts_pre.tcl \
   flow/channel/cts_post.tcl flow/common/post_cts.tcl constraints/channel_func.sdc
-CHANNEL_INPUTS_grt := $(CHANNEL_WORK)/cts.odb flow/channel/route.mk
+CHANNEL_INPUTS_grt := $(CHANNEL_WORK)/cts.odb flow/channel/route.mk flow/channel/grt_pre.tcl
 CHANNEL_INPUTS_route := $(CHANNEL_WORK)/grt.odb flow/channel/route.mk
+# Settings that only one stage reads, given on the flow's command line and kept in that stage's
+# digest. Routing runs on 8 threads; detailed routing is bounded to four passes so that a run
+# ends in a known time, and its leftover violations are reported, not repaired by further
+# rounds after it.
+CHANNEL_ROUTE_THREADS := 8
+CHANNEL_ARGS_grt := NUM_CORES=$(CHANNEL_ROUTE_THREADS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/channel/grt_pre.tcl
+CHANNEL_ARGS_route := NUM_CORES=$(CHANNEL_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=4 SKIP_ANTENNA_REPAIR_POST_DRT=1
 CHANNEL_INPUTS_final := $(CHANNEL_WORK)/routed.odb flow/channel/route.mk
 
 .PHONY: channel-cts channel-grt channel-route channel-final channel-views
@@ -44,6 +51,7 @@ $(CHANNEL_WORK)/%.inputs: channel-inputs
 	@mkdir -p $(@D)
 	@sha256sum $(CHANNEL_INPUTS_$*) > $@.new
 	@echo '$(CHANNEL_DONT_USE) $(CHANNEL_THREADS)' >> $@.new
+	$(if $(CHANNEL_ARGS_$*),@echo '$(CHANNEL_ARGS_$*)' >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(CHANNEL_WORK)/floorplan.inputs: $(CHANNEL_WORK)/synth.v
@@ -82,11 +90,11 @@ $(CHANNEL_WORK)/cts.odb: $(CHANNEL_WORK)/cts.inputs
 	cp $(CHANNEL_RESULTS)/4_cts.odb $@
 
 $(CHANNEL_WORK)/grt.odb: $(CHANNEL_WORK)/grt.inputs
-	$(CHANNEL_ORFS) do-5_1_grt
+	$(CHANNEL_ORFS) $(CHANNEL_ARGS_grt) do-5_1_grt
 	cp $(CHANNEL_RESULTS)/5_1_grt.odb $@
 
 $(CHANNEL_WORK)/routed.odb: $(CHANNEL_WORK)/route.inputs
-	$(CHANNEL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CHANNEL_ORFS) $(CHANNEL_ARGS_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(CHANNEL_RESULTS)/5_route.odb $@
 
 # density fill, the final report, and the GDS (the macro's cell stays empty: it has no layout)
