@@ -77,6 +77,8 @@ cluster-route: cluster-grt
 # their own GDS exists (GDS_ALLOW_EMPTY)
 cluster-final: cluster-route
 	$(CLUSTER_ORFS) finish
+	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_BUILD)/final.gds
+	cp $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_BUILD)/final.v
 	cp $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_BUILD)/final.odb
 
 # bump map and feed points
@@ -100,7 +102,7 @@ cluster-ir-estimate:
 	done
 
 cluster-early:
-	signoff run signoff/cluster.toml --early $(CLUSTER_RESULTS)/3_place.odb --out $(CLUSTER_BUILD)/early
+	signoff run signoff/cluster.toml -D views=$(CLUSTER_BUILD)/abstract --early $(CLUSTER_RESULTS)/3_place.odb --out $(CLUSTER_BUILD)/early
 
 cluster-picture:
 	python3 scripts/cluster_picture.py $(CLUSTER_RESULTS)/3_place.odb --out runs/cluster_placed.png

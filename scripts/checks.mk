@@ -12,7 +12,7 @@ CHECK_CLUSTER_ODB ?= $(CHECK_CLUSTER_RESULTS)/6_final.odb
 CHECK_CLUSTER_SDC ?= $(CHECK_CLUSTER_RESULTS)/6_final.sdc
 CHECK_CHANNEL_NETLIST ?= $(CHECK_CHANNEL_RESULTS)/6_final.v
 CHECK_CLUSTER_NETLIST ?= $(CHECK_CLUSTER_RESULTS)/6_final.v
-CHECK_CHANNEL_ABSTRACT ?= build/cluster/abstract
+CHECK_CHANNEL_ABSTRACT ?= build/channel/views
 CHECK_CHANNEL_SPEF ?= build/signoff/channel/parasitics
 CHECK_CLUSTER_SPEF ?= build/signoff/cluster/parasitics
 
@@ -48,22 +48,26 @@ check-vt-share:
 	VT_ODB=$(CHECK_CLUSTER_ODB) VT_PARTITION_ODB=$(CHECK_CHANNEL_ODB) $(CHECKS_OPENROAD) scripts/vt_share.tcl
 
 # clock insertion and skew, one session a corner
+# Each corner reads that corner's extracted parasitics (sign-off's SS, TT and FF files), and a missing
+# file stops the check. CHECK_ESTIMATE=1 estimates the wires from placement instead, to follow a
+# flow run before routing.
+clock_spef = $(if $(CHECK_ESTIMATE),,$(1)/$(CHECK_VIEW_$(2)).spef)
 check-clock-insertion: $(addprefix check-clock-insertion-,$(CHECK_CORNERS))
 check-clock-insertion-flat: $(addprefix check-clock-insertion-flat-,$(CHECK_CORNERS))
 
 check-clock-insertion-%:
 	CLOCK_CORNER=$* CLOCK_LIBS="$(call check_libs,$*)" CLOCK_ODB=$(CHECK_CHANNEL_ODB) CLOCK_SDC=$(CHECK_CHANNEL_SDC) \
-	  CLOCK_SPEF=$(wildcard $(CHECK_CHANNEL_SPEF)/$*.spef) CLOCK_MACRO_PINS=16 CLOCK_MAX_INSERTION_PS=350 \
+	  CLOCK_SPEF=$(call clock_spef,$(CHECK_CHANNEL_SPEF),$*) CLOCK_MACRO_PINS=16 CLOCK_MAX_INSERTION_PS=350 \
 	  CLOCK_MAX_SKEW_PS=80 $(CHECKS_OPENROAD) scripts/clock_insertion.tcl
 	CLOCK_CORNER=$* CLOCK_LIBS="$(call check_libs,$*) $(CHECK_CHANNEL_ABSTRACT)/actsched_channel_$(CHECK_VIEW_$*).lib" \
-	  CLOCK_ODB=$(CHECK_CLUSTER_ODB) CLOCK_SDC=$(CHECK_CLUSTER_SDC) CLOCK_SPEF=$(wildcard $(CHECK_CLUSTER_SPEF)/$*.spef) \
+	  CLOCK_ODB=$(CHECK_CLUSTER_ODB) CLOCK_SDC=$(CHECK_CLUSTER_SDC) CLOCK_SPEF=$(call clock_spef,$(CHECK_CLUSTER_SPEF),$*) \
 	  CLOCK_MAX_INSERTION_PS=595 CLOCK_MAX_SKEW_PS=100 CLOCK_MAX_BLOCK_PIN_PS=245 \
 	  $(CHECKS_OPENROAD) scripts/clock_insertion.tcl
 
 check-clock-insertion-flat-%:
 	CLOCK_CORNER=$* CLOCK_LIBS="$(call check_libs,$*)" CLOCK_VERILOG="$(CHECK_CLUSTER_NETLIST) $(CHECK_CHANNEL_NETLIST)" \
 	  CLOCK_SDC=$(CHECK_CLUSTER_SDC) CLOCK_MACRO_PINS=128 CLOCK_MAX_INSERTION_PS=595 CLOCK_MAX_SKEW_PS=100 \
-	  CLOCK_SPEF="$(CHECK_CLUSTER_SPEF)/$*.spef $(foreach k,0 1 2 3 4 5 6 7,u_channel$(k)=$(CHECK_CHANNEL_SPEF)/$*.spef)" \
+	  CLOCK_SPEF="$(call clock_spef,$(CHECK_CLUSTER_SPEF),$*) $(foreach k,0 1 2 3 4 5 6 7,u_channel$(k)=$(call clock_spef,$(CHECK_CHANNEL_SPEF),$*))" \
 	  $(CHECKS_OPENROAD) scripts/clock_insertion.tcl
 
 # scan shift through every chain, on netlists written from the databases
@@ -157,7 +161,7 @@ check-ir-cases:
 
 # flat timing of the whole cluster, one session a mode and corner
 # Both netlists are linked as one design, and each partition copy takes its own SPEF by read_spef -path.
-# A SPEF setting may hold % for the corner, as sign-off's parasitics folders do, or name one file for
+# A SPEF setting may hold % for the corner's view name (SS, FF), as in sign-off's parasitics folders, or name one file for
 # every corner, such as a flow's 6_final.spef.
 CHECK_FLAT_WORK := $(CHECKS_WORK)/flat
 CHECKS_STA := sta -no_init -threads 2 -exit
@@ -170,8 +174,8 @@ flat_libs = $(foreach vt,R L SL,$(CHECKS_LIB)/asap7sc7p5t_*_$(vt)VT_$(CHECK_VIEW
   $(CHECKS_LIB)/fakeregfile_128x64.lib
 flat_mode = $(firstword $(subst -, ,$(1)))
 flat_corner = $(lastword $(subst -, ,$(1)))
-flat_spef = $(subst %,$(call flat_corner,$(1)),$(CHECK_FLAT_CLUSTER_SPEF)) \
-  $(foreach copy,$(CHECK_FLAT_PARTITIONS),$(copy)=$(subst %,$(call flat_corner,$(1)),$(CHECK_FLAT_CHANNEL_SPEF)))
+flat_spef = $(subst %,$(CHECK_VIEW_$(call flat_corner,$(1))),$(CHECK_FLAT_CLUSTER_SPEF)) \
+  $(foreach copy,$(CHECK_FLAT_PARTITIONS),$(copy)=$(subst %,$(CHECK_VIEW_$(call flat_corner,$(1))),$(CHECK_FLAT_CHANNEL_SPEF)))
 
 .PHONY: check-flat-timing check-flat-timing-cases
 

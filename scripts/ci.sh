@@ -24,7 +24,7 @@ layout() {
   step channel-check-cases make channel-check-cases
   step channel-early make channel-early
   step cluster-synth make cluster-synth || return
-  step cluster-early signoff run signoff/cluster.toml --early build/cluster/orfs/results/asap7/cluster/base/1_2_yosys.v \
+  step cluster-early signoff run signoff/cluster.toml -D views=build/cluster/abstract --early build/cluster/orfs/results/asap7/cluster/base/1_2_yosys.v \
     --out build/ci/cluster-early
 }
 

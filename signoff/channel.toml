@@ -44,6 +44,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch"
 
+[[allow]]
+what = "constant_output"
+names = ["cmd_data[0]", "cmd_data[1]", "cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]"]
+reason = "bits 11:0 of the command word are reserved and always 0 (doc/interface.rst, Command word)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,17 +1,49 @@
 include = ["signoff/cluster.limits.toml", "signoff/cluster_sources.toml"]
 design = "designs/cluster.json"
 
+# The partition's hand-off views; an early run before they exist reads the top's estimated abstract
+# (-D views=build/cluster/abstract).
+[vars]
+views = "build/channel/views"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "actsched_channel"
-lef = "build/cluster/abstract/actsched_channel.lef"
-lib = { slow = "build/cluster/abstract/actsched_channel_SS.lib", typical = "build/cluster/abstract/actsched_channel_TT.lib", fast = "build/cluster/abstract/actsched_channel_FF.lib" }
+lef = "$views/actsched_channel.lef"
+gds = "build/channel/final.gds"
+lib = { slow = "$views/actsched_channel_SS.lib", typical = "$views/actsched_channel_TT.lib", fast = "$views/actsched_channel_FF.lib" }
 
 [files]
 synth = "build/cluster/orfs/results/asap7/cluster/base/1_2_yosys.v"
+odb = "build/cluster/final.odb"
+gds = "build/cluster/final.gds"
+
+
+[[allow]]
+what = "unread_input"
+names = ["fab0_data[38]", "fab0_data[39]", "fab0_data[40]", "fab0_data[41]", "fab0_data[42]", "fab0_data[43]", "fab0_data[44]", "fab0_data[45]", "fab0_data[46]", "fab0_data[47]", "fab0_data[48]", "fab0_data[49]", "fab0_data[50]", "fab0_data[51]", "fab0_data[52]", "fab0_data[53]", "fab0_data[54]", "fab0_data[55]", "fab0_data[56]", "fab0_data[57]", "fab0_data[58]", "fab0_data[59]", "fab0_data[60]", "fab0_data[61]", "fab0_data[62]", "fab0_data[63]", "fab0_data[64]", "fab0_data[65]", "fab0_data[66]", "fab0_data[67]", "fab0_data[68]", "fab0_data[69]", "fab0_data[70]", "fab0_data[71]", "fab0_data[72]", "fab0_data[73]", "fab0_data[74]", "fab0_data[75]", "fab0_data[76]", "fab0_data[77]", "fab1_data[38]", "fab1_data[39]", "fab1_data[40]", "fab1_data[41]", "fab1_data[42]", "fab1_data[43]", "fab1_data[44]", "fab1_data[45]", "fab1_data[46]", "fab1_data[47]", "fab1_data[48]", "fab1_data[49]", "fab1_data[50]", "fab1_data[51]", "fab1_data[52]", "fab1_data[53]", "fab1_data[54]", "fab1_data[55]", "fab1_data[56]", "fab1_data[57]", "fab1_data[58]", "fab1_data[59]", "fab1_data[60]", "fab1_data[61]", "fab1_data[62]", "fab1_data[63]", "fab1_data[64]", "fab1_data[65]", "fab1_data[66]", "fab1_data[67]", "fab1_data[68]", "fab1_data[69]", "fab1_data[70]", "fab1_data[71]", "fab1_data[72]", "fab1_data[73]", "fab1_data[74]", "fab1_data[75]", "fab1_data[76]", "fab1_data[77]"]
+reason = "bits 77:38 of a fabric request are reserved, ignored and not stored, and lie in the reserved bits 87:16 of a configuration packet (doc/interface.rst, Fabric word)"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops and join the partitions' chains after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_reset_sync.meta"]
+modes = ["func"]
+reason = "the asynchronous reset input, released through the reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_channel*.cmd_data[0]", "u_channel*.cmd_data[1]", "u_channel*.cmd_data[2]", "u_channel*.cmd_data[3]", "u_channel*.cmd_data[4]", "u_channel*.cmd_data[5]", "u_channel*.cmd_data[6]", "u_channel*.cmd_data[7]", "u_channel*.cmd_data[8]", "u_channel*.cmd_data[9]", "u_channel*.cmd_data[10]", "u_channel*.cmd_data[11]"]
+reason = "bits 11:0 of each partition's command word are tied to 0 inside it (reserved, doc/interface.rst, Command word), so its timing view gives them no arc"
 
 [[mode]]
 name = "func"

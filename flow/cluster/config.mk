@@ -87,5 +87,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/cluster/timing_report.tcl
 
 # final
-# The partition's GDS is not written yet, so its cells stay empty in the top's GDS.
-export GDS_ALLOW_EMPTY = actsched_channel
+# The partition's own GDS is merged into the top's, as the flow does for hardened blocks. Inside
+# it the register file macro has no layout, so that cell alone stays empty.
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/channel/final.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*
