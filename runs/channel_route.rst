@@ -77,7 +77,55 @@ end-of-line spacing (1,459) on M2, with 16.6 GB of memory. The second pass
 took 51 min and left 4,411. The third pass, on a machine shared with other
 runs, was half done with 4,144 after 30 min, and the route was stopped there
 because it could not end within the session. No routed database, GDS or
-extracted parasitics exist yet. The
-next run should relieve M2, which carries most violations while M6 is almost
-empty (for example a global route adjustment of 0.5 on M2 and a lower one on
-M4 to M6), and judge the change by the first pass's count.
+extracted parasitics came from run 5. The next run should relieve M2, which
+carries most violations while M6 is almost empty, and judge the change by
+the first pass's count.
+
+Channel run 6: global route by layer, bounded detailed route
+-------------------------------------------------------------
+
+Run 6 starts again from run 5's tree-stage database (its digests unchanged).
+flow/channel/grt_pre.tcl, read only by global routing, sets the capacity
+adjustment by layer: 0.6 on M2, 0.45 on M3, 0.25 on M4, 0.2 on M5 and 0.1 on
+M6, in place of the platform's flat 0.25. Routing runs on 8 threads, and
+detailed routing is bounded to four passes (DETAILED_ROUTE_END_ITERATION = 4,
+no antenna rounds after it: the kit has no antenna rules) so that the run
+ends in a known time (flow/flow.mk, CHANNEL_ARGS_grt and CHANNEL_ARGS_route).
+
+Global route demand moved up the stack (GRT-0096 table, run 5 then run 6):
+
+======  =================  =================
+Layer   Run 5 demand       Run 6 demand
+======  =================  =================
+M2      155,390 (40.0%)    93,946 (49.2% of the reduced capacity)
+M3      268,813 (49.9%)    202,546 (55.5%)
+M4      89,277 (21.9%)     142,493 (34.9%)
+M5      112,632 (26.7%)    177,250 (41.8%)
+M6      3,662 (1.3%)       37,713 (10.2%)
+======  =================  =================
+
+No overflow remained after the router's extra iterations. The stage's own
+repair then read -123.8 ps on scan_out[0] with global-route parasitics, under
+the tree-stage SDC copy that still carries the 40% scan_out budget (6
+endpoints left, all scan_out), and inserted 979 hold buffers (hold margin
+20 ps). The stage took 26 min 41 s.
+
+Detailed routing, violations after each pass (DRT-0199):
+
+=====================  ==============  ==============
+Pass                   Run 5           Run 6
+=====================  ==============  ==============
+0                      22,427 (40 min) 15,938 (27 min)
+1                      4,411 (51 min)  2,398 (39 min)
+2                      stopped at      1,744 (33 min)
+                       4,144
+3                      --              43 (17 min)
+guide tiles pass       --              1
+=====================  ==============  ==============
+
+The first pass still left 5,865 end-of-line keep-outs on M2, but the later
+passes converged. The route took 2 h 4 min with a peak of 20.8 GB, and left
+one M3 spacing marker between net _10240_ and a VDD rail at (15.90,
+116.89) um. check_antennas found no violation. Total wire length is
+379,625 um.
+

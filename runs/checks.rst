@@ -130,3 +130,44 @@ database by openroad (write_verilog) under build/checks. Chains 0 to 6 hold
 an odd number of SDFHx1 and come out inverted, chain 7 holds 854 and comes out
 true. The cluster's chains have not been tried, since its flow does not
 stitch them yet.
+
+Own checks on the final databases
+---------------------------------
+
+Run on the final databases of channel run 6 and of the routed top
+(runs/cluster_route.rst), with sign-off's extracted parasitics for each
+corner (copied from its parasitics folders), at commit 1ad42a8:
+
+==========================  ======================================================
+Check                       Result
+==========================  ======================================================
+check-vt-share              PASS: SLVT 13.2% of 461,183 cells (13.7% of the
+                            partition's 54,663, 4.5% of the top's 23,879);
+                            partition utilization 56.0% (6,904.7 um2 of cells
+                            and 2,247.2 um2 of macros in 16,348.3 um2)
+check-reset-xcheck-netlist  PASS at both levels on the final netlists
+check-clock-insertion       FAIL: partition insertion 382.6 ps at SS at a score
+                            macro's clock pin (limit 350), skew 243.5 / 212.5 /
+                            195.9 ps at SS / TT / FF (limit 80); top registers
+                            up to 556.1 ps (limit 595), top skew 121.4 ps at SS
+                            (limit 100, 94.9 at FF), root to partition pins
+                            246.7 to 270.8 ps at SS (limit 245)
+check-ir                    FAIL: partition 1.194% VDD and 1.168% VSS at 1.25
+                            times peak (limit 0.5%); top 1.665% and 1.507%
+                            (limit 2.5%); sums 2.859% and 2.675% (limit 3%)
+check-flat-timing, func     FAIL at slow: setup -39.2 ps (the partition's
+                            picker-to-queue path in every copy, TNS -3.74 ns),
+                            hold -13.9 ps (u_channel3 notice_tag into the spine's
+                            notice pipeline, TNS -72 ps)
+check-scan-shift            partition PASS (8 chains, 5,597 flops, 764 cycles);
+                            the top's simulation timed out at the 1,800 s default
+                            and was started again with 5,400 s
+==========================  ======================================================
+
+The flat hold miss shows the cause of the top's hold misses: the partition's
+output flops are clocked at 392 ps and the top's capture flops at 540 ps,
+since the top's register tree was delayed by the mean insertion of the
+partition's tree stage (240 ps, CLUSTER_REGISTER_OFFSET) while the
+partition's port flops are clocked early. A missing SPEF now stops the clock
+check (make check-clock-insertion-slow CHECK_CHANNEL_SPEF=build/nonexistent
+failed with "cannot read build/nonexistent/SS.spef").

@@ -19,10 +19,19 @@ channel run 5              global route       +6.1       0          +36.6 (SS)  
 channel run 5              detailed route,    --         --         --           --         4,411   --
                            stopped in the
                            third pass
+channel run 6              global route by    -123.8     -1.31      --           0          --      --
+                           layer (flow, old
+                           budget)
+channel run 6              detailed route,    -39.2      -0.53      met (SS,     --         1       9,152
+                           final (sign-off)                         TT, FF)
 cluster, tree-stage        placed, ideal      +262       0          --           --         --      --
 views                      clocks
 cluster                    clock tree         +127.8     0          +19.4        --         --      --
 cluster                    global route       +141.6     0          +19.2        0          --      --
+cluster                    detailed route,    met        0          -12.8 (FF)   --         0       --
+                           final (sign-off,
+                           routed partition
+                           views)
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
@@ -31,4 +40,6 @@ overflow is the global placer's final density overflow, or the global
 router's for run 5. Run 5's global-route figures use propagated clocks and
 wires estimated from placement, with the 25% scan_out budget
 (channel_route.rst). DRC is the detailed router's violation count. Area is
-cells and macros.
+cells and macros. Run 6's global-route line is the flow's own repair report
+(global-route parasitics, tree-stage SDC with the 40% scan_out budget); its
+final line and the cluster's final line are sign-off's (runs/signoff_first.rst).

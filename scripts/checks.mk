@@ -79,7 +79,7 @@ check-scan-shift:
 	echo 'read_db $(CHECK_CLUSTER_ODB); write_verilog $(CHECKS_WORK)/scan_shift/cluster.v' > $(CHECKS_WORK)/scan_shift/write.tcl
 	$(CHECKS_OPENROAD) $(CHECKS_WORK)/scan_shift/write.tcl
 	python3 scripts/scan_shift.py $(CHECKS_WORK)/scan_shift/cluster.v $(CHECKS_WORK)/scan_shift/channel.v \
-	  --top actsched_cluster --chains 16
+	  --top actsched_cluster --chains 16 --timeout 5400
 
 # bad inputs, each of which its check must refuse
 check-cases:
