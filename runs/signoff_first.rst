@@ -68,3 +68,52 @@ Diagnosis, from the reports and the own checks:
 
 Top (signoff/cluster.toml)
 --------------------------
+
+The first top run was stopped at the drc check, since by then it had shown
+that the top's GDS held an empty actsched_channel cell (lvs: "actsched_channel
+is not drawn as in its library"), that the committed feed points belonged to
+an earlier die (ir: "power.sources: ['M9', 89.08, 374.22] lies on no wire of
+VDD"), and that the top lacked its scan insertion, reset crossing and
+reserved-bit entries. The flow now merges the partition's GDS into the top's
+(ADDITIONAL_GDS), the feed points were written again by ``make
+cluster-bumps``, and signoff/cluster.toml gained those entries. A second run
+was killed by the kernel's out-of-memory killer (its main process held 9.5 GB
+beside a leftover test router process of 8.4 GB, since ended). The third
+run, with the pending list as it stood before the run, gave:
+
+Passed: lock, size, placement, design, grid, bench, exceptions, sdc,
+coverage, routing, ir (at the 500 feed points), and the items of structure,
+equiv, rtl, crossings, gatesim, power, parasitics and corners, whose failures
+were pending rows under which nothing failed any more (removed since).
+
+=============  =============================================================
+Check          Tool's line (abridged)
+=============  =============================================================
+macros         lef/actsched_channel: 12 differences from the LEF that the
+               layout was made with (obstructions on the threshold-implant
+               and other layers): the top was built on the tree-stage
+               abstract
+constrained    endpoints/func and shift: 96 endpoints are unconstrained,
+               cmd0_data[0] ... (the reserved bits 11:0 of every partition's
+               command word, which the partition's timing view gives no arc)
+slack          hold/func/FF -12.8 ps, u_channel3/notice_tag[4] to
+               gen_spine[3]...u_notice_pipeline.gen_stage[0].data_q[4]; 34 of
+               9,453 endpoints; hold/func/TT -5.3 ps on 5. Setup meets.
+clocks         slew/func/TT 69.7 ps (at most 60) at
+               u_steering.steer_valid[6]/CLK, 3 of 4,397 pins
+electrical     slew/func/FF 320.7 ps (at most 320) at 3 scan-enable pins;
+               port_buffers: the 16 scan_out ports meet scan flops with no
+               buffer between
+lvs            shorts: VDD to the inside of u_channel0 to the inside of
+               u_channel1 to the inside of u_channel2 (not yet located)
+mutants        22 of 30 caught (73.3%, at least 85)
+=============  =============================================================
+
+Diagnosis: the top's hold misses and the flat ones (runs/checks.rst) have
+one cause. The top's register tree was delayed by the mean insertion of the
+partition's tree stage (240 ps), while the routed partition clocks its port
+flops earlier (392 ps at the top's capture against 540 ps in the flat SS
+run), and the top's hold repair saw the tree-stage views. Rebuilding the top
+on the routed partition's views, with the offset taken from them, answers
+both this and the macros check. The unconstrained reserved bits need the
+constant driven at the top, or a partition view that carries them.
