@@ -82,7 +82,7 @@ beside a leftover test router process of 8.4 GB, since ended). The third
 run, with the pending list as it stood before the run, gave:
 
 Passed: lock, size, placement, design, grid, bench, exceptions, sdc,
-coverage, routing, ir (at the 500 feed points), and the items of structure,
+coverage, routing, goals, ir (at the 500 feed points), and the items of structure,
 equiv, rtl, crossings, gatesim, power, parasitics and corners, whose failures
 were pending rows under which nothing failed any more (removed since).
 
@@ -106,8 +106,15 @@ electrical     slew/func/FF 320.7 ps (at most 320) at 3 scan-enable pins;
                buffer between
 lvs            shorts: VDD to the inside of u_channel0 to the inside of
                u_channel1 to the inside of u_channel2 (not yet located)
+drc            rule/M5.AUX.3 ('M5 may not bend'): 2 markers, at (21.27,
+               114.38) and (258.87, 330.98) in actsched_cluster, on 380 of the
+               die's 1,900 windows (the deck took 88 minutes)
 mutants        22 of 30 caught (73.3%, at least 85)
+levels         the partition's run says OPEN
 =============  =============================================================
+
+The run ended SIGNOFF FAIL: besides the rows above, its failures were pending
+rows under which nothing failed any more (removed since, goals among them).
 
 Diagnosis: the top's hold misses and the flat ones (runs/checks.rst) have
 one cause. The top's register tree was delayed by the mean insertion of the
