@@ -2,7 +2,7 @@ CLUSTER_BUILD ?= build/cluster
 CLUSTER_WORK := $(CURDIR)/$(CLUSTER_BUILD)/orfs
 CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/cluster/base
 CLUSTER_ABSTRACT := $(CURDIR)/$(CLUSTER_BUILD)/abstract
-CLUSTER_CORES ?= 4
+CLUSTER_CORES ?= 6
 
 # The platform sets DONT_USE_CELLS itself, so the flop without a scan twin is barred on the command line.
 # the partition's GDS, merged into the top's at the final stage

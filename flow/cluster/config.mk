@@ -77,6 +77,8 @@ export CLUSTER_TRUNK_STEP = 100
 export CLUSTER_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export CLUSTER_GATE_DELAY_STEP = 22
 export CLUSTER_REGISTER_OFFSET = 160
+# leaf nets longer than this (half-perimeter of their sinks, um) are split (cts_post.tcl)
+export CLUSTER_LEAF_SPAN = 100
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cluster/cts_pre.tcl
 # Port budgets follow the built tree, so timing is repaired after the tree with the SDC read
 # again (cts_post.tcl), not inside the tree step. SDC_FILE is unset by then.

@@ -24,6 +24,102 @@ proc pin_xy {iterm} {
   list $x $y
 }
 
+# long leaf nets
+# The tree builder gave a few leaf buffers sinks over 150 um apart, where the top's registers are
+# sparse: on the second routed top the leaf net clknet_leaf_8_core_clk_regs (eight sinks from
+# x = 7 to 161 um, its buffer at 60 um) gave 84.6 ps of clock slew at TT against 60. A leaf net
+# whose sinks span more than CLUSTER_LEAF_SPAN (half-perimeter) is split at the median of its
+# longer side, and the far half gets a copy of the leaf buffer at its centre, driven from the same
+# net as the original, until every part is within the span. Both halves keep one buffer level.
+proc leaf_sinks_box {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [pin_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+proc split_leaf {buffer sinks span depth} {
+  lassign [leaf_sinks_box $sinks] x0 y0 x1 y1
+  if {[llength $sinks] < 2 || ($x1 - $x0) + ($y1 - $y0) <= $span} {
+    return 0
+  }
+  if {$depth > 6} {
+    utl::error FLW 981 "[$buffer getName]: leaf net still spans more than the limit after six splits"
+  }
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [pin_xy $iterm] $axis] $iterm]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set near [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
+  set far [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
+  # the half that holds the original buffer's side keeps it
+  set block [ord::get_db_block]
+  set master [$buffer getMaster]
+  set input_net [[$buffer findITerm A] getNet]
+  set name "[$buffer getName]_split"
+  set n 0
+  while {[$block findInst ${name}_$n] ne "NULL"} {
+    incr n
+  }
+  set copy [odb::dbInst_create $block $master ${name}_$n]
+  [$copy findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_${n}_clk]
+  $output_net setSigType CLOCK
+  [$copy findITerm Y] connect $output_net
+  set cx 0.0
+  set cy 0.0
+  foreach iterm $far {
+    lassign [pin_xy $iterm] x y
+    set cx [expr {$cx + $x / [llength $far]}]
+    set cy [expr {$cy + $y / [llength $far]}]
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  $copy setLocation [expr {int($cx - [$master getWidth] / 2)}] [expr {int($cy)}]
+  $copy setPlacementStatus PLACED
+  set nx 0.0
+  set ny 0.0
+  foreach iterm $near {
+    lassign [pin_xy $iterm] x y
+    set nx [expr {$nx + $x / [llength $near]}]
+    set ny [expr {$ny + $y / [llength $near]}]
+  }
+  $buffer setLocation [expr {int($nx - [$master getWidth] / 2)}] [expr {int($ny)}]
+  expr {1 + [split_leaf $buffer $near $span [expr {$depth + 1}]] + [split_leaf $copy $far $span [expr {$depth + 1}]]}
+}
+set leaf_span [ord::microns_to_dbu $::env(CLUSTER_LEAF_SPAN)]
+set leaf_copies 0
+set leaf_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match {clknet_leaf_*} [$net getName]]} {
+    continue
+  }
+  set buffer ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$buffer eq "" || ![string match {BUF*} [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set copies [split_leaf $buffer $sinks $leaf_span 0]
+  if {$copies > 0} {
+    incr leaf_nets
+    incr leaf_copies $copies
+  }
+}
+utl::info FLW 980 "$leaf_copies leaf buffer copies on $leaf_nets leaf nets over $::env(CLUSTER_LEAF_SPAN) um"
+
 # root at the west edge
 # The tree builder moves the mux towards the middle of its loads and buffers the wires from the
 # clock ports to it. The mux goes back beside the clk port and those buffers go, so that the
