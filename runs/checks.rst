@@ -200,11 +200,16 @@ check-clock-insertion       partition as on run 6 (FAIL: 382.6 ps at SS at a
 check-ir                    FAIL: partition 1.194% VDD and 1.169% VSS at 1.25
                             times peak (limit 0.5%, run 6's grid); top 1.669% and
                             1.513% (limit 2.5%); sums 2.863% and 2.682% (limit 3%)
-check-scan-shift            partition PASS (8 chains, 5,597 flops, 764 cycles);
-                            the top's chains trace whole (16 chains, 49,173 of
-                            49,173 scan flops), and its simulation was at cycle
-                            2,672 of 3,139 after 71 minutes when it was stopped:
-                            not completed
+check-scan-shift            PASS at both levels: partition 8 chains, 5,597 flops,
+                            764 cycles; top 16 chains, 49,173 of 49,173 scan
+                            flops, 3,139 cycles, every chain returns its input
+                            after its traced length (3,070 to 3,075 cycles,
+                            inverted). The top's commands were those of the
+                            recipe, run by hand on these two databases with a
+                            7,200 s time-out, and its Icarus run took 48 minutes
+                            beside both detailed routes (an earlier try was
+                            stopped at cycle 2,672 when that session's runs
+                            ended)
 check-flat-timing, func     PASS at slow (setup +5.5 ps, hold +18.1 ps, 755 s)
                             and at fast (setup +203.7 ps, hold +4.0 ps, 807 s).
                             The first try at fast failed, as it should, on the

@@ -31,6 +31,9 @@ module cluster_tb;
   localparam int OTHER_PORT_HOLD_LIMIT = 64;
   localparam int WAIT_ALLOWANCE = 48;
   localparam int HOT_WAITING = 12;
+  localparam int HELD_ENTRIES = 19;
+  localparam int HELD_GROUP = 21;
+  localparam int RELEASE_GROUP = 37;
 
   typedef struct {
     logic [95:0] word;
@@ -615,6 +618,112 @@ module cluster_tb;
     drain();
   endtask
 
+  // the stimulus made this command legal in the given cycle, with no other command due
+  task automatic expect_command(int c, int bank, int opcode, longint at);
+    longint found;
+    while (cycle < at)
+      step();
+    found = command_after(c, bank, opcode, at - 1);
+    if (found != at)
+      bench_fail($sformatf("channel %0d: no %s to bank %0d in cycle %0d, the first cycle that its timing allows",
+                           c, opcode_name(opcode), bank, at));
+  endtask
+
+  // Entries are taken lowest first, so over-budget requests hold entries 0 to 8 and 10 to 19 of u_channel3
+  // around a request in entry 9. Three more to its address take entries 20 to 22 and fill the bank, and a
+  // younger hit to its row waits at the input and reuses entry 9 once the first is served. The older hits
+  // must still go first.
+  task automatic reused_entry();
+    int channel = 3;
+    int bank = 44;
+    int row = 16'h2c40;
+    int column = 16'h350;
+    int primers[$];
+    int hits[$];
+    int late;
+
+    reset_low();
+    step(RESET_MIN_CYCLES);
+    reset_high();
+    offer_percent = '{100, 100};
+    offer_junk = '{0, 0};
+    push_config(0, REGISTER_THRESHOLD, 1);
+    step(READY_CYCLES);
+
+    // one ACT puts each held row group at the threshold
+    for (int k = 0; k < HELD_ENTRIES; k++)
+      primers.push_back(push_request(0, 1'b0, make_address(channel, 2 * k + 1, (HELD_GROUP << 10) | k, random_column())));
+    foreach (primers[i])
+      wait_served(primers[i], 400);
+    step(8);
+
+    for (int k = 0; k < HELD_ENTRIES; k++) begin
+      if (k == 9)
+        hits.push_back(push_request(0, 1'b0, make_address(channel, bank, row, column)));
+      void'(push_request(0, 1'b0, make_address(channel, 2 * k + 1, (HELD_GROUP << 10) | (k + 32), random_column())));
+    end
+    repeat (BANK_LIMIT - 1)
+      hits.push_back(push_request(0, 1'b0, make_address(channel, bank, row, column)));
+    late = push_request(0, 1'b0, make_address(channel, bank, row, column ^ 16'h400));
+    wait_served(late, 400);
+    foreach (hits[i])
+      if (!served(hits[i]) || board.requests[hits[i]].served > board.requests[late].served)
+        bench_fail($sformatf("channel %0d: hit tag 0x%04h, allocated before tag 0x%04h, was not served before it",
+                             channel, hits[i], late));
+    $display("order: hits to bank %0d served in cycles %0d %0d %0d %0d, the one that reused an entry in cycle %0d", bank,
+             board.requests[hits[0]].served, board.requests[hits[1]].served, board.requests[hits[2]].served,
+             board.requests[hits[3]].served, board.requests[late].served);
+
+    push_config(0, REGISTER_THRESHOLD, THRESHOLD_RESET);
+    drain();
+  endtask
+
+  // With a threshold of 1, one ACT in epoch 0 puts a row group at the threshold, and one epoch of decay
+  // at rate 1 takes it back under. Another row of that group in epoch 1 must be opened without waiting.
+  task automatic decay_release();
+    int bank = 45;
+    int primers [CHANNELS];
+    longint epoch_end;
+
+    reset_low();
+    step(RESET_MIN_CYCLES);
+    reset_high();
+    offer_percent = '{100, 100};
+    push_config(0, REGISTER_WINDOW_LENGTH, 256);
+    push_config(0, REGISTER_THRESHOLD, 1);
+    for (int c = 0; c < CHANNELS; c++)
+      primers[c] = push_request(c / 4, 1'b0, make_address(c, bank, (RELEASE_GROUP << 10) | 1, random_column()));
+    foreach (primers[c])
+      wait_served(primers[c], 400);
+    epoch_end = board.epoch_base + PHASE_EARLIEST + board.window_length;
+    foreach (primers[c])
+      if (board.requests[primers[c]].served >= epoch_end)
+        bench_fail($sformatf("channel %0d: the row group was not filled before epoch 0 could end", c));
+
+    // epoch 1 under every phase that the budget model allows
+    while (cycle < board.epoch_base + PHASE_LATEST + board.window_length + 8)
+      step();
+    sweeps_running = CHANNELS;
+    for (int c = 0; c < CHANNELS; c++)
+      fork
+        automatic int channel = c;
+        begin
+          int tag;
+          longint precharge;
+          request_at(cycle + 1, channel, 1'b0, bank, (RELEASE_GROUP << 10) | 2, random_column(), tag);
+          precharge = board.requests[tag].accepted + first_command_cycles(channel);
+          expect_first(channel, tag, bank, OP_PRE);
+          expect_command(channel, bank, OP_ACT, precharge + T_RP);
+          sweeps_running--;
+        end
+      join_none
+    while (sweeps_running > 0)
+      step();
+    $display("config: u_channel0 opened its row group filled in epoch 0 again %0d cycles after rst_n rose",
+             command_after(0, bank, OP_ACT, board.requests[primers[0]].served) - board.reset_rise);
+    drain();
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -772,6 +881,7 @@ module cluster_tb;
                                probes[i].tag, first - packet));
       end
     end
+    decay_release();
   endtask
 
   task automatic run_reset();
@@ -839,6 +949,7 @@ module cluster_tb;
         void'(push_request(c / 4, random_write(), make_address(c, bank, 16'h0100 * (1 + (i / 6) % 3) + c, 16'h040)));
       end
     drain();
+    reused_entry();
   endtask
 
   task automatic run_wait_bound();
