@@ -116,6 +116,17 @@ $(CHANNEL_WORK)/final.odb: $(CHANNEL_WORK)/final.inputs
 	cp $(CHANNEL_RESULTS)/6_final.sdc $(CHANNEL_WORK)/final.sdc
 	cp $(CHANNEL_RESULTS)/6_final.odb $@
 
+# route ECO on the nets of the router's leftover markers, on the routed database; not yet part of
+# the final stage (its first run, on channel run 7, was stopped by the out-of-memory killer in its
+# first pass beside sign-off runs, at 18 GB)
+CHANNEL_REPORTS := $(CHANNEL_WORK)/reports/asap7/channel/base
+.PHONY: channel-route-eco
+channel-route-eco: $(CHANNEL_WORK)/routed.odb
+	ECO_ODB=$< ECO_DRC_REPORT=$(CHANNEL_REPORTS)/5_route_drc.rpt ECO_DRC_OUT=$(CHANNEL_WORK)/route_eco_drc.rpt \
+	  ECO_ROUTE_PASSES=6 ECO_ODB_OUT=$(CHANNEL_WORK)/routed_eco.odb \
+	  openroad -no_init -threads $(CHANNEL_ROUTE_THREADS) -exit flow/channel/route_eco.tcl > $(CHANNEL_WORK)/route_eco.log
+	grep '^route_eco:' $(CHANNEL_WORK)/route_eco.log
+
 # hand-off views for the top: the abstract LEF and one Liberty view a corner, each corner in a
 # session of its own (scripts/channel_views.tcl)
 CHANNEL_VIEWS_DIR := $(CHANNEL_WORK)/views

@@ -103,3 +103,57 @@ The second top's routed layout (the flow's final_routing image): the white
 crosses on the spine are the router's leftover markers, at the trunk's
 buffers and the column nets' ends under the partition clock pins.
 cluster_worst_path_second.png is the flow's picture of its worst path.
+
+Third top: default-rule trunk, fanout cap, split leaf nets
+----------------------------------------------------------
+
+The third top (build/cluster_r3) starts from the second top's global
+placement, which holds the scan stitching, and runs the rest of the flow
+with three changes, each taken from a report of the second top:
+
+- The trunk nets keep the default routing rule. The double-width rule had
+  left all 67 of the second top's router markers.
+- flow/cluster/test_mode.tcl caps fanout at 32 for the placement repair.
+  The second top's failing scan-enable pins sat on nets of 60 to 90 SE pins
+  inside 14 by 9 um, each driven by a BUFx24. Sign-off read 22 ps of slew at
+  the BUFx24 outputs and 150 to 250 ps at the next buffer inputs along the
+  chain, and 356 ps at the far SE pin at FF, so the routed wire through 90
+  pins, not the drivers, set the slew. The placement repair now found 99
+  fanout violations and inserted 651 buffers in 113 nets (92 in 16 nets on
+  the second top).
+- flow/cluster/cts_post.tcl splits every leaf clock net whose sinks span
+  more than 100 um (half-perimeter, CLUSTER_LEAF_SPAN). The second top's
+  clknet_leaf_8_core_clk_regs ran from x = 7 to 161 um with its buffer at
+  60 um and gave 84.6 ps of clock slew at TT. The step put 13 leaf buffer
+  copies on 5 leaf nets (FLW-0980).
+
+Stages (flow logs, 6 threads): placement repair and legalization 1 min 44 s,
+clock tree 2 min 41 s (8,004 hold buffers, hold +19.3 ps and setup
++106.3 ps on the placement estimate), global route 7 min 4 s (no overflow,
+M2 7.7% and M4 8.9% used). At global route the partition clock pins were
+273.3 to 274.9 ps from the clk port at SS and the top registers 439.3 to
+514.8 ps (FLW timing report), against 265.8 ps at the tree step.
+
+Detailed route (6 threads, six passes), violations after each pass:
+
+=====================  ==============  ==============
+Pass                   Second top      Third top
+=====================  ==============  ==============
+0                      6,045 (40 min)  5,421 (22 min)
+1                      616 (47 min)    588 (33 min)
+2                      393 (20 min)    299 (22 min)
+3                      83 (12 min)     3 (10 min)
+4                      72 (22 min)     2 (0.5 min)
+5                      72 (21 min)     2 (0 min)
+stubborn tiles pass    67              0 (7 min)
+=====================  ==============  ==============
+
+The route took 1 h 39 min with a peak of 9.9 GB, beside the partition's
+detailed route, and ended clean. The final stage (fill, final report, GDS)
+took 13 minutes and merged channel run 6's ECO GDS.
+
+.. image:: cluster_routed_third.png
+   :width: 480
+
+The third top's routed layout (the flow's final_routing image).
+cluster_worst_path_third.png is the flow's picture of its worst path.
