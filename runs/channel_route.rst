@@ -179,24 +179,73 @@ margin (-45.0 ps), and spent most of its passes on one scan-enable pin
 +18.0 ps. Scan-enable paths are timed only in the flow, where scan_en is
 left free; sign-off's modes hold it constant.
 
-Detailed route (8 threads, beside the top's detailed route and sign-off
-runs), violations after each pass (DRT-0199):
+Detailed route (8 threads), violations after each pass (DRT-0199). The first
+attempt ran beside the top's detailed route and sign-off runs; the second
+started again from the same global-routed database, beside the third top's
+detailed route only:
 
-=====================  ==============  ==============
-Pass                   Run 6           Run 7
-=====================  ==============  ==============
-0                      15,938 (27 min) 16,902 (41 min)
-1                      2,398 (39 min)  2,695 (52 min)
-2                      1,744 (33 min)  2,113 (37 min)
-3                      43 (17 min)     46 (26 min)
-guide tiles pass       1               killed
-=====================  ==============  ==============
+=====================  ==============  ==============  ==============
+Pass                   Run 6           Run 7, first    Run 7, second
+=====================  ==============  ==============  ==============
+0                      15,938 (27 min) 16,902 (41 min) 16,902 (37 min)
+1                      2,398 (39 min)  2,695 (52 min)  2,695 (42 min)
+2                      1,744 (33 min)  2,113 (37 min)  2,113 (35 min)
+3                      43 (17 min)     46 (26 min)     46 (28 min)
+4                                      killed          11 (6 min)
+5                                                      10 (3 min)
+guide tiles pass       1                               10 (1 min)
+=====================  ==============  ==============  ==============
 
-The denser M5 grid cost little in the router's passes. In the guide-tiles
-pass, 2 h 47 min in, the out-of-memory killer stopped the router (21.6 GB
-peak) while the top's sign-off run, the own IR and clock checks and the
-top's scan shift simulation ran beside it. Run 7 left no routed database,
-so its grid, its macro clock buffers and its scan_out buffers have not been
-judged after routing. The next run starts again from run 7's global-routed
-database (build/channel/grt.odb, whose digest is unchanged) and needs the
-machine's memory to itself for the router's 21 GB.
+In the first attempt's guide-tiles pass, 2 h 47 min in, the out-of-memory
+killer stopped the router (21.6 GB peak) while the top's sign-off run, the
+own IR and clock checks and the top's scan shift simulation ran beside it.
+The second attempt repeated the first pass for pass (the router's results
+do not change at a fixed thread count) and ended after 2 h 41 min with a
+peak of 21.0 GB and 10 markers: 6 spacing markers between signal nets and
+the VDD or VSS rails and straps on M1, M3 and M4, and 4 end-of-line
+keep-out markers on M2 and M4 (5_route_drc.rpt).
+
+The final stage's setup ECO (eco_vt.log) found the worst setup slack at
+-52.6 ps on the extracted parasitics and swapped 249 cells to SLVT in four
+rounds, to +7.0 ps.
+
+A route ECO (flow/channel/route_eco.tcl, ``make channel-route-eco``) strips
+the wires of the nine signal nets in those markers and routes them again on
+their guides. Its first run was itself a whole detailed-route pass over the
+block (18 GB, 279 to 405 violations between 60% and 80% of pass 0, which
+the later passes are meant to clear) and was stopped by the out-of-memory
+killer after 26 minutes, beside two sign-off runs. It has not completed, so
+run 7's final database carries the 10 markers.
+
+Sign-off of channel run 7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/channel.toml --out build/signoff/channel_run7
+--record``, on run 7's final database after its setup ECO:
+
+==============  ======================  ======================================
+Class           Run 6 with its ECO      Run 7 with its ECO
+==============  ======================  ======================================
+slack           setup +5.5, hold +7.6   setup +7.0, hold +6.4 ps (SS, TT, FF)
+electrical      562 ps at _79000_/A,    pass (the pending row is to go)
+                scan_out unbuffered
+ir              0.93% VDD, 0.96% VSS    0.717% VDD, 0.714% VSS (limit 0.4%),
+                                        worst at clkbuf_macro_0 and 4
+clocks          port skew 69.3 ps,      port skew pass; 14 clock pins at TT
+                43 pins at 384 ps       up to 109.5 ps (limit 60)
+routing         1 marker                10 markers
+drc             pass                    2 M4.S.1 markers at (31.91, 156.62)
+                                        um, the router's marker at _05659_
+passed checks   22                      22
+==============  ======================  ======================================
+
+The clock slews now come from a gated leaf net, not from the macros: the
+worst seven pins are on clknet_2_0_0_u_queue.g_entry[14].payload_clk, whose
+12 sinks lie from y = 84 to 118 um behind one BUFx12f (23 fF of wire, 14 ps
+of slew at the buffer and 102 to 109 ps at the far sinks). The top met the
+same fault at a register leaf and now splits every leaf net over 100 um in
+its tree step (runs/cluster_route.rst); the partition's tree step needs the
+same split at a shorter span, which takes a partition run from the tree.
+The macro clock buffers removed the 384 ps slews of run 6 but now carry
+the worst supply drop, which fell from 0.93% to 0.72% with the denser M5
+straps and is still over 0.4%.

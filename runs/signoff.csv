@@ -27,18 +27,18 @@ channel,bench_wait_bound_write_bank_max,276
 channel,bench_workload_command_permille,954
 channel,bench_workload_requests,4474
 channel,bench_workload_wait_max,278
-channel,cell_area_um2,6904.68
+channel,cell_area_um2,6863.24
 channel,core_area_um2,16348.3
 channel,die_area_um2,17496
 channel,excepted_endpoints,0
 channel,exceptions,4
-channel,hold_slack_ns,0.007633
+channel,hold_slack_ns,0.006387
 channel,period_ns,1.176
-channel,power_mw,47.3837
-channel,setup_slack_ns,0.005549
+channel,power_mw,47.5757
+channel,setup_slack_ns,0.00696
 channel,synth_cells,43664
 channel,timed_endpoints,25074
-channel,wire_length_um,379626
+channel,wire_length_um,394568
 cluster,bench_first_command_cycles,11
 cluster,bench_hammer_hold_cycles,184
 cluster,bench_hammer_other_port_hold_cycles,0

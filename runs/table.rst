@@ -30,7 +30,9 @@ channel run 7, depth 24    clock tree         +2.3       --         +19.2       
 channel run 7              global route       -4.6       --         +18.0        0          --      --
 channel run 7              detailed route,    --         --         --           --         2,113   --
                            three of six
-                           passes
+                           passes (killed)
+channel run 7 with the     final, Vt-swap     +7.0       0          +6.4 (SS,    --         10      9,110
+setup ECO                  ECO (sign-off)                           TT, FF)
 cluster, tree-stage        placed, ideal      +262       0          --           --         --      --
 views                      clocks
 cluster                    clock tree         +127.8     0          +19.4        --         --      --
@@ -45,6 +47,10 @@ second top                 detailed route,    met        0          met (SS,    
                            final (sign-off,                         TT, FF)
                            channel run 6 ECO
                            views)
+third top                  global route       +25.8      0          +18.8        0          --      --
+third top                  detailed route,    +81.3      0          +0.3 (FF)    --         0       --
+                           final (sign-off,
+                           channel run 7 views)
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
@@ -60,3 +66,6 @@ Run 7's clock-tree and global-route lines are the flow's own (placement
 estimate, then global-route parasitics; hold against the 20 ps margin);
 the ECO line and the second top's final line are sign-off's
 (runs/signoff_second.rst).
+Run 7's final line and the third top's are sign-off's (runs/signoff_third.rst);
+the third top's global-route line is the flow's own (global-route parasitics,
+hold against the 20 ps margin).
