@@ -218,3 +218,61 @@ check-flat-timing, func     PASS at slow (setup +5.5 ps, hold +18.1 ps, 755 s)
                             leaves them out, and the netlist was written again
 check-flat-timing, shift    not run on these databases
 ==========================  ======================================================
+
+Own checks on the third top
+---------------------------
+
+The checks ran on channel run 7 with its ECO (build/channel) and the third
+routed top (build/cluster, a link to build/cluster_r3), with the SPEF
+folders of their sign-off runs (CHECK_CHANNEL_SPEF=build/signoff/channel_run7/parasitics,
+CHECK_CLUSTER_SPEF=build/signoff/cluster_r3/parasitics on make's command
+line):
+
+==========================  ======================================================
+Check                       Result
+==========================  ======================================================
+check-vt-share              PASS: SLVT 14.03% of 456,095 cells (7,860 of the
+                            partition's 53,926, 1,094 of the top's 24,687);
+                            partition utilization 55.7%
+check-reset-xcheck-netlist  PASS at both levels on the final netlists
+check-clock-insertion       FAIL: partition insertion 348.6 ps at SS (limit 350,
+                            pass), 278.4 at TT, 245.1 at FF; skew 170.8 / 143.1 /
+                            130.7 ps at SS / TT / FF (limit 80), from
+                            u_input.u_hold_gate's clock pin. The top's part, run
+                            by hand with the recipe's script and limits: skew
+                            131.7 / 115.2 / 109.3 ps (limit 100), root to
+                            partition clock pins 263.6 to 291.9 ps at SS (limit
+                            245), top registers up to 490.8 ps (limit 595)
+check-ir                    FAIL: partition 1.002% VDD and 1.118% VSS at 1.25
+                            times peak (limit 0.5%); top 1.669% and 1.513%
+                            (limit 2.5%); sums 2.671% and 2.631% (limit 3%)
+check-scan-shift            partition PASS (8 chains, 5,597 flops, 764 cycles);
+                            top PASS (16 chains, 49,173 flops, 3,139 cycles; 84
+                            minutes of Icarus beside the drc deck)
+check-flat-timing, func     FAIL at slow: setup -27.5 ps, TNS -98.5 ps over 7
+                            endpoints, hold +18.6 ps (699 s); FAIL at fast: setup
+                            +223.6 ps, hold -1.6 ps at scan_out[0] (678 s)
+check-flat-timing, shift    PASS at slow (setup +1,127.5 ps, hold +43.2 ps,
+                            593 s) and at fast (setup +1,151.1 ps, hold +1.9
+                            ps, 601 s)
+==========================  ======================================================
+
+Six of the seven setup misses at slow are SI pins of the first flop of a
+partition's chain (u_tracker.g_bank[27].row_q[6] of u_channel6 at -27.5 ps,
+u_input.input_data[15] of u_channel2 at -26.8 ps), launched by the previous
+partition's lockup latch on the falling clock edge. From the latch, run 7's
+scan_out buffer takes 105 ps to drive the top wire and the receiving
+partition's five hold buffers on scan_in take about 200 ps, against half a
+cycle. scan_en is held low in func mode, so these pins capture nothing
+there, but the func SDC times them, as it does inside the partition. The
+seventh is a data path, gen_spine[2].u_request_buffer.read_pointer[1] to
+u_channel2's input_data[43] (-8.5 ps), through eight fanout buffers that the
+top's new fanout cap built on the read pointer's net (550 ps from the flop
+to the first gate) and six hold buffers inside the partition. The second
+top, without the cap and with run 6's partition, met setup there (+5.5 ps).
+
+The hold miss at fast is at the scan_out[0] port. The SDC refers its output
+delay to the clock pin at the mean clock arrival, which in the flat session
+is a partition flop's (u_channel4/u_tracker.g_bank[56].u_timers.count[0],
+307.1 ps), later than the top's own registers (263 ps at the launching
+notice tag flop). Sign-off's hierarchical run of the same SDC passes.

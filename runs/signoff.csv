@@ -47,16 +47,16 @@ cluster,bench_wait_bound_cycles,109
 cluster,bench_workload_from_ns,258
 cluster,bench_workload_requests,4493
 cluster,bench_workload_to_ns,2962
-cluster,cell_area_um2,3307.53
+cluster,cell_area_um2,3372.15
 cluster,core_area_um2,180994
 cluster,die_area_um2,182854
 cluster,excepted_endpoints,4
 cluster,exceptions,8
-cluster,hold_slack_ns,0.003975
+cluster,hold_slack_ns,0.000256
 cluster,max_delays_ns,1.176
 cluster,period_ns,1.176
-cluster,power_mw,384.424
-cluster,setup_slack_ns,0.106819
+cluster,power_mw,385.988
+cluster,setup_slack_ns,0.020508
 cluster,synth_cells,14109
 cluster,timed_endpoints,19824
-cluster,wire_length_um,171459
+cluster,wire_length_um,173272

@@ -48,7 +48,7 @@ second top                 detailed route,    met        0          met (SS,    
                            channel run 6 ECO
                            views)
 third top                  global route       +25.8      0          +18.8        0          --      --
-third top                  detailed route,    +81.3      0          +0.3 (FF)    --         0       --
+third top                  detailed route,    +20.5      0          +0.3 (FF)    --         0       --
                            final (sign-off,
                            channel run 7 views)
 =========================  =================  =========  =========  ===========  =========  ======  =========
