@@ -31,7 +31,7 @@ CHANNEL_INPUTS_route := $(CHANNEL_WORK)/grt.odb flow/channel/route.mk
 CHANNEL_ROUTE_THREADS := 8
 CHANNEL_ARGS_grt := NUM_CORES=$(CHANNEL_ROUTE_THREADS) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/channel/grt_pre.tcl
 CHANNEL_ARGS_route := NUM_CORES=$(CHANNEL_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=6 SKIP_ANTENNA_REPAIR_POST_DRT=1
-CHANNEL_INPUTS_final := $(CHANNEL_WORK)/routed.odb flow/channel/route.mk flow/channel/eco_vt.tcl
+CHANNEL_INPUTS_final := $(CHANNEL_WORK)/routed_eco.odb flow/channel/route.mk flow/channel/eco_vt.tcl
 
 .PHONY: channel-cts channel-grt channel-route channel-final channel-views
 .PHONY: channel-synth channel-floorplan channel-global-place channel-place channel-check channel-check-cases channel-early channel-report channel-inputs
@@ -61,7 +61,7 @@ $(CHANNEL_WORK)/place.inputs: $(CHANNEL_WORK)/global_placed.odb
 $(CHANNEL_WORK)/cts.inputs: $(CHANNEL_WORK)/placed.odb
 $(CHANNEL_WORK)/grt.inputs: $(CHANNEL_WORK)/cts.odb
 $(CHANNEL_WORK)/route.inputs: $(CHANNEL_WORK)/grt.odb
-$(CHANNEL_WORK)/final.inputs: $(CHANNEL_WORK)/routed.odb
+$(CHANNEL_WORK)/final.inputs: $(CHANNEL_WORK)/routed_eco.odb
 
 # stages
 $(CHANNEL_WORK)/synth.v: $(CHANNEL_WORK)/synth.inputs
@@ -104,6 +104,7 @@ $(CHANNEL_WORK)/routed.odb: $(CHANNEL_WORK)/route.inputs
 # layout). 6_final_pre_eco.odb keeps the database before the swaps.
 CHANNEL_ECO_MARGIN := 5
 $(CHANNEL_WORK)/final.odb: $(CHANNEL_WORK)/final.inputs
+	cp $(CHANNEL_WORK)/routed_eco.odb $(CHANNEL_RESULTS)/5_route.odb
 	$(CHANNEL_ORFS) do-finish
 	cp $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final_pre_eco.odb
 	ECO_ODB=$(CHANNEL_RESULTS)/6_final.odb ECO_SPEF=$(CHANNEL_RESULTS)/6_final.spef ECO_SDC=constraints/channel_func.sdc \
@@ -116,16 +117,37 @@ $(CHANNEL_WORK)/final.odb: $(CHANNEL_WORK)/final.inputs
 	cp $(CHANNEL_RESULTS)/6_final.sdc $(CHANNEL_WORK)/final.sdc
 	cp $(CHANNEL_RESULTS)/6_final.odb $@
 
-# route ECO on the nets of the router's leftover markers, on the routed database; not yet part of
-# the final stage (its first run, on channel run 7, was stopped by the out-of-memory killer in its
-# first pass beside sign-off runs, at 18 GB)
+# ECO on the routed database ahead of the final stage (flow/channel/route_eco.tcl): the macro
+# clock buffers move onto the core grid's VDD straps, leaf clock buffers whose registers see more
+# than CHANNEL_ECO_CLOCK_SLEW at the typical corner move to their registers, and the nets of the
+# router's leftover markers are routed again. It runs alone: its detailed route takes about 18 GB.
 CHANNEL_REPORTS := $(CHANNEL_WORK)/reports/asap7/channel/base
-.PHONY: channel-route-eco
-channel-route-eco: $(CHANNEL_WORK)/routed.odb
-	ECO_ODB=$< ECO_DRC_REPORT=$(CHANNEL_REPORTS)/5_route_drc.rpt ECO_DRC_OUT=$(CHANNEL_WORK)/route_eco_drc.rpt \
-	  ECO_ROUTE_PASSES=6 ECO_ODB_OUT=$(CHANNEL_WORK)/routed_eco.odb \
+CHANNEL_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHANNEL_TT_LIBS := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(CHANNEL_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*))) $(CHANNEL_NLDM)/fakeregfile_128x64.lib
+# 10 ps under sign-off's bound of 60 ps at the typical corner
+CHANNEL_ECO_CLOCK_SLEW := 50
+CHANNEL_INPUTS_eco := $(CHANNEL_WORK)/routed.odb flow/channel/eco_clock_slew.tcl flow/channel/route_eco.tcl \
+  constraints/channel_func.sdc
+CHANNEL_ARGS_eco := NUM_CORES=$(CHANNEL_ROUTE_THREADS) ECO_CLOCK_SLEW=$(CHANNEL_ECO_CLOCK_SLEW) ECO_ROUTE_PASSES=6
+$(CHANNEL_WORK)/eco.inputs: $(CHANNEL_WORK)/routed.odb
+
+.PHONY: channel-eco
+channel-eco: $(CHANNEL_WORK)/routed_eco.odb
+
+$(CHANNEL_WORK)/routed_eco.odb: $(CHANNEL_WORK)/eco.inputs
+	@test -n "$(word 16,$(CHANNEL_TT_LIBS))" || { echo "typical-corner Liberty views missing: $(CHANNEL_TT_LIBS)"; exit 1; }
+	ECO_ODB=$(CHANNEL_WORK)/routed.odb ECO_SDC=constraints/channel_func.sdc ECO_LIBS='$(CHANNEL_TT_LIBS)' \
+	  ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SPEF=$(CHANNEL_WORK)/routed_tt.spef \
+	  ECO_CLOCK_SLEW=$(CHANNEL_ECO_CLOCK_SLEW) ECO_MOVES=$(CHANNEL_WORK)/eco_moves.txt \
+	  openroad -no_init -threads $(CHANNEL_THREADS) -exit flow/channel/eco_clock_slew.tcl > $(CHANNEL_WORK)/eco_clock_slew.log
+	grep '^eco_clock_slew:' $(CHANNEL_WORK)/eco_clock_slew.log
+	ECO_ODB=$(CHANNEL_WORK)/routed.odb ECO_DRC_REPORT=$(CHANNEL_REPORTS)/5_route_drc.rpt \
+	  ECO_MOVES=$(CHANNEL_WORK)/eco_moves.txt ECO_ROUTE_PASSES=6 \
+	  ECO_DRC_OUT=$(CHANNEL_WORK)/route_eco_drc.rpt ECO_ODB_OUT=$@.new \
 	  openroad -no_init -threads $(CHANNEL_ROUTE_THREADS) -exit flow/channel/route_eco.tcl > $(CHANNEL_WORK)/route_eco.log
 	grep '^route_eco:' $(CHANNEL_WORK)/route_eco.log
+	mv $@.new $@
 
 # hand-off views for the top: the abstract LEF and one Liberty view a corner, each corner in a
 # session of its own (scripts/channel_views.tcl)

@@ -209,13 +209,13 @@ The final stage's setup ECO (eco_vt.log) found the worst setup slack at
 -52.6 ps on the extracted parasitics and swapped 249 cells to SLVT in four
 rounds, to +7.0 ps.
 
-A route ECO (flow/channel/route_eco.tcl, ``make channel-route-eco``) strips
-the wires of the nine signal nets in those markers and routes them again on
-their guides. Its first run was itself a whole detailed-route pass over the
-block (18 GB, 279 to 405 violations between 60% and 80% of pass 0, which
-the later passes are meant to clear) and was stopped by the out-of-memory
-killer after 26 minutes, beside two sign-off runs. It has not completed, so
-run 7's final database carries the 10 markers.
+A route ECO on the router's markers (an earlier form of
+flow/channel/route_eco.tcl) stripped the wires of the nine signal nets in
+those markers and routed them again on their guides. Its first run was
+itself a whole detailed-route pass over the block (18 GB, 279 to 405
+violations between 60% and 80% of pass 0) and was stopped by the
+out-of-memory killer after 26 minutes, beside two sign-off runs, so run 7's
+final database carries the 10 markers.
 
 Sign-off of channel run 7
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,3 +249,50 @@ same split at a shorter span, which takes a partition run from the tree.
 The macro clock buffers removed the 384 ps slews of run 6 but now carry
 the worst supply drop, which fell from 0.93% to 0.72% with the denser M5
 straps and is still over 0.4%.
+
+Run 7 ECO: supply, clock slew and markers on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Diagnosis, from run 7's sign-off files:
+
+- IR: of 115,364 supply points on VDD, 93 are over 0.4%, all within 6 um of
+  the eight macro clock buffers clkbuf_macro_0 to 7 (BUFx12f, about 29 uW
+  each at the workload). Away from them the worst point reads 0.264% (VDD)
+  and 0.297% (VSS). Each buffer stood at the end of a row beside its macro,
+  where the M1 and M2 rails stop at the macro's halo and are fed from one
+  side only; the first M5 strap of the core grid was 3.6 um away (west
+  column: buffers at x = 11.7 um, VDD strap at 15.85 um; east column 4.3 um).
+  Along the buffer's row the rail voltage rose linearly from 0.6950 V at the
+  buffer to 0.6999 V at 21.6 um, so the drop is the rail segment's, not the
+  strap's or the via stack's.
+- Clock slew: with run 7's wires extracted at TT, the register pins over 50
+  ps lie on four gated leaf nets of the queue's payload registers
+  (u_queue.g_entry[14], [21], [20] on clknet_2_0_0 and [1] on clknet_2_1_0;
+  109.5, 70.3, 54.2 and 54.9 ps). The tree builder put each leaf buffer at
+  y = 84 um while most of its registers lie at y = 100 to 118 um. Leaf nets
+  with a wider spread of sinks but a buffer among them stay under 35 ps, so
+  neither the nets' spans nor a driver's distance to its farthest sink picks
+  the bad nets; the extracted slew does.
+
+The ECO stage (``make channel-eco``: flow/channel/eco_clock_slew.tcl, then
+flow/channel/route_eco.tcl, on routed.odb; the final stage now starts from
+its routed_eco.odb) moves each macro clock buffer onto the nearest
+full-height VDD strap of the core grid (x = 15.37 um west, 90.97 um east),
+moves each leaf buffer whose registers exceed 50 ps at TT (10 ps under the
+bound), with the tree's dummy load on its net, to the middle of its
+registers' bounding box, legalises only the moved cells (all others
+locked), places the fill again, gives the 23 nets of moved cells new route
+guides (one box over the pins on M4 to M6 and a stack from M1 at each pin)
+and routes them and the nine marker nets again in detail, bounded to six
+passes.
+
+Two attempts failed before that form, both in the detailed router's first
+pass: 777,126 violations at 30% and 1.2 million at 60%, against 262 at 30%
+once fixed. Both had read the Liberty views and the SDC and extracted the
+parasitics (OpenRCX) in the routing session; the first had also run the
+global router incrementally on the database read back, and the second
+still failed without it. With the measurement moved to a session of its
+own that writes no database (the flow's own final report also writes its
+database before it extracts), the first pass behaved as the markers-only
+attempt. Which of the three steps harmed the routing session was not
+isolated; the extraction is the one that writes into the database.

@@ -1,11 +1,106 @@
-# The bounded detailed route can leave a few markers, each between a signal net and a rail or
-# another signal net. Their signal nets lose their wires and are routed again on their guides, and
-# the router's own report of what is left goes beside the database.
+# ECO on the routed partition, ahead of the final stage. Three kinds of repair, each found by a
+# measurement on the routed database itself:
+#
+# 1. The macro clock buffers (clkbuf_macro_*, cts_post.tcl) stand at a row's end beside their macro,
+#    where the M1 and M2 rails are fed from one side only, 3 to 4 um from the first M5 strap:
+#    sign-off's static IR read 0.72% there (limit 0.4%) and at most 0.30% anywhere else. Each buffer
+#    moves onto the nearest full-height VDD strap of the core grid, so that its via stack feeds it
+#    directly.
+# 2. Register clock pins over the clock slew bound: eco_clock_slew.tcl, in a session of its own (the
+#    extraction changes the database's wires, so the routing session must not extract), lists the
+#    leaf buffers to move, with the tree's dummy loads on their nets (ECO_MOVES).
+# 3. The router's leftover markers: their signal nets lose their wires and are routed again.
+#
+# The fill comes out, moved cells are legalised with every other cell locked, and the fill goes back
+# after the detailed route, as in the flow: with the fill in place, the router's third pass stopped
+# on a register's scan-enable pin that had no access point (DRT-1231). The nets of
+# moved cells get new route guides here: one box over their pins' bounding box on M4 to M6 (clock
+# nets) and a stack from M1 at each pin. The global router is not run: read back from the database,
+# its incremental mode rewrote the guides of every net, and the detailed router's first pass then met
+# 1.2 million violations at 60% (against 279 with the old guides). All changed nets lose their wires
+# and are routed again in detail. The router's report of what is left goes beside the database.
+#
+# ECO_ODB           routed database (read only)
+# ECO_DRC_REPORT    the router's report on it
+# ECO_MOVES         cells to move and their places, from eco_clock_slew.tcl
+# ECO_ROUTE_PASSES  detailed-route passes
+# ECO_DRC_OUT       the router's report after the ECO
+# ECO_ODB_OUT       database after the ECO
 
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
-# nets in the router's report
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc eco_um {dbu} {
+  format %.2f [ord::dbu_to_microns $dbu]
+}
+
+# --- 1. leaf clock buffers found by eco_clock_slew.tcl ---
+set moves {}
+set fh [open $::env(ECO_MOVES)]
+while {[gets $fh line] >= 0} {
+  if {[regexp {^\s*(#.*)?$} $line]} {
+    continue
+  }
+  if {[llength $line] != 3 || ![string is integer -strict [lindex $line 1]] || ![string is integer -strict [lindex $line 2]]} {
+    utl::error FLW 996 "unparsed line '$line' in $::env(ECO_MOVES)"
+  }
+  lassign $line name x y
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 997 "cell $name of $::env(ECO_MOVES) is not in the database"
+  }
+  lappend moves [list $inst $x $y]
+}
+close $fh
+puts "route_eco: [llength $moves] clock cells to move from $::env(ECO_MOVES)"
+
+# --- 2. macro clock buffers onto the core grid's VDD straps ---
+# full-height M5 straps of the core grid (the macro grids' straps run over one macro only)
+set core [$block getCoreArea]
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+      continue
+    }
+    if {[$box getDY] > 0.8 * [$core dy]} {
+      lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+if {[llength $straps] == 0} {
+  utl::error FLW 999 "no full-height VDD strap on M5"
+}
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match {clkbuf_macro_*} [$inst getName]]} {
+    continue
+  }
+  incr macro_buffers
+  lassign [eco_center $inst] cx cy
+  set best ""
+  foreach strap $straps {
+    if {$best eq "" || abs($strap - $cx) < abs($best - $cx)} {
+      set best $strap
+    }
+  }
+  set master [$inst getMaster]
+  set x [expr {$best - [$master getWidth] / 2}]
+  lassign [$inst getLocation] old_x old_y
+  puts "route_eco: [$inst getName] moves from x = [eco_um $old_x] to [eco_um $x] um, onto the strap at\
+    [eco_um $best] um"
+  lappend moves [list $inst $x $old_y]
+}
+if {$macro_buffers == 0} {
+  utl::error FLW 1000 "no macro clock buffer (clkbuf_macro_*) found"
+}
+
+# --- 3. nets of the router's leftover markers ---
 set report $::env(ECO_DRC_REPORT)
 if {![file exists $report]} {
   utl::error FLW 990 "no detailed-route report at $report"
@@ -44,23 +139,132 @@ while {[gets $fh line] >= 0} {
 close $fh
 utl::info FLW 994 "$markers markers, [dict size $nets] signal nets to route again"
 
-if {[dict size $nets] > 0} {
-  dict for {name net} $nets {
-    if {[llength [$net getGuides]] == 0} {
-      utl::error FLW 995 "net $name has no route guides"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# --- placement of the moved cells ---
+set fill_masters {}
+foreach inst [$block getInsts] {
+  if {[string match {FILLER_*} [$inst getName]]} {
+    dict set fill_masters [[$inst getMaster] getName] 1
+  }
+}
+if {[dict size $fill_masters] == 0} {
+  utl::error FLW 1001 "no fill cells in the routed database"
+}
+remove_fillers
+set moved {}
+foreach move $moves {
+  dict set moved [[lindex $move 0] getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach move $moves {
+  lassign $move inst x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach move $moves {
+  set inst [lindex $move 0]
+  lassign [$inst getLocation] x y
+  puts "route_eco: [$inst getName] placed at ([eco_um $x], [eco_um $y]) um"
+}
+
+# --- routing ---
+# gcell grid, for guides on whole gcells
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+if {[llength $grid_x] < 2 || [llength $grid_y] < 2} {
+  utl::error FLW 1003 "the routed database has no gcell grid"
+}
+set die [$block getDieArea]
+proc eco_snap {lines value up limit} {
+  set best [expr {$up ? $limit : 0}]
+  foreach line $lines {
+    if {$up && $line >= $value && $line < $best} {
+      set best $line
+    } elseif {!$up && $line <= $value && $line > $best} {
+      set best $line
     }
   }
-  detailed_route -output_drc $::env(ECO_DRC_OUT) -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
-} else {
-  close [open $::env(ECO_DRC_OUT) w]
+  return $best
 }
+proc eco_gcells {x0 y0 x1 y1} {
+  global grid_x grid_y die
+  list [eco_snap $grid_x $x0 0 0] [eco_snap $grid_y $y0 0 0] \
+    [eco_snap $grid_x [expr {max($x1, $x0 + 1)}] 1 [$die xMax]] [eco_snap $grid_y [expr {max($y1, $y0 + 1)}] 1 [$die yMax]]
+}
+# a guide names the layer it joins by a via: the one above, or its own at the top of a stack
+proc eco_guide {net layer via box} {
+  global tech
+  set rect [odb::Rect]
+  $rect init {*}$box
+  odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
+}
+set guided {}
+foreach move $moves {
+  foreach iterm [[lindex $move 0] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+      dict set guided [$net getName] $net
+    }
+  }
+}
+dict for {name net} $guided {
+  if {[llength [$net getBTerms]] > 0} {
+    utl::error FLW 1004 "net $name of a moved cell reaches a port; its guides would need the port's pins"
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach layer {M1 M2 M3 M4} via {M2 M3 M4 M4} {
+      eco_guide $net $layer $via [eco_gcells $cx $cy $cx $cy]
+    }
+  }
+  set span [eco_gcells [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  set layers [expr {[$net getSigType] eq "CLOCK" ? {M4 M5 M6} : {M2 M3 M4 M5 M6}}]
+  foreach layer $layers via [concat [lrange $layers 1 end] [lindex $layers end]] {
+    eco_guide $net $layer $via $span
+  }
+  puts "route_eco: $name guided over ([join [lmap v $span {eco_um $v}] {, }]) um on $layers"
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  if {[llength [$net getGuides]] == 0} {
+    utl::error FLW 995 "net $name has no route guides"
+  }
+}
+utl::info FLW 1002 "[dict size $nets] nets to route again in detail, [dict size $guided] of them on new guides"
+detailed_route -output_drc $::env(ECO_DRC_OUT) -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
+
+# fill after routing, as in the flow
+filler_placement [dict keys $fill_masters]
+global_connect
+check_placement
 
 set fh [open $::env(ECO_DRC_OUT)]
 set left [regexp -all -line {^\s*violation type:} [read $fh]]
 close $fh
-puts "route_eco: $markers markers before, [dict size $nets] nets routed again, $left markers after"
+puts "route_eco: $markers markers before, [llength $moves] cells moved, [dict size $nets] nets routed\
+  again, $left markers after"
 write_db $::env(ECO_ODB_OUT)
