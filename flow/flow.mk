@@ -129,7 +129,13 @@ CHANNEL_TT_LIBS := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 CHANNEL_ECO_CLOCK_SLEW := 50
 CHANNEL_INPUTS_eco := $(CHANNEL_WORK)/routed.odb flow/channel/eco_clock_slew.tcl flow/channel/route_eco.tcl \
   constraints/channel_func.sdc
-CHANNEL_ARGS_eco := NUM_CORES=$(CHANNEL_ROUTE_THREADS) ECO_CLOCK_SLEW=$(CHANNEL_ECO_CLOCK_SLEW) ECO_ROUTE_PASSES=6
+# The ECO's detailed route runs alone, on 14 threads. At 8 threads its third pass stopped twice on
+# DRT-1231 (no access point) at the scan-enable pin below, whose net it had ripped up; the net is
+# routed again from scratch.
+CHANNEL_ECO_THREADS := 14
+CHANNEL_ECO_EXTRA_PINS := u_score.g_macro\[2\].u_pipeline.s2_high\[46\]$$_DFF_P_/SE
+CHANNEL_ARGS_eco := NUM_CORES=$(CHANNEL_ECO_THREADS) ECO_CLOCK_SLEW=$(CHANNEL_ECO_CLOCK_SLEW) ECO_ROUTE_PASSES=6 \
+  ECO_EXTRA_PINS=$(CHANNEL_ECO_EXTRA_PINS)
 $(CHANNEL_WORK)/eco.inputs: $(CHANNEL_WORK)/routed.odb
 
 .PHONY: channel-eco
@@ -143,9 +149,9 @@ $(CHANNEL_WORK)/routed_eco.odb: $(CHANNEL_WORK)/eco.inputs
 	  openroad -no_init -threads $(CHANNEL_THREADS) -exit flow/channel/eco_clock_slew.tcl > $(CHANNEL_WORK)/eco_clock_slew.log
 	grep '^eco_clock_slew:' $(CHANNEL_WORK)/eco_clock_slew.log
 	ECO_ODB=$(CHANNEL_WORK)/routed.odb ECO_DRC_REPORT=$(CHANNEL_REPORTS)/5_route_drc.rpt \
-	  ECO_MOVES=$(CHANNEL_WORK)/eco_moves.txt ECO_ROUTE_PASSES=6 \
+	  ECO_MOVES=$(CHANNEL_WORK)/eco_moves.txt ECO_ROUTE_PASSES=6 ECO_EXTRA_PINS='$(CHANNEL_ECO_EXTRA_PINS)' \
 	  ECO_DRC_OUT=$(CHANNEL_WORK)/route_eco_drc.rpt ECO_ODB_OUT=$@.new \
-	  openroad -no_init -threads $(CHANNEL_ROUTE_THREADS) -exit flow/channel/route_eco.tcl > $(CHANNEL_WORK)/route_eco.log
+	  openroad -no_init -threads $(CHANNEL_ECO_THREADS) -exit flow/channel/route_eco.tcl > $(CHANNEL_WORK)/route_eco.log
 	grep '^route_eco:' $(CHANNEL_WORK)/route_eco.log
 	mv $@.new $@
 

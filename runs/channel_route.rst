@@ -296,3 +296,39 @@ own that writes no database (the flow's own final report also writes its
 database before it extracts), the first pass behaved as the markers-only
 attempt. Which of the three steps harmed the routing session was not
 isolated; the extraction is the one that writes into the database.
+
+The next two attempts (8 threads) reached the router's third pass, 1 h 10
+min in, and stopped there on DRT-1231: the scan-enable pin of
+u_score.g_macro[2].u_pipeline.s2_high[46] (x = 15.9, y = 54.0 um, beside
+the VDD strap at 15.85 um and inside the new guide of
+clknet_4_2__leaf_clk_regs) had no access point once the router had ripped
+its net net8616 up. The first had placed the fill again before routing;
+the second kept the fill out until after routing, as the flow does, and
+stopped at the same pin. After the stop, the pin access step run alone on
+the same edited database (pin_access) gave every one of 188,935 signal pins
+a preferred access point, so the fault shows only inside the router's
+rip-up. Pass 0 had left 949 and 953 violations and pass 1 532 and 536. The
+next attempt routes net8616 again from scratch (ECO_EXTRA_PINS) and runs on
+14 threads with the machine to itself.
+
+The fifth attempt (14 threads, net8616 routed again from scratch) passed
+the third pass and ended clean after 1 h 6 min of detailed routing (peak
+22.8 GB), on 33 nets routed again (23 on new guides, 9 from the markers and
+net8616):
+
+=====================  =====================================
+Pass                   Violations (time)
+=====================  =====================================
+pin access             (3 min)
+0                      953 (15.5 min)
+1                      536 (13.1 min)
+2                      525 (8.6 min)
+3                      39 (11.2 min)
+guide tiles pass       0 (17.9 min)
+=====================  =====================================
+
+route_eco.log: "10 markers before, 16 cells moved, 33 nets routed again, 0
+markers after". The macro clock buffers stand at x = 14.58 to 15.39 um
+(west) and 90.61 to 91.26 um (east) after legalisation. The final stage
+then swapped 254 cells to SLVT in four rounds on the extracted parasitics,
+to a worst setup slack of +8.0 ps (eco_vt.log).

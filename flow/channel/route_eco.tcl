@@ -23,6 +23,7 @@
 # ECO_ODB           routed database (read only)
 # ECO_DRC_REPORT    the router's report on it
 # ECO_MOVES         cells to move and their places, from eco_clock_slew.tcl
+# ECO_EXTRA_PINS    instance pins whose nets are routed again as well (may be empty)
 # ECO_ROUTE_PASSES  detailed-route passes
 # ECO_DRC_OUT       the router's report after the ECO
 # ECO_ODB_OUT       database after the ECO
@@ -138,6 +139,24 @@ while {[gets $fh line] >= 0} {
 }
 close $fh
 utl::info FLW 994 "$markers markers, [dict size $nets] signal nets to route again"
+
+# nets on pins that the router found without an access point when it ripped them up in an earlier
+# attempt (DRT-1231): with their wires gone, it plans their pins' access anew
+foreach name [split [string trim $::env(ECO_EXTRA_PINS)]] {
+  if {$name eq ""} {
+    continue
+  }
+  if {![regexp {^(.+)/([^/]+)$} $name -> inst_name term_name]} {
+    utl::error FLW 1005 "ECO_EXTRA_PINS entry '$name' is not an instance pin"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 1006 "pin $name of ECO_EXTRA_PINS is not on a net"
+  }
+  set net [$iterm getNet]
+  dict set nets [$net getName] $net
+  puts "route_eco: [$net getName], on $name, is routed again"
+}
 
 # --- placement of the moved cells ---
 set fill_masters {}
