@@ -32,13 +32,13 @@ channel,core_area_um2,16348.3
 channel,die_area_um2,17496
 channel,excepted_endpoints,0
 channel,exceptions,4
-channel,hold_slack_ns,0.006387
+channel,hold_slack_ns,0.000634
 channel,period_ns,1.176
-channel,power_mw,47.5757
-channel,setup_slack_ns,0.00696
+channel,power_mw,47.5717
+channel,setup_slack_ns,0.008036
 channel,synth_cells,43664
 channel,timed_endpoints,25074
-channel,wire_length_um,394568
+channel,wire_length_um,394221
 cluster,bench_first_command_cycles,11
 cluster,bench_hammer_hold_cycles,184
 cluster,bench_hammer_other_port_hold_cycles,0
