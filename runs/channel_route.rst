@@ -332,3 +332,10 @@ markers after". The macro clock buffers stand at x = 14.58 to 15.39 um
 (west) and 90.61 to 91.26 um (east) after legalisation. The final stage
 then swapped 254 cells to SLVT in four rounds on the extracted parasitics,
 to a worst setup slack of +8.0 ps (eco_vt.log).
+
+.. image:: channel_routed_eco.png
+
+Channel run 7 after both ECOs (final database; scripts/layout_boxes.tcl and
+scripts/layout_image.py at 400 pixels): score macros in orange at the long
+edges, the M6 supply pins in green, registers in dark blue and other cells
+in light blue, signal pins in black at the top and bottom edges.

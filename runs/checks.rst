@@ -276,3 +276,36 @@ delay to the clock pin at the mean clock arrival, which in the flat session
 is a partition flop's (u_channel4/u_tracker.g_bank[56].u_timers.count[0],
 307.1 ps), later than the top's own registers (263 ps at the launching
 notice tag flop). Sign-off's hierarchical run of the same SDC passes.
+
+Own checks on the signed-off partition
+--------------------------------------
+
+The checks ran on channel run 7 with its route and setup ECOs (build/channel)
+and the third routed top (build/cluster), with the SPEF folders
+CHECK_CHANNEL_SPEF=build/signoff/channel_eco/parasitics and
+CHECK_CLUSTER_SPEF=build/signoff/cluster_r3/parasitics (the top's layout is
+the third top's, unchanged):
+
+==========================  ======================================================
+Check                       Result
+==========================  ======================================================
+check-vt-share              PASS: SLVT 14.04% of 456,095 cells (partition 14.58%
+                            of 53,926); partition utilization 55.7%
+check-clock-insertion       FAIL: partition insertion 327.2 ps at SS (limit 350,
+                            pass; 348.6 before the ECO), 256.6 at TT, 222.0 at
+                            FF; skew 150.0 / 121.7 / 107.9 ps at SS / TT / FF
+                            (limit 80), from u_input.u_hold_gate's clock pin.
+                            The recipe stops at the partition's failure, so the
+                            top's part was not run again; its figures above
+                            stand (the top's layout did not change)
+check-ir                    PASS: partition 0.431% VDD and 0.457% VSS at 1.25
+                            times peak (limit 0.5%; 1.002% and 1.118% before the
+                            ECO); top 1.669% and 1.513% (limit 2.5%); sums
+                            2.100% and 1.970% (limit 3%). Maps:
+                            runs/ir_channel_VDD.png, ir_channel_VSS.png,
+                            ir_cluster_VDD.png, ir_cluster_VSS.png
+check-scan-shift            not run again: the ECO's final netlist equals run 7's
+                            (the one that passed above) character for character
+                            once the cells' Vt suffixes are set aside, so every
+                            chain is wired as before; the same holds for
+                            check-reset-xcheck-netlist

@@ -33,6 +33,9 @@ channel run 7              detailed route,    --         --         --          
                            passes (killed)
 channel run 7 with the     final, Vt-swap     +7.0       0          +6.4 (SS,    --         10      9,110
 setup ECO                  ECO (sign-off)                           TT, FF)
+channel run 7 with the     route ECO, final,  +8.0       0          +0.6 (FF)    --         0       9,110
+route and setup ECOs       Vt-swap ECO
+                           (sign-off, PASS)
 cluster, tree-stage        placed, ideal      +262       0          --           --         --      --
 views                      clocks
 cluster                    clock tree         +127.8     0          +19.4        --         --      --
@@ -66,6 +69,7 @@ Run 7's clock-tree and global-route lines are the flow's own (placement
 estimate, then global-route parasitics; hold against the 20 ps margin);
 the ECO line and the second top's final line are sign-off's
 (runs/signoff_second.rst).
-Run 7's final line and the third top's are sign-off's (runs/signoff_third.rst);
+Run 7's final line and the third top's are sign-off's (runs/signoff_third.rst),
+and so is the line of run 7 with both ECOs (runs/signoff_fourth.rst);
 the third top's global-route line is the flow's own (global-route parasitics,
 hold against the 20 ps margin).
