@@ -46,4 +46,40 @@ The third top's GDS was merged again with the ECO's partition GDS (the
 flow's do-gds step with CHANNEL_GDS=build/channel/final.gds), and the
 cluster:levels row was removed from signoff/pending once the partition
 passed. ``signoff run signoff/cluster.toml --out build/signoff/cluster_eco
---record`` (whole, drc included) was started at 18:50.
+--record`` (whole, drc included, 1 h 3 min beside the own IR and flat-timing
+checks, 63 of them in the drc deck): **SIGNOFF OPEN cluster: 28 passed;
+open: mutants**; not applicable: frozen, antenna, rebuilt, faults, record.
+
+=============  =============================================================
+Check          Result
+=============  =============================================================
+levels         pass: build/signoff/channel_eco/report.json says PASS (open on
+               the third round, whose partition run failed)
+slack          pass at SS, TT and FF: setup +20.0 ps (gen_spine[2]'s read
+               pointer into u_channel2/req_data[43]; +20.5 on run 7's earlier
+               views), hold +0.3 ps at FF inside the top (unchanged)
+drc            pass, 258 rules, on the top's GDS merged with the ECO's
+               partition GDS
+lvs            pass
+routing, ir,   pass
+clocks,
+electrical
+mutants        open: 24 of 30 (80%, bar 85%), control 17 of 20 (85%, bar
+               70%); the same six survivors as on the third round
+=============  =============================================================
+
+The cluster is therefore open only on its mutants. The six survivors
+(signoff/pending, cluster:mutants) change no output that the interface's
+legal inputs were found to reach, by reading the RTL: a bank tally bit that
+a queue depth of 24 never sets (queue_tally.sv), a sweep's late flag set at
+an epoch wrap that cannot come while a rate pass holds the epoch
+(score_sweep.sv), an input-hold term that hold_load already implies
+(request_input.sv), a whole-word write of decayed lanes whose later reads
+equal the original's because shifts compose (score_pipeline.sv), a spine
+stage's reset value overwritten before the partition leaves reset
+(spine_control_pipeline.sv), and lane 4's notice tag register loading while
+notice_valid is low, from the partition's tag register, which itself loads
+only on a read or write event (notice_merge.sv, command_output.sv). The
+tool's equivalence proof starts from zeros with unconstrained inputs and
+does not settle them, and no test that legal stimulus can drive was found
+to catch them; this reading is not a proof.

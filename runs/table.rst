@@ -54,6 +54,9 @@ third top                  global route       +25.8      0          +18.8       
 third top                  detailed route,    +20.5      0          +0.3 (FF)    --         0       --
                            final (sign-off,
                            channel run 7 views)
+third top                  final (sign-off,   +20.0      0          +0.3 (FF)    --         0       --
+                           views of run 7
+                           with its ECOs)
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
