@@ -221,6 +221,13 @@ module cluster_tb;
           bench_fail($sformatf("fab%0d_ready high while rst_n holds the top in reset", p));
       if (notice_valid != 0 && (!board.in_reset || cycle > board.reset_fall + RESET_NOTICE_CYCLES))
         bench_fail($sformatf("notice_valid 0x%02h while rst_n holds the top in reset", notice_valid));
+      // the notice tags at the top are 0 while its reset is asserted (doc/interface.rst, Reset), a
+      // tag left from before a reset included
+      if (board.in_reset && cycle > board.reset_fall + RESET_NOTICE_CYCLES)
+        for (int c = 0; c < CHANNELS; c++)
+          if (notice_tag[16 * c +: 16] != 16'd0)
+            bench_fail($sformatf("notice_tag of lane %0d is 0x%04h while rst_n holds the top in reset", c,
+                                 notice_tag[16 * c +: 16]));
       for (int c = 0; c < CHANNELS; c++)
         if (cmd_paused[c])
           bench_fail($sformatf("cmd%0d_paused high while rst_n holds the top in reset", c));
