@@ -28,7 +28,8 @@ check_libs = $(foreach vt,RVT LVT SLVT,$(CHECKS_LIB)/asap7sc7p5t_*_$(vt)_$(CHECK
   $(CHECKS_LIB)/fakeregfile_128x64.lib
 
 .PHONY: checks check-reset-xcheck check-reset-xcheck-netlist check-vt-share check-clock-insertion \
-  check-clock-insertion-flat check-scan-shift check-cases check-ir check-ir-cases
+  check-clock-insertion-flat check-scan-shift check-cases check-ir check-ir-cases check-mutant-proofs \
+  check-mutant-proofs-cases
 
 checks: check-reset-xcheck check-reset-xcheck-netlist check-vt-share check-clock-insertion check-scan-shift check-ir
 
@@ -169,6 +170,10 @@ CHECK_FLAT_MODES := func shift
 CHECK_FLAT_CORNERS := slow fast
 CHECK_FLAT_CLUSTER_SPEF ?= $(CHECK_CLUSTER_SPEF)/%.spef
 CHECK_FLAT_CHANNEL_SPEF ?= $(CHECK_CHANNEL_SPEF)/%.spef
+# Each mode's sign-off SDC; functional mode adds the false path to scan-in pins, whose premise (SE
+# held at 0) constraints/flat_func_scan_in.sdc checks itself.
+CHECK_FLAT_SDC_func := constraints/cluster_func.sdc constraints/flat_func_scan_in.sdc
+CHECK_FLAT_SDC_shift := constraints/cluster_shift.sdc
 CHECK_FLAT_PARTITIONS := $(foreach k,0 1 2 3 4 5 6 7,u_channel$(k))
 flat_libs = $(foreach vt,R L SL,$(CHECKS_LIB)/asap7sc7p5t_*_$(vt)VT_$(CHECK_VIEW_$(1))_nldm_{211120,220122,220123}.lib*) \
   $(CHECKS_LIB)/fakeregfile_128x64.lib
@@ -185,7 +190,7 @@ check-flat-timing-%:
 	mkdir -p $(CHECK_FLAT_WORK)
 	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_LIBS="$(call flat_libs,$(call flat_corner,$*))" \
 	  FLAT_VERILOG="$(CHECK_CLUSTER_NETLIST) $(CHECK_CHANNEL_NETLIST)" FLAT_SPEF="$(call flat_spef,$*)" \
-	  FLAT_SDC=constraints/cluster_$(call flat_mode,$*).sdc FLAT_REPORT=$(CHECK_FLAT_WORK)/$*.rpt \
+	  FLAT_SDC="$(CHECK_FLAT_SDC_$(call flat_mode,$*))" FLAT_REPORT=$(CHECK_FLAT_WORK)/$*.rpt \
 	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECK_FLAT_WORK)/$*.log 2>&1 || { tail -n 5 $(CHECK_FLAT_WORK)/$*.log; exit 1; }
 	grep '^flat_timing ' $(CHECK_FLAT_WORK)/$*.log
 	grep -q '^FLAT TIMING PASS' $(CHECK_FLAT_WORK)/$*.log
@@ -196,6 +201,10 @@ flat_case = FLAT_MODE=func FLAT_CORNER=slow FLAT_TOP=flat_top FLAT_SDC=tests/cas
   FLAT_LIBS="$(CHECKS_LIB)/asap7sc7p5t_*_RVT_SS_nldm_{211120,220122,220123}.lib* $(CHECKS_LIB)/fakeregfile_128x64.lib" \
   FLAT_VERILOG="tests/cases/flat_timing_top.v tests/cases/flat_timing_part.v" FLAT_REPORT=$(CHECK_FLAT_CASES)/$(1).rpt \
   FLAT_SPEF="tests/cases/flat_timing_top.spef u_channel0=tests/cases/flat_timing_part.spef $(2)"
+
+# the small hierarchy with a scan flop at the top, for the scan-in false path
+flat_scan_case = FLAT_VERILOG="tests/cases/flat_timing_scan_top.v tests/cases/flat_timing_part.v" \
+  FLAT_SPEF="tests/cases/flat_timing_scan_top.spef u_channel0=tests/cases/flat_timing_part.spef u_channel1=tests/cases/flat_timing_part.spef"
 
 check-flat-timing-cases:
 	mkdir -p $(CHECK_FLAT_CASES)
@@ -219,3 +228,32 @@ check-flat-timing-cases:
 	! $(call flat_case,cut,u_channel1=tests/cases/flat_timing_part_cut.spef) \
 	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECK_FLAT_CASES)/cut.log
 	grep -q 'cannot read tests/cases/flat_timing_part_cut.spef: .* line 46, syntax error' $(CHECK_FLAT_CASES)/cut.log
+	$(call flat_case,scan,u_channel1=tests/cases/flat_timing_part.spef) $(flat_scan_case) \
+	  FLAT_SDC="tests/cases/flat_timing_scan.sdc constraints/flat_func_scan_in.sdc" \
+	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECK_FLAT_CASES)/scan.log
+	grep -q 'scan-in false path: 1 SI pins, each with SE held at 0' $(CHECK_FLAT_CASES)/scan.log
+	grep -q 'FLAT TIMING PASS' $(CHECK_FLAT_CASES)/scan.log
+	! $(call flat_case,scan_free,u_channel1=tests/cases/flat_timing_part.spef) $(flat_scan_case) \
+	  FLAT_SDC="tests/cases/flat_timing_scan_free.sdc constraints/flat_func_scan_in.sdc" \
+	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECK_FLAT_CASES)/scan_free.log
+	grep -q 'SE of s0 is .*, not held at 0 by case analysis' $(CHECK_FLAT_CASES)/scan_free.log
+	! $(call flat_case,scan_none,u_channel1=tests/cases/flat_timing_part.spef) \
+	  FLAT_SDC="tests/cases/flat_timing.sdc constraints/flat_func_scan_in.sdc" \
+	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECK_FLAT_CASES)/scan_none.log
+	grep -q 'scan-in false path: the design has no SI pin' $(CHECK_FLAT_CASES)/scan_none.log
+
+# Stand-in for the top's mutant proofs, which the sign-off command cannot run at this level (its
+# proof model keeps the 64 score memories): each survivor listed in tests/cases/mutants is proved
+# to change none of its module's outputs (scripts/mutant_equivalence.sh). Needs only the sources.
+MUTANT_CASES := $(sort $(wildcard tests/cases/mutants/*.case))
+check-mutant-proofs:
+	test -n "$(MUTANT_CASES)"
+	for case in $(MUTANT_CASES); do bash scripts/mutant_equivalence.sh $$case || exit 1; done
+
+# two mutants that do change an output, which the proof must refuse
+check-mutant-proofs-cases:
+	mkdir -p $(CHECKS_WORK)/cases
+	for case in mutant_proof_bad mutant_proof_bad_node; do \
+	  ! bash scripts/mutant_equivalence.sh tests/cases/$$case.case > $(CHECKS_WORK)/cases/$$case.log || exit 1; \
+	  grep -q "MUTANT PROOF FAIL: $$case: the mutant is not proved equivalent" $(CHECKS_WORK)/cases/$$case.log || exit 1; \
+	done
