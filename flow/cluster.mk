@@ -23,7 +23,7 @@ CHANNEL_VIEW_FILES := $(wildcard $(CHANNEL_VIEWS)/actsched_channel.lef $(CHANNEL
 	$(CHANNEL_VIEWS)/actsched_channel_TT.lib $(CHANNEL_VIEWS)/actsched_channel_FF.lib)
 
 .PHONY: cluster-channel-views cluster-abstract cluster-synth cluster-floorplan cluster-place cluster-bumps cluster-ir-estimate \
-	cluster-early cluster-picture cluster-clean cluster-cts cluster-grt cluster-route cluster-final
+	cluster-early cluster-picture cluster-clean cluster-cts cluster-grt cluster-route cluster-final cluster-eco
 
 cluster-channel-views:
 	test -n "$(CHANNEL_DB)" || { echo "no channel database with a clock tree under $(CHANNEL_DB_RESULTS)"; exit 1; }
@@ -79,6 +79,8 @@ cluster-route: cluster-grt
 # their own GDS exists (GDS_ALLOW_EMPTY)
 cluster-final: cluster-route
 	$(CLUSTER_ORFS) finish
+	rm -f $(CLUSTER_RESULTS)/6_final_pre_eco.*
+	$(MAKE) --no-print-directory cluster-eco
 	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_BUILD)/final.gds
 	cp $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_BUILD)/final.v
 	cp $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_BUILD)/final.odb
@@ -111,3 +113,47 @@ cluster-picture:
 
 cluster-clean:
 	rm -rf $(CLUSTER_BUILD)
+
+# Setup ECO on the routed top by Vt swap, judged on the flat cluster (flow/cluster/eco_vt.tcl, sta):
+# the top's own cells on flat paths under CLUSTER_ECO_MARGIN at the slow corner in functional mode
+# take their SLVT flavour; a swap whose cell carries a hold path under CLUSTER_ECO_HOLD_MARGIN at
+# the fast corner, in functional or in shift mode, is dropped. The rest are applied to the routed
+# top (flow/cluster/eco_vt_apply.tcl) and its GDS is streamed again. Each pass starts from the
+# database that the final stage wrote (6_final_pre_eco.*), with the flow's own parasitics of both
+# levels; each flat session takes about 23 GB, so they run one after another.
+CLUSTER_ECO_MARGIN := 15
+CLUSTER_ECO_HOLD_MARGIN := 10
+CLUSTER_ECO_WORK := $(CLUSTER_BUILD)/eco
+CLUSTER_ECO_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+cluster_eco_flat = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call flat_libs,$(2))" \
+  FLAT_VERILOG="$(CLUSTER_RESULTS)/6_final_pre_eco.v $(CHANNEL_DB_RESULTS)/6_final.v" \
+  FLAT_SPEF="$(CLUSTER_RESULTS)/6_final.spef $(foreach k,0 1 2 3 4 5 6 7,u_channel$(k)=$(CHANNEL_DB_RESULTS)/6_final.spef)" \
+  FLAT_SDC="$(CHECK_FLAT_SDC_$(1))" FLAT_REPORT=$(CLUSTER_ECO_WORK)/$(1)-$(2).rpt \
+  ECO_FLAT_READ=scripts/flat_read.tcl ECO_BARRED='$(CLUSTER_ECO_BARRED)'
+
+cluster-eco:
+	mkdir -p $(CLUSTER_ECO_WORK)
+	for ext in odb v def; do \
+	  test -f $(CLUSTER_RESULTS)/6_final_pre_eco.$$ext || cp $(CLUSTER_RESULTS)/6_final.$$ext $(CLUSTER_RESULTS)/6_final_pre_eco.$$ext; \
+	  cp $(CLUSTER_RESULTS)/6_final_pre_eco.$$ext $(CLUSTER_RESULTS)/6_final.$$ext; \
+	done
+	$(call cluster_eco_flat,func,slow) ECO_PHASE=setup ECO_MARGIN=$(CLUSTER_ECO_MARGIN) \
+	  ECO_SWAPS=$(CLUSTER_ECO_WORK)/swaps_setup.txt \
+	  $(CHECKS_STA) flow/cluster/eco_vt.tcl > $(CLUSTER_ECO_WORK)/setup.log 2>&1 || { tail -n 5 $(CLUSTER_ECO_WORK)/setup.log; exit 1; }
+	grep '^eco_vt:' $(CLUSTER_ECO_WORK)/setup.log
+	$(call cluster_eco_flat,func,fast) ECO_PHASE=hold ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
+	  ECO_SWAPS=$(CLUSTER_ECO_WORK)/swaps_setup.txt ECO_SWAPS_OUT=$(CLUSTER_ECO_WORK)/swaps_func.txt \
+	  $(CHECKS_STA) flow/cluster/eco_vt.tcl > $(CLUSTER_ECO_WORK)/hold_func.log 2>&1 || { tail -n 5 $(CLUSTER_ECO_WORK)/hold_func.log; exit 1; }
+	grep '^eco_vt:' $(CLUSTER_ECO_WORK)/hold_func.log
+	$(call cluster_eco_flat,shift,fast) ECO_PHASE=hold ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
+	  ECO_SWAPS=$(CLUSTER_ECO_WORK)/swaps_func.txt ECO_SWAPS_OUT=$(CLUSTER_ECO_WORK)/swaps.txt \
+	  $(CHECKS_STA) flow/cluster/eco_vt.tcl > $(CLUSTER_ECO_WORK)/hold_shift.log 2>&1 || { tail -n 5 $(CLUSTER_ECO_WORK)/hold_shift.log; exit 1; }
+	grep '^eco_vt:' $(CLUSTER_ECO_WORK)/hold_shift.log
+	ECO_ODB=$(CLUSTER_RESULTS)/6_final.odb ECO_SWAPS=$(CLUSTER_ECO_WORK)/swaps.txt ECO_VERILOG=$(CLUSTER_RESULTS)/6_final.v \
+	  ECO_DEF=$(CLUSTER_RESULTS)/6_final.def openroad -no_init -exit flow/cluster/eco_vt_apply.tcl \
+	  > $(CLUSTER_ECO_WORK)/apply.log 2>&1 || { tail -n 5 $(CLUSTER_ECO_WORK)/apply.log; exit 1; }
+	grep '^eco_vt_apply:' $(CLUSTER_ECO_WORK)/apply.log
+	$(CLUSTER_ORFS) do-gds
+	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_BUILD)/final.gds
+	cp $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_BUILD)/final.v
+	cp $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_BUILD)/final.odb
