@@ -55,8 +55,8 @@ cluster,exceptions,8
 cluster,hold_slack_ns,0.000256
 cluster,max_delays_ns,1.176
 cluster,period_ns,1.176
-cluster,power_mw,385.956
-cluster,setup_slack_ns,0.01999
+cluster,power_mw,385.957
+cluster,setup_slack_ns,0.050911
 cluster,synth_cells,14109
 cluster,timed_endpoints,19824
 cluster,wire_length_um,173272

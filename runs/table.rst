@@ -57,6 +57,10 @@ third top                  detailed route,    +20.5      0          +0.3 (FF)   
 third top                  final (sign-off,   +20.0      0          +0.3 (FF)    --         0       --
                            views of run 7
                            with its ECOs)
+third top with its setup   final, Vt-swap     +50.9      0          +0.3 (FF)    --         0       --
+ECO                        ECO (sign-off,
+                           views of run 7
+                           with its ECOs)
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
@@ -76,3 +80,4 @@ Run 7's final line and the third top's are sign-off's (runs/signoff_third.rst),
 and so is the line of run 7 with both ECOs (runs/signoff_fourth.rst);
 the third top's global-route line is the flow's own (global-route parasitics,
 hold against the 20 ps margin).
+The line of the third top with its setup ECO is sign-off's (runs/signoff_fifth.rst).

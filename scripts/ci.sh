@@ -38,6 +38,9 @@ step channel-mutants signoff run signoff/channel.toml --only mutants --out build
 step cluster-mutants signoff run signoff/cluster.toml --only mutants --out build/ci/cluster-mutants
 step channel-coverage signoff run signoff/channel.toml --only coverage --out build/ci/channel-coverage
 step cluster-coverage signoff run signoff/cluster.toml --only coverage --out build/ci/cluster-coverage
+# stand-in proofs for the top's surviving mutants that the sign-off command cannot prove, and the
+# two mutants that the proof must refuse
+step mutant-proofs make check-mutant-proofs check-mutant-proofs-cases
 
 wait "$layout_pid"
 
