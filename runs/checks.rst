@@ -309,3 +309,16 @@ check-scan-shift            not run again: the ECO's final netlist equals run 7'
                             once the cells' Vt suffixes are set aside, so every
                             chain is wired as before; the same holds for
                             check-reset-xcheck-netlist
+
+Own checks on the top with its setup ECO
+----------------------------------------
+
+Recorded in runs/signoff_fifth.rst. The flat check's functional mode now also
+reads constraints/flat_func_scan_in.sdc (paths into SI are false while
+scan_en is held at 0, taken only where STA gives SE = 0 at each such flop);
+with it, and with the top's setup ECO, check-flat-timing passes in both
+modes at both corners (func at slow: setup +10.6 ps, hold +32.3 ps).
+check-vt-share passes (14.04%). check-mutant-proofs (the stand-in for the
+top's mutant proofs) passes on both survivors it covers, and
+check-mutant-proofs-cases shows it refusing two mutants that change an
+output.
