@@ -322,3 +322,30 @@ check-vt-share passes (14.04%). check-mutant-proofs (the stand-in for the
 top's mutant proofs) passes on both survivors it covers, and
 check-mutant-proofs-cases shows it refusing two mutants that change an
 output.
+
+Clock insertion and skew of the whole cluster, read flat
+--------------------------------------------------------
+
+``make check-clock-insertion-flat`` had never run: its session was OpenROAD,
+whose link needs the technology's LEF, and it stopped at ORD-2010 ('no
+technology has been read'). It now runs in sta, and since all_registers gave
+only 64 of the 128 score-macro clock pins, the flat branch of
+scripts/clock_insertion.tcl takes the macros' clock pins from the cells. On
+the top with its setup ECO and channel run 7 with its ECOs, with sign-off's
+parasitics (build/signoff/cluster_eco2 and channel_eco):
+
+======  ==============================  ==================================
+Corner  Root to any sink (limit 595)    Skew across the cluster (limit 100)
+======  ==============================  ==================================
+SS      560.5 ps, pass                  201.3 ps, fail
+TT      461.2 ps, pass                  168.3 ps, fail
+FF      410.7 ps, pass                  152.7 ps, fail
+======  ==============================  ==================================
+
+The latest sink is u_channel4's queue flop g_entry[8].payload_tag[6] at every
+corner, and the earliest the top's ingress clock gate
+gen_port[0].u_ingress.u_head_gate (359.1 ps at SS); 49,173 flops, 64 lockup
+latches, 1,044 clock gates and 128 macro clock pins are counted. The sum of
+the worst partition pin and the partition's own insertion (619.1 ps,
+runs/checks.rst above) overstated root to any sink: the latest pin and the
+partition's latest sink do not lie on one path.

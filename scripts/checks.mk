@@ -65,11 +65,13 @@ check-clock-insertion-%:
 	  CLOCK_MAX_INSERTION_PS=595 CLOCK_MAX_SKEW_PS=100 CLOCK_MAX_BLOCK_PIN_PS=245 \
 	  $(CHECKS_OPENROAD) scripts/clock_insertion.tcl
 
+# The flat cluster is read from both netlists in sta: OpenROAD's link needs the technology's
+# LEF, which a netlist-only session does not have (ORD-2010).
 check-clock-insertion-flat-%:
 	CLOCK_CORNER=$* CLOCK_LIBS="$(call check_libs,$*)" CLOCK_VERILOG="$(CHECK_CLUSTER_NETLIST) $(CHECK_CHANNEL_NETLIST)" \
 	  CLOCK_SDC=$(CHECK_CLUSTER_SDC) CLOCK_MACRO_PINS=128 CLOCK_MAX_INSERTION_PS=595 CLOCK_MAX_SKEW_PS=100 \
 	  CLOCK_SPEF="$(call clock_spef,$(CHECK_CLUSTER_SPEF),$*) $(foreach k,0 1 2 3 4 5 6 7,u_channel$(k)=$(call clock_spef,$(CHECK_CHANNEL_SPEF),$*))" \
-	  $(CHECKS_OPENROAD) scripts/clock_insertion.tcl
+	  $(CHECKS_STA) scripts/clock_insertion.tcl
 
 # scan shift through every chain, on netlists written from the databases
 check-scan-shift:

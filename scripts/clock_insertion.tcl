@@ -115,6 +115,17 @@ if {[setting CLOCK_ODB ""] ne ""} {
     }
   }
 }
+# Read flat from netlists there is no database: the score macros' clock pins (read and write) are
+# taken from the cells, since all_registers gives only one of the two for each macro.
+if {[setting CLOCK_ODB ""] eq ""} {
+  foreach cell [get_cells -hierarchical -filter {ref_name =~ fakeregfile*} *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[string match -nocase *clk [get_property $pin lib_pin_name]]} {
+        dict set sinks [get_full_name $pin] macro
+      }
+    }
+  }
+}
 if {[dict size $sinks] == 0} {
   stop "no clock sink found"
 }
