@@ -346,6 +346,6 @@ The latest sink is u_channel4's queue flop g_entry[8].payload_tag[6] at every
 corner, and the earliest the top's ingress clock gate
 gen_port[0].u_ingress.u_head_gate (359.1 ps at SS); 49,173 flops, 64 lockup
 latches, 1,044 clock gates and 128 macro clock pins are counted. The sum of
-the worst partition pin and the partition's own insertion (619.1 ps,
-runs/checks.rst above) overstated root to any sink: the latest pin and the
-partition's latest sink do not lie on one path.
+the worst partition pin and the partition's own insertion (619.1 ps, the
+fourth round's pending row) overstated root to any sink: the latest pin and
+the partition's latest sink do not lie on one path.
