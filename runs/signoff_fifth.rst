@@ -173,3 +173,12 @@ electrical
 mutants        24 of 30                    open: 25 of 30 (83.3%), control 17
                                            of 20 (85%); tool: row
 =============  ==========================  ===================================
+
+Partition, again
+----------------
+
+Nothing of the partition changed in this round. ``signoff run
+signoff/channel.toml --out build/signoff/channel_final`` at commit c4b17ac
+(whole, about 12 minutes beside a CI rehearsal, not recorded): **SIGNOFF
+PASS channel: 28 passed**; not applicable: frozen, antenna, rebuilt, levels,
+goals, faults.
