@@ -153,7 +153,7 @@ Top sign-off
 ------------
 
 ``signoff run signoff/cluster.toml --out build/signoff/cluster_eco2
---record`` (whole, drc included; about 1 h 1 min, beside the flat checks
+--record`` (whole, drc included; 1 h 0 min, beside the flat checks
 and the CI rehearsal): **SIGNOFF OPEN cluster: 28 passed; open: mutants**;
 not applicable: frozen, antenna, rebuilt, faults, record.
 
