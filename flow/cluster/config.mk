@@ -93,6 +93,12 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cluster/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cluster/cts_post.tcl
 export CLUSTER_SDC = $(SDC_FILE)
+# boundary hold margin after the repair (port_hold.tcl): pins whose hold slack does not follow the
+# top's register tree get delay cells up to this margin at the fast corner, with the placement
+# estimate, while their setup slack at the slow corner stays above the floor
+export CLUSTER_PORT_HOLD_MARGIN = 55
+export CLUSTER_PORT_SETUP_FLOOR = 40
+export CLUSTER_PORT_HOLD_CELL = BUFx2_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1
 
 # routing

@@ -378,4 +378,5 @@ repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+source [file join [file dirname [info script]] port_hold.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
