@@ -106,6 +106,12 @@ export SKIP_REPORT_METRICS = 1
 # M1 to M6 and take their supply on M6 straps.
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/cluster/timing_report.tcl
+# Resistance-aware global routing puts the long nets on the low-resistance layers. On the fifth
+# top's tree database, judged at global route (global-route parasitics, SS): partition clock pins
+# at 253.0 to 254.3 ps against 265.2 to 270.6 with the stock router, setup +97.1 ps against +92.5,
+# no overflow either way; clock nets held to M6 and M7 gave 258.9 to 264.5 alone and nothing more
+# with it (runs/cluster_trunk_layers.rst).
+export ENABLE_RESISTANCE_AWARE = 1
 
 # final
 # The partition's own GDS is merged into the top's, as the flow does for hardened blocks. Inside
