@@ -119,24 +119,28 @@ $(CHANNEL_WORK)/final.odb: $(CHANNEL_WORK)/final.inputs
 
 # ECO on the routed database ahead of the final stage (flow/channel/route_eco.tcl): the macro
 # clock buffers move onto the core grid's VDD straps, leaf clock buffers whose registers see more
-# than CHANNEL_ECO_CLOCK_SLEW at the typical corner move to their registers, and the nets of the
-# router's leftover markers are routed again. It runs alone: its detailed route takes about 18 GB.
+# than CHANNEL_ECO_CLOCK_SLEW at the typical corner move to their registers, buffers of signal nets
+# over CHANNEL_ECO_SIGNAL_SLEW move to their loads, and the nets of the
+# router's leftover markers are routed again. Its detailed route takes about 18 GB.
 CHANNEL_REPORTS := $(CHANNEL_WORK)/reports/asap7/channel/base
 CHANNEL_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHANNEL_TT_LIBS := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(CHANNEL_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*))) $(CHANNEL_NLDM)/fakeregfile_128x64.lib
 # 10 ps under sign-off's bound of 60 ps at the typical corner
 CHANNEL_ECO_CLOCK_SLEW := 50
+# sign-off's bound of 320 ps, less the fast corner's 20 ps over the typical one and 10 ps
+CHANNEL_ECO_SIGNAL_SLEW := 290
 CHANNEL_INPUTS_eco := $(CHANNEL_WORK)/routed.odb flow/channel/eco_clock_slew.tcl flow/channel/route_eco.tcl \
   constraints/channel_func.sdc
-# The ECO's detailed route runs alone, on 14 threads. At 8 threads its third pass stopped twice on
-# DRT-1231 (no access point) at the scan-enable pin below, whose net it had ripped up; the net is
-# routed again from scratch. Where the router stops on DRT-1231 at another pin (run 8: a queue
-# register's D pin, two minutes into the first pass), the recipe runs the ECO again with that pin's
-# net added, up to four attempts.
-CHANNEL_ECO_THREADS := 14
+# The ECO's detailed route runs on 8 threads, beside other runs (it ran alone on 14 until run 9).
+# At 8 threads its third pass once stopped twice on DRT-1231 (no access point) at the scan-enable
+# pin below, whose net it had ripped up; the net is routed again from scratch. Where the router
+# stops on DRT-1231 at another pin (run 8: a queue register's D pin, two minutes into the first
+# pass), the recipe runs the ECO again with that pin's net added, up to four attempts.
+CHANNEL_ECO_THREADS := 8
 CHANNEL_ECO_EXTRA_PINS := u_score.g_macro\[2\].u_pipeline.s2_high\[46\]$$_DFF_P_/SE
-CHANNEL_ARGS_eco := NUM_CORES=$(CHANNEL_ECO_THREADS) ECO_CLOCK_SLEW=$(CHANNEL_ECO_CLOCK_SLEW) ECO_ROUTE_PASSES=6 \
+CHANNEL_ARGS_eco := NUM_CORES=$(CHANNEL_ECO_THREADS) ECO_CLOCK_SLEW=$(CHANNEL_ECO_CLOCK_SLEW) \
+  ECO_SIGNAL_SLEW=$(CHANNEL_ECO_SIGNAL_SLEW) ECO_ROUTE_PASSES=6 \
   ECO_EXTRA_PINS=$(CHANNEL_ECO_EXTRA_PINS)
 $(CHANNEL_WORK)/eco.inputs: $(CHANNEL_WORK)/routed.odb
 
@@ -147,7 +151,7 @@ $(CHANNEL_WORK)/routed_eco.odb: $(CHANNEL_WORK)/eco.inputs
 	@test -n "$(word 16,$(CHANNEL_TT_LIBS))" || { echo "typical-corner Liberty views missing: $(CHANNEL_TT_LIBS)"; exit 1; }
 	ECO_ODB=$(CHANNEL_WORK)/routed.odb ECO_SDC=constraints/channel_func.sdc ECO_LIBS='$(CHANNEL_TT_LIBS)' \
 	  ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SPEF=$(CHANNEL_WORK)/routed_tt.spef \
-	  ECO_CLOCK_SLEW=$(CHANNEL_ECO_CLOCK_SLEW) ECO_MOVES=$(CHANNEL_WORK)/eco_moves.txt \
+	  ECO_CLOCK_SLEW=$(CHANNEL_ECO_CLOCK_SLEW) ECO_SIGNAL_SLEW=$(CHANNEL_ECO_SIGNAL_SLEW) ECO_MOVES=$(CHANNEL_WORK)/eco_moves.txt \
 	  openroad -no_init -threads $(CHANNEL_THREADS) -exit flow/channel/eco_clock_slew.tcl > $(CHANNEL_WORK)/eco_clock_slew.log
 	grep '^eco_clock_slew:' $(CHANNEL_WORK)/eco_clock_slew.log
 	extra='$(CHANNEL_ECO_EXTRA_PINS)'; \
