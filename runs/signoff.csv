@@ -27,18 +27,18 @@ channel,bench_wait_bound_write_bank_max,276
 channel,bench_workload_command_permille,954
 channel,bench_workload_requests,4474
 channel,bench_workload_wait_max,278
-channel,cell_area_um2,6863.24
+channel,cell_area_um2,6595.77
 channel,core_area_um2,16348.3
 channel,die_area_um2,17496
 channel,excepted_endpoints,0
 channel,exceptions,4
-channel,hold_slack_ns,0.000634
+channel,hold_slack_ns,0.011657
 channel,period_ns,1.176
-channel,power_mw,47.5717
-channel,setup_slack_ns,0.008036
+channel,power_mw,48.474
+channel,setup_slack_ns,0.00661
 channel,synth_cells,43664
-channel,timed_endpoints,25074
-channel,wire_length_um,394221
+channel,timed_endpoints,25618
+channel,wire_length_um,385099
 cluster,bench_first_command_cycles,11
 cluster,bench_hammer_hold_cycles,184
 cluster,bench_hammer_other_port_hold_cycles,0

@@ -10,7 +10,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 layout = "build/channel"
 
 [files]
-synth = "build/channel/synth.v"
+synth = "$layout/synth.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 

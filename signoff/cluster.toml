@@ -20,7 +20,7 @@ gds = "$channel_gds"
 lib = { slow = "$views/actsched_channel_SS.lib", typical = "$views/actsched_channel_TT.lib", fast = "$views/actsched_channel_FF.lib" }
 
 [files]
-synth = "build/cluster/orfs/results/asap7/cluster/base/1_2_yosys.v"
+synth = "$layout/orfs/results/asap7/cluster/base/1_2_yosys.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
