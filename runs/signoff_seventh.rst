@@ -1,5 +1,5 @@
 Seventh round: channel run 9, the boundary hold margin, and three tops
-=======================================================================
+======================================================================
 
 Each figure below names its run. Sign-off figures are ``signoff run``'s;
 "the flow's own" are ORFS's reports or the project's flow scripts.
@@ -84,7 +84,7 @@ partition that signed off in the fourth round).
   260.2 to 285.2 ps (limit 245; the fourth top: 269.3 to 299.0).
 
 The sixth top (cluster_r6): on run 9's views, resistance-aware routing
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
 The top flow from synthesis with ENABLE_RESISTANCE_AWARE = 1
 (runs/cluster_trunk_layers.rst), on run 9's views from before its slew ECO.
