@@ -56,3 +56,16 @@ estimate is still 8 to 9 ps over the 245 ps limit. How far the routed and
 extracted trunk moves from its global-route estimate was not measured on the
 fourth top (its pins read 269.3 to 299.0 ps routed, with no global-route
 figure taken), so the limit is not expected to be met by this change alone.
+
+Routed
+------
+
+The resistance-aware router's gain did not survive detailed routing. The
+seventh top, laid out with it (runs/signoff_seventh.rst), reads root to
+partition pins of 286.6 to 308.7 ps at SS once routed and extracted (make
+check-clock-insertion, top part, sign-off's parasitics), against 260.2 to
+285.2 ps on the fifth top with the stock router. The two tops differ in more
+than the router (the partition's views, the register offset, and so the
+placement and repair around the trunk), and no run has separated the
+router's share, so this is not a measurement of the router alone; nor was
+the routed trunk read wire by wire.

@@ -75,6 +75,27 @@ channel run 8              detailed route,    +7.3       0          --          
                            route ECO and
                            Vt-swap ECO
                            (flow's own)
+channel run 9, ICGx4       clock tree         -1.9       --         +19.8        --         --      --
+copies, 12 a gate
+channel run 9              global route       -3.6       --         --           0          --      --
+channel run 9 with its     final, Vt-swap     +6.6       0          +11.7 (FF)   --         0       --
+route ECOs (signal slew)   ECO (sign-off,
+                           PASS)
+fifth top (port hold,      clock tree         +76.7      0          +18.2        --         --      --
+run 7's views)
+fifth top                  global route       +65.8      0          +19.6        0          --      --
+fifth top                  detailed route,    +69.4      0          +6.0 (FF)    --         0       --
+                           final (sign-off)
+sixth top (run 9's views,  clock tree         +56.5      0          +19.5        --         --      --
+resistance-aware route)
+sixth top                  global route       +8.6       0          +19.6        0          --      --
+sixth top                  detailed route,    met        0          -13.4 (FF)   --         0       --
+                           final (sign-off,
+                           stopped after
+                           slack)
+seventh top (register      clock tree         +28.0      0          +19.5        --         --      --
+offset 185 ps)
+seventh top                global route       +2.6       0          +19.6        0          --      --
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
@@ -102,3 +123,11 @@ The fourth top's lines and channel run 8's are from the sixth round
 figure is the flow's clock slack report), the fourth top's final line is
 sign-off's, and run 8's last line is the flow's own after its setup ECO
 (407 cells to SLVT, the flow's extracted parasitics).
+
+The lines of channel run 9 and of the fifth, sixth and seventh tops are from
+the seventh round (runs/signoff_seventh.rst): the tree and global-route lines
+are the flow's own (placement estimate, then global-route parasitics; run 9's
+global-route figure is the flow's clock slack report, the tops' hold is the
+worst after repair against the 20 ps margin), and the final lines are
+sign-off's. The sixth top's sign-off was stopped after its slack check, so
+its setup is given only as met.

@@ -84,7 +84,12 @@ export CLUSTER_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLUSTER_TRUNK_STEP = 100
 export CLUSTER_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export CLUSTER_GATE_DELAY_STEP = 22
-export CLUSTER_REGISTER_OFFSET = 160
+# On channel run 9's views, whose insertion is 62 ps shorter than run 7's, 160 ps left the sixth
+# top 13.4 ps short of hold at sign-off (FF) on req_valid into u_channel5: its register was clocked
+# only 13 ps after the partition pin. At 185 ps the seventh top meets hold and setup at sign-off;
+# its setup at the tree fell from +56.5 to +28.0 ps (u_channel0/req_data[8]), since paths from the
+# top into a partition lose what the registers are delayed (runs/signoff_seventh.rst).
+export CLUSTER_REGISTER_OFFSET = 185
 # leaf nets longer than this (half-perimeter of their sinks, um) are split (cts_post.tcl)
 export CLUSTER_LEAF_SPAN = 100
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cluster/cts_pre.tcl
