@@ -301,14 +301,16 @@ check-clock-insertion       FAIL: partition insertion 327.2 ps at SS (limit 350,
 check-ir                    PASS: partition 0.431% VDD and 0.457% VSS at 1.25
                             times peak (limit 0.5%; 1.002% and 1.118% before the
                             ECO); top 1.669% and 1.513% (limit 2.5%); sums
-                            2.100% and 1.970% (limit 3%). Maps:
+                            2.100% and 1.970% (limit 3%). Maps were
                             runs/ir_channel_VDD.png, ir_channel_VSS.png,
-                            ir_cluster_VDD.png, ir_cluster_VSS.png
+                            ir_cluster_VDD.png, ir_cluster_VSS.png (replaced
+                            by the seventh round's, runs/signoff_seventh.rst)
 check-scan-shift            not run again: the ECO's final netlist equals run 7's
                             (the one that passed above) character for character
                             once the cells' Vt suffixes are set aside, so every
                             chain is wired as before; the same holds for
                             check-reset-xcheck-netlist
+==========================  ======================================================
 
 Own checks on the top with its setup ECO
 ----------------------------------------

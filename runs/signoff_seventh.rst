@@ -105,3 +105,80 @@ The top flow from synthesis with ENABLE_RESISTANCE_AWARE = 1
   seventh top.
 - The same estimate error as on the pause inputs, now on paths from top
   registers into a partition: port_hold does not cover them.
+
+The seventh top (cluster_r7): the register offset at 185 ps
+-----------------------------------------------------------
+
+The sixth top's configuration with CLUSTER_REGISTER_OFFSET at 185 ps instead
+of 160 (given on make's command line for this run, and taken into
+flow/cluster/config.mk afterwards), laid out again from synthesis (the same
+netlist and placement as the sixth top at the same thread count) on run 9's
+views from before its slew ECO (build/channel_r9_views_pre); the final stage,
+the top's sign-off and the checks read the views after it.
+
+- The flow's own: tree stage setup **+28.0 ps** (u_channel0/req_data[8], the
+  same path as the sixth top's, 28.5 ps later launched), hold +19.5 ps; global
+  route setup +2.6 ps, hold +19.6 ps; detailed route 0 violations; the setup
+  ECO's flat sessions: setup +6.6 ps (inside the partition, no top cell on the
+  paths under 15 ps, 0 swaps), flat hold -3.8 ps at FF in func and shift.
+- Sign-off (``signoff run signoff/cluster.toml -D layout=build/cluster_r7
+  --record --out build/signoff/cluster_r7``, with run 9's views after its slew
+  ECO), 83 minutes beside the checks: **SIGNOFF OPEN**, 28 passed, open only
+  mutants (the tool: row, 25 of 30); drc (4,689 s), lvs, routing, ir and
+  levels pass, and 21 figures were written to runs/signoff.csv. Setup +64.6 ps at SS (gen_spine[0].u_request_buffer
+  read_pointer[1] to u_channel0: the routed paths came out 62 ps better than
+  the global-route estimate), hold +0.4 ps at FF (req_valid into u_channel5,
+  the sixth top's miss) in func and in shift; all 30 slack items pass.
+- The project's own checks (sign-off's parasitics of both levels, channel run
+  9's from its recording run):
+
+  - flat timing (make -k check-flat-timing): func slow setup +6.6 ps, hold
+    +19.5 ps; func fast setup +331.9 ps, hold **-3.8 ps** (TNS -16.9 ps) from
+    gen_spine[5].u_request_buffer.req_valid to u_channel5/u_input.input_valid,
+    the path that sign-off passes by 0.4 ps on the partition's view; shift
+    slow hold +41.6 ps; shift fast hold -3.8 ps on the same path;
+  - flat clock (make -k check-clock-insertion-flat): root to any sink 523.9 ps
+    at SS (limit 595), skew 96.7 ps at SS (limit 100, passes), 113.2 ps at FF
+    (fails; from a top request-buffer gate copy's pin at 269.9 ps to
+    u_channel0's latest flop at 383.0 ps), 97.1 ps at TT (passes; root to any
+    sink 429.2 ps);
+  - the clock check's top part: the top's own skew 61.0 ps at SS, 51.9 at TT,
+    51.8 at FF (limit 100), top registers up to 502.4 ps at SS, root to
+    partition pins 286.6 to 308.7 ps at SS and 252.8 to 254.5 at TT (limit
+    245; at FF within it);
+  - the VT share: 14.75% of 426,820 cells (partition 15.38% of 50,433);
+    partition utilization 54.1%; the four-state reset checks pass at both
+    levels on RTL and netlist; the partition's scan shift passes (8 chains,
+    5,597 flops, 764 shift cycles); the top's scan shift (all 16 chains,
+    49,173 flops on them by the netlist check) was still simulating in Icarus
+    after 70 minutes when this record was written, so it is not counted here
+    (the fourth top's passed in the sixth round);
+    IR at 1.25 times peak passes (make check-ir): the partition 0.479% on VDD
+    and 0.420% on VSS (limit 0.5%), the top 1.663% and 1.508% (limit 2.5%),
+    summed 2.142% and 1.928% (limit 3%); the maps in runs/ir_*.png are this
+    run's.
+
+Where this leaves the cluster
+-----------------------------
+
+- Partition: channel run 9 with its ECOs, SIGNOFF PASS (27 passed), its skew
+  and insertion within the plan's bounds at every corner.
+- Top: the seventh top, SIGNOFF OPEN with only the tool: row open; timing
+  closed at sign-off in both modes.
+- Open in the project's own checks (signoff/pending): flat hold -3.8 ps at
+  fast on one request-valid input, the cluster's flat skew at FF (113.2 ps
+  against 100), and root to partition pin against the plan's 245 ps.
+- Not done in this round: the seventh top was laid out on run 9's views from
+  before the slew ECO, and the top's flow was not run again on the final
+  views, so ``make`` from this commit would lay out a top that differs from
+  it in the scan-enable arcs of the partition's views; ``make signoff`` from
+  a clean checkout and ``make views`` as one command were not run.
+
+Pictures
+--------
+
+.. image:: cluster_routed_seventh.png
+   :width: 480
+
+The seventh top's routed layout (the flow's final_all image);
+cluster_worst_path_seventh.png is the flow's picture of its worst path.

@@ -96,6 +96,9 @@ sixth top                  detailed route,    met        0          -13.4 (FF)  
 seventh top (register      clock tree         +28.0      0          +19.5        --         --      --
 offset 185 ps)
 seventh top                global route       +2.6       0          +19.6        0          --      --
+seventh top                detailed route,    +64.6      0          +0.4 (FF)    --         0       --
+                           final (sign-off,
+                           OPEN: tool: row)
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
