@@ -149,10 +149,8 @@ the top's sign-off and the checks read the views after it.
   - the VT share: 14.75% of 426,820 cells (partition 15.38% of 50,433);
     partition utilization 54.1%; the four-state reset checks pass at both
     levels on RTL and netlist; the partition's scan shift passes (8 chains,
-    5,597 flops, 764 shift cycles); the top's scan shift (all 16 chains,
-    49,173 flops on them by the netlist check) was still simulating in Icarus
-    after 70 minutes when this record was written, so it is not counted here
-    (the fourth top's passed in the sixth round);
+    5,597 flops, 764 shift cycles); the top's scan shift passes (16 chains,
+    49,173 flops, 3,139 shift cycles; about 75 minutes in Icarus);
     IR at 1.25 times peak passes (make check-ir): the partition 0.479% on VDD
     and 0.420% on VSS (limit 0.5%), the top 1.663% and 1.508% (limit 2.5%),
     summed 2.142% and 1.928% (limit 3%); the maps in runs/ir_*.png are this
