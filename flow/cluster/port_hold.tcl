@@ -1,8 +1,9 @@
 # Hold margin at the top's boundary (sourced at the end of cts_post.tcl, placement parasitics).
 #
-# Two kinds of path start or end at a port budget whose reference is the top registers' mean clock
-# arrival (at_mean_arrival) but are clocked elsewhere, so the estimate of the top's register tree
-# does not cancel out of their hold slack:
+# Three kinds of boundary path get hold margin here. In each, launch and capture hang on different
+# trees (or a port budget whose reference is the top registers' mean clock arrival,
+# at_mean_arrival, stands for one of them), so the estimate of the top's register tree does not
+# cancel out of their hold slack before routing:
 # - an input port that reaches a partition pin through buffers only (cmdN_pause): launched at the
 #   top registers' mean, captured at the partition clock pin. On the fourth top these had at least
 #   19.9 ps of hold at the fast corner at global route and -13.5 ps on the routed, extracted layout
@@ -10,6 +11,12 @@
 #   pins against more in the estimate.
 # - an output port driven by a buffer: in flat timing its reference is the mean over every register, the partitions'
 #   too, 38 ps later at the fast corner than the top's own (scan_out[0] missed flat hold by 3.8 ps).
+# - a partition input driven from the top's own registers (req_valid, req_data, epoch, cfg_in,
+#   scan_in between chains): launched on the top's register tree, captured on the partition's. The
+#   seventh top had 19.6 ps of hold or more at the fast corner at global route, and on the routed,
+#   extracted layout 0.4 ps at gen_spine[5] req_valid into u_channel5 in sign-off, which times the
+#   partition by its view, and -3.8 ps read flat, where the partition's input flop and its own clock
+#   branch stand in place of the view's hold arc.
 # Each such pin (the partition pin, or the input of the cell that drives the output port) gets
 # CLUSTER_PORT_HOLD_CELL cells just ahead of it, one a round, until its hold slack at the fast
 # corner reaches CLUSTER_PORT_HOLD_MARGIN, as long as its setup slack stays above
@@ -108,6 +115,24 @@ foreach bterm [$block getBTerms] {
         }
       }
     }
+  }
+}
+# every partition input but its clock, reset and test controls, whatever drives it
+set port_hold_partition_skip {clk rst_n scan_en test_mode}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    regsub {\[[0-9]+\]$} $pin_name {} base
+    if {[lsearch -exact $port_hold_partition_skip $base] >= 0} {
+      continue
+    }
+    lappend port_hold_pins "[$inst getName]/$pin_name"
   }
 }
 set port_hold_pins [lsort -unique $port_hold_pins]
