@@ -126,6 +126,10 @@ CLUSTER_ECO_MARGIN := 15
 CLUSTER_ECO_HOLD_MARGIN := 10
 CLUSTER_ECO_WORK := $(CLUSTER_BUILD)/eco
 CLUSTER_ECO_BARRED := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# After the flat phases, a slew step (flow/cluster/eco_slew.tcl, the top alone at SS with the
+# flow's parasitics) gives the SLVT flavour to each top cell that drives a pin over this bound, 20 ps
+# under sign-off's 320 ps, and its swaps join the list that is applied.
+CLUSTER_ECO_SLEW_BOUND := 300
 cluster_eco_flat = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call flat_libs,$(2))" \
   FLAT_VERILOG="$(CLUSTER_RESULTS)/6_final_pre_eco.v $(CHANNEL_DB_RESULTS)/6_final.v" \
   FLAT_SPEF="$(CLUSTER_RESULTS)/6_final.spef $(foreach k,0 1 2 3 4 5 6 7,u_channel$(k)=$(CHANNEL_DB_RESULTS)/6_final.spef)" \
@@ -150,7 +154,13 @@ cluster-eco:
 	  ECO_SWAPS=$(CLUSTER_ECO_WORK)/swaps_func.txt ECO_SWAPS_OUT=$(CLUSTER_ECO_WORK)/swaps.txt \
 	  $(CHECKS_STA) flow/cluster/eco_vt.tcl > $(CLUSTER_ECO_WORK)/hold_shift.log 2>&1 || { tail -n 5 $(CLUSTER_ECO_WORK)/hold_shift.log; exit 1; }
 	grep '^eco_vt:' $(CLUSTER_ECO_WORK)/hold_shift.log
-	ECO_ODB=$(CLUSTER_RESULTS)/6_final.odb ECO_SWAPS=$(CLUSTER_ECO_WORK)/swaps.txt ECO_VERILOG=$(CLUSTER_RESULTS)/6_final.v \
+	ECO_LIBS="$(call cluster_corner_libs,SS)" ECO_VERILOG=$(CLUSTER_RESULTS)/6_final_pre_eco.v \
+	  ECO_SPEF=$(CLUSTER_RESULTS)/6_final.spef ECO_SDC=constraints/cluster_func.sdc ECO_SLEW_BOUND=$(CLUSTER_ECO_SLEW_BOUND) \
+	  ECO_BARRED='$(CLUSTER_ECO_BARRED)' ECO_SWAPS_OUT=$(CLUSTER_ECO_WORK)/swaps_slew.txt \
+	  $(CHECKS_STA) flow/cluster/eco_slew.tcl > $(CLUSTER_ECO_WORK)/slew.log 2>&1 || { tail -n 5 $(CLUSTER_ECO_WORK)/slew.log; exit 1; }
+	grep '^eco_slew:' $(CLUSTER_ECO_WORK)/slew.log
+	sort -u -k1,1 $(CLUSTER_ECO_WORK)/swaps.txt $(CLUSTER_ECO_WORK)/swaps_slew.txt > $(CLUSTER_ECO_WORK)/swaps_all.txt
+	ECO_ODB=$(CLUSTER_RESULTS)/6_final.odb ECO_SWAPS=$(CLUSTER_ECO_WORK)/swaps_all.txt ECO_VERILOG=$(CLUSTER_RESULTS)/6_final.v \
 	  ECO_DEF=$(CLUSTER_RESULTS)/6_final.def openroad -no_init -exit flow/cluster/eco_vt_apply.tcl \
 	  > $(CLUSTER_ECO_WORK)/apply.log 2>&1 || { tail -n 5 $(CLUSTER_ECO_WORK)/apply.log; exit 1; }
 	grep '^eco_vt_apply:' $(CLUSTER_ECO_WORK)/apply.log

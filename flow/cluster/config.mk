@@ -102,6 +102,10 @@ export CLUSTER_SDC = $(SDC_FILE)
 # top's register tree get delay cells up to this margin at the fast corner, with the placement
 # estimate, while their setup slack at the slow corner stays above the floor
 export CLUSTER_PORT_HOLD_MARGIN = 55
+# The inputs of the buffers that drive output ports get more: read flat, their reference (the mean
+# over every register) is 42.7 ps later at FF than the top's own, and on the eighth top such pins
+# lost 17 to 19 ps from placement to the routed layout, so 80 ps at placement leaves about 19 ps flat.
+export CLUSTER_PORT_HOLD_OUTPUT_MARGIN = 80
 export CLUSTER_PORT_SETUP_FLOOR = 40
 export CLUSTER_PORT_HOLD_CELL = BUFx2_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1

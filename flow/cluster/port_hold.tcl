@@ -9,8 +9,12 @@
 #   19.9 ps of hold at the fast corner at global route and -13.5 ps on the routed, extracted layout
 #   (sign-off -12.5 ps), since the extracted top registers are clocked 54 ps after the partition
 #   pins against more in the estimate.
-# - an output port driven by a buffer: in flat timing its reference is the mean over every register, the partitions'
-#   too, 38 ps later at the fast corner than the top's own (scan_out[0] missed flat hold by 3.8 ps).
+# - an output port driven by a buffer: in flat timing its reference is the mean over every register,
+#   the partitions' too, later at the fast corner than the top's own: 38 ps on the fourth top
+#   (scan_out[0] missed flat hold by 3.8 ps), 42.7 ps on the eighth (295.7 ps flat against 253.0
+#   for the top alone, the flow's parasitics), where notice_valid[7] and scan_out[9] had 55 ps or
+#   more at placement, 38.6 and 36.1 ps routed with the top alone, and -4.1 and -6.6 ps flat. These
+#   pins take CLUSTER_PORT_HOLD_OUTPUT_MARGIN, the others CLUSTER_PORT_HOLD_MARGIN.
 # - a partition input driven from the top's own registers (req_valid, req_data, epoch, cfg_in,
 #   scan_in between chains): launched on the top's register tree, captured on the partition's. The
 #   seventh top had 19.6 ps of hold or more at the fast corner at global route, and on the routed,
@@ -19,11 +23,13 @@
 #   branch stand in place of the view's hold arc.
 # Each such pin (the partition pin, or the input of the cell that drives the output port) gets
 # CLUSTER_PORT_HOLD_CELL cells just ahead of it, one a round, until its hold slack at the fast
-# corner reaches CLUSTER_PORT_HOLD_MARGIN, as long as its setup slack stays above
+# corner reaches its margin, as long as its setup slack stays above
 # CLUSTER_PORT_SETUP_FLOOR. A pin that cannot reach the margin is reported, not an error: sign-off
 # judges the result.
 set block [ord::get_db_block]
 set port_hold_margin $::env(CLUSTER_PORT_HOLD_MARGIN)
+set port_hold_output_margin $::env(CLUSTER_PORT_HOLD_OUTPUT_MARGIN)
+set port_hold_outputs {}
 set port_setup_floor $::env(CLUSTER_PORT_SETUP_FLOOR)
 set port_hold_cell $::env(CLUSTER_PORT_HOLD_CELL)
 if {[[ord::get_db] findMaster $port_hold_cell] eq "NULL"} {
@@ -111,6 +117,7 @@ foreach bterm [$block getBTerms] {
         foreach input [$inst getITerms] {
           if {[$input isInputSignal]} {
             lappend port_hold_pins "[$inst getName]/[[$input getMTerm] getName]"
+            lappend port_hold_outputs "[$inst getName]/[[$input getMTerm] getName]"
           }
         }
       }
@@ -165,7 +172,8 @@ for {set round 0} {$round < 10} {incr round} {
     }
     set hold [port_hold_slack $pin min]
     set setup [port_hold_slack $pin max]
-    if {$hold >= $port_hold_margin || $setup < $port_setup_floor} {
+    set margin [expr {[lsearch -exact $port_hold_outputs $name] >= 0 ? $port_hold_output_margin : $port_hold_margin}]
+    if {$hold >= $margin || $setup < $port_setup_floor} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
@@ -200,7 +208,8 @@ set port_hold_short 0
 foreach name $port_hold_pins {
   set pin [get_pins $name]
   set hold [port_hold_slack $pin min]
-  if {$hold < $port_hold_margin} {
+  set margin [expr {[lsearch -exact $port_hold_outputs $name] >= 0 ? $port_hold_output_margin : $port_hold_margin}]
+  if {$hold < $margin} {
     incr port_hold_short
     utl::info FLW 995 [format "port_hold: %s hold %.1f ps, setup %.1f ps (under the margin)" \
       $name $hold [port_hold_slack $pin max]]
@@ -216,7 +225,8 @@ dict for {group count} $port_hold_groups {
   utl::info FLW 998 "port_hold: $count cells before $group"
 }
 utl::info FLW 996 "port_hold: $port_hold_added cells of $port_hold_cell added in [expr {$round + 1}] rounds,\
-  $port_hold_short of [llength $port_hold_pins] pins under $port_hold_margin ps"
+  $port_hold_short of [llength $port_hold_pins] pins under their margin ($port_hold_margin ps,\
+  [llength [lsort -unique $port_hold_outputs]] output drivers $port_hold_output_margin ps)"
 if {$port_hold_added > 0} {
   detailed_placement
   check_placement -verbose
