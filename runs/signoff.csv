@@ -47,16 +47,16 @@ cluster,bench_wait_bound_cycles,109
 cluster,bench_workload_from_ns,258
 cluster,bench_workload_requests,4493
 cluster,bench_workload_to_ns,2962
-cluster,cell_area_um2,3273.87
+cluster,cell_area_um2,3261.93
 cluster,core_area_um2,180994
 cluster,die_area_um2,182854
 cluster,excepted_endpoints,4
 cluster,exceptions,8
-cluster,hold_slack_ns,0.000385
+cluster,hold_slack_ns,0.002218
 cluster,max_delays_ns,1.176
 cluster,period_ns,1.176
-cluster,power_mw,394.774
-cluster,setup_slack_ns,0.064573
+cluster,power_mw,394.34
+cluster,setup_slack_ns,0.058068
 cluster,synth_cells,14109
 cluster,timed_endpoints,20328
-cluster,wire_length_um,172805
+cluster,wire_length_um,172824

@@ -99,6 +99,17 @@ seventh top                global route       +2.6       0          +19.6       
 seventh top                detailed route,    +64.6      0          +0.4 (FF)    --         0       --
                            final (sign-off,
                            OPEN: tool: row)
+eighth top (port hold at   clock tree         +78.2      0          +19.8        --         --      --
+every partition input)
+eighth top                 global route       +87.1      0          +19.8        0          --      --
+eighth top                 detailed route,    --         --         -6.6 (flat,  --         0       --
+                           ECO flat sessions             FF)
+                           (flow's own)
+ninth top (80 ps at        clock tree         +78.2      0          +19.8        --         --      --
+output buffers)
+ninth top                  global route       +87.1      0          +19.8        0          --      --
+ninth top with its slew    detailed route,    +58.1      0          +2.2 (FF)    --         0       --
+ECO                        final (sign-off)
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
@@ -134,3 +145,10 @@ global-route figure is the flow's clock slack report, the tops' hold is the
 worst after repair against the 20 ps margin), and the final lines are
 sign-off's. The sixth top's sign-off was stopped after its slack check, so
 its setup is given only as met.
+
+The eighth and ninth tops' lines are from the eighth round
+(runs/signoff_eighth.rst): the tree and global-route lines are the flow's own
+(placement estimate, then global-route parasitics; hold is the worst after
+repair against the 20 ps margin), the eighth top's last line is the flat hold
+of its ECO stage's sessions with the flow's parasitics (it was not signed
+off), and the ninth top's final line is sign-off's after its slew ECO.
