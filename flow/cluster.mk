@@ -78,10 +78,18 @@ cluster-route: cluster-grt
 
 # density fill, the final report and the GDS, in which the partitions' cells stay empty until
 # their own GDS exists (GDS_ALLOW_EMPTY)
+# The ECO stage runs once for each final report that the flow writes: $(CLUSTER_BUILD)/eco.done
+# is written when it ends, and a later make cluster-final (make views after make signoff) that
+# finds the report older than that mark keeps the ECO's database, where it would otherwise take
+# the database with the swaps already applied as its starting point and apply a second round.
 cluster-final: cluster-route
 	$(CLUSTER_ORFS) finish
-	rm -f $(CLUSTER_RESULTS)/6_final_pre_eco.*
-	$(MAKE) --no-print-directory cluster-eco
+	if [ ! -f $(CLUSTER_BUILD)/eco.done ] || [ $(CLUSTER_WORK)/logs/asap7/cluster/base/6_report.log -nt $(CLUSTER_BUILD)/eco.done ]; then \
+	  rm -f $(CLUSTER_BUILD)/eco.done $(CLUSTER_RESULTS)/6_final_pre_eco.* && \
+	  $(MAKE) --no-print-directory cluster-eco && touch $(CLUSTER_BUILD)/eco.done; \
+	else \
+	  echo "cluster-final: the ECO stage ran after the last final report ($(CLUSTER_BUILD)/eco.done); kept"; \
+	fi
 	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_BUILD)/final.gds
 	cp $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_BUILD)/final.v
 	cp $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_BUILD)/final.odb

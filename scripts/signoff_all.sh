@@ -5,7 +5,8 @@
 #
 # Order: the partition's layout and views first; then the top's layout, with the partition's
 # sign-off beside it (it reads only the partition); the top's sign-off once its layout exists; and
-# last the own checks, which read both sign-off runs' extracted parasitics. The flat checks take
+# the own checks beside the top's sign-off, as soon as its extracted parasitics are written (about
+# half a minute into it: the checks read both sign-off runs' parasitics). The flat checks take
 # about 23 GB each and run one after another, beside the lighter checks.
 set -u
 cd "$(dirname "$0")/.."
@@ -40,7 +41,21 @@ step cluster-final make cluster-final CHANNEL_VIEWS=build/channel/views
 wait $channel_signoff
 
 # the top's sign-off (its levels check reads the partition's run)
-step cluster-signoff signoff run signoff/cluster.toml
+# Its folder is emptied first, so that parasitics from an earlier run are not taken for this one's.
+rm -rf build/signoff/cluster
+step cluster-signoff signoff run signoff/cluster.toml &
+cluster_signoff=$!
+
+# Sign-off extracts the parasitics first and places its placement folder after them; the checks
+# start once that folder exists, or not at all if the sign-off run ends without it (the checks
+# then fail on the missing files).
+while [[ ! -d build/signoff/cluster/placement ]] && kill -0 "$cluster_signoff" 2>/dev/null; do
+  sleep 10
+done
+for corner in SS TT FF; do
+  test -s "build/signoff/cluster/parasitics/$corner.spef" ||
+    echo "$(date -u +%H:%M:%S) no parasitics for $corner in build/signoff/cluster" >>build/signoff_all/progress
+done
 
 # own checks: the flat ones in series, beside the rest
 # make -k: each check's corners and parts run even when an earlier one fails (the first run of
@@ -52,6 +67,7 @@ step cluster-signoff signoff run signoff/cluster.toml
 flat=$!
 step checks make -k checks
 wait $flat
+wait $cluster_signoff
 
 passed=0
 failed=0
