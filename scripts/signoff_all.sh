@@ -5,8 +5,8 @@
 #
 # Order: the partition's layout and views first; then the top's layout, with the partition's
 # sign-off beside it (it reads only the partition); the top's sign-off once its layout exists; and
-# the own checks beside the top's sign-off, as soon as its extracted parasitics are written (about
-# half a minute into it: the checks read both sign-off runs' parasitics). The flat checks take
+# the own checks beside the top's sign-off, once it reports its parasitics item (the checks read
+# both sign-off runs' parasitics). The flat checks take
 # about 23 GB each and run one after another, beside the lighter checks.
 set -u
 cd "$(dirname "$0")/.."
@@ -46,10 +46,12 @@ rm -rf build/signoff/cluster
 step cluster-signoff signoff run signoff/cluster.toml &
 cluster_signoff=$!
 
-# Sign-off extracts the parasitics first and places its placement folder after them; the checks
-# start once that folder exists, or not at all if the sign-off run ends without it (the checks
-# then fail on the missing files).
-while [[ ! -d build/signoff/cluster/placement ]] && kill -0 "$cluster_signoff" 2>/dev/null; do
+# The checks start once sign-off's log reports its parasitics item (about a minute and a half in
+# on the ninth top), or when the sign-off run ends without it; the checks then fail on the missing
+# files. Sign-off makes its folders before it fills them, so a folder's presence says nothing:
+# waiting for the placement folder let the checks start ten seconds in, before any parasitics.
+while ! grep -qE '^[A-Z/]+ +parasitics ' build/signoff_all/cluster-signoff.log 2>/dev/null &&
+  kill -0 "$cluster_signoff" 2>/dev/null; do
   sleep 10
 done
 for corner in SS TT FF; do
