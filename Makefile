@@ -28,7 +28,7 @@ signoff:
 	bash scripts/signoff_all.sh
 
 # hand-off views of both levels, collected under build/views
-views: channel-final channel-views cluster-final
+views: channel-final channel-views cluster-final cluster-views
 	bash scripts/collect_views.sh
 
 clean:

@@ -11,7 +11,5 @@ cp build/channel/views/actsched_channel.lef build/channel/views/actsched_channel
 
 cluster=build/cluster/orfs/results/asap7/cluster/base
 cp "$cluster/6_final.gds" "$cluster/6_final.v" "$cluster/6_final.spef" "$cluster/6_final.sdc" "$out/cluster/"
-if [[ -f "$cluster/actsched_cluster.lef" ]]; then
-  cp "$cluster/actsched_cluster.lef" "$out/cluster/"
-fi
+cp build/cluster/views/actsched_cluster.lef build/cluster/views/actsched_cluster_{SS,TT,FF}.lib "$out/cluster/"
 ls -l "$out"/*
