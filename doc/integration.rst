@@ -142,15 +142,22 @@ GDS         cluster, channel                     none
 LEF         cluster, channel (abstract)          none
 Liberty     cluster, channel                     SS, FF and TT, one file each
 netlist     cluster, channel (Verilog)           none
-SPEF        cluster, channel                     SS, FF and TT
+SPEF        cluster, channel                     one file for SS, FF and TT
 SDC         cluster, channel                     func and shift
 ==========  ===================================  ===============================
 
-The SDC files are constraints/cluster_func.sdc, cluster_shift.sdc,
-channel_func.sdc and channel_shift.sdc. The Makefile target ``views`` is meant
-to build the other views from the final databases. It is declared but has no
-rule yet. Today ``make cluster-channel-views`` writes the partition's LEF and
-its Liberty views, one corner per session.
+``make views`` builds the views from the final databases and collects them
+under build/views/channel and build/views/cluster: the GDS, the Verilog
+netlist, the flow's extracted SPEF (one file: the kit has one set of RC rules
+for every corner), the flow's final functional SDC, the abstract LEF and one
+Liberty view for each of SS, TT and FF. Each Liberty view is written in a
+session of its own, with only its corner loaded, from the SDC without
+set_driving_cell (scripts/channel_views.tcl for the partition,
+scripts/cluster_views.tcl for the cluster, which times the partitions by their
+own view of the same corner). The mode SDC files are
+constraints/cluster_func.sdc, cluster_shift.sdc, channel_func.sdc and
+channel_shift.sdc. The partition's GDS has no shapes for the score macro,
+whose kit view has no GDS.
 
 Estimates
 ---------

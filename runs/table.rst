@@ -110,6 +110,8 @@ output buffers)
 ninth top                  global route       +87.1      0          +19.8        0          --      --
 ninth top with its slew    detailed route,    +58.1      0          +2.2 (FF)    --         0       --
 ECO                        final (sign-off)
+ninth top rebuilt by make  detailed route,    +58.1      0          +2.2 (FF)    --         0       --
+signoff in a clean clone   final (sign-off)
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
@@ -152,3 +154,8 @@ The eighth and ninth tops' lines are from the eighth round
 repair against the 20 ps margin), the eighth top's last line is the flat hold
 of its ECO stage's sessions with the flow's parasitics (it was not signed
 off), and the ninth top's final line is sign-off's after its slew ECO.
+
+The last line is from the ninth round (runs/signoff_ninth.rst): make signoff
+in a clean clone built the top again from synthesis at commit 1e52fe9, with
+the same final netlist and DEF as the ninth top, and sign-off's figures are
+those of its third invocation.
