@@ -25,7 +25,7 @@ CHANNEL_VIEW_FILES := $(wildcard $(CHANNEL_VIEWS)/actsched_channel.lef $(CHANNEL
 .PHONY: cluster-channel-views cluster-abstract cluster-synth cluster-floorplan cluster-place cluster-bumps cluster-ir-estimate \
 	cluster-early cluster-picture cluster-clean cluster-cts cluster-grt cluster-route cluster-final cluster-eco
 
-cluster-channel-views:
+cluster-channel-views: $(MACRO_VIEW_FILES)
 	test -n "$(CHANNEL_DB)" || { echo "no channel database with a clock tree under $(CHANNEL_DB_RESULTS)"; exit 1; }
 	for corner in SS TT FF; do \
 	  CHANNEL_ODB=$(CHANNEL_DB) CHANNEL_SPEF=$(CHANNEL_DB_RESULTS)/6_final.spef CHANNEL_SDC=constraints/channel_func.sdc \
@@ -101,7 +101,8 @@ CLUSTER_VIEWS_DIR := $(CLUSTER_BUILD)/views
 .PHONY: cluster-views
 cluster-views: $(CLUSTER_VIEWS_DIR)/actsched_cluster_FF.lib
 
-$(CLUSTER_VIEWS_DIR)/actsched_cluster_FF.lib: $(CLUSTER_BUILD)/final.odb scripts/cluster_views.tcl constraints/cluster_func.sdc
+$(CLUSTER_VIEWS_DIR)/actsched_cluster_FF.lib: $(CLUSTER_BUILD)/final.odb scripts/cluster_views.tcl constraints/cluster_func.sdc \
+  $(MACRO_VIEW_FILES)
 	rm -rf $(CLUSTER_VIEWS_DIR)
 	for corner in SS TT FF; do \
 	  CLUSTER_CORNER=$$corner CLUSTER_ODB=$< CLUSTER_SDC=constraints/cluster_func.sdc \
@@ -160,7 +161,7 @@ cluster_eco_flat = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call flat_libs,$
   FLAT_SDC="$(CHECK_FLAT_SDC_$(1))" FLAT_REPORT=$(CLUSTER_ECO_WORK)/$(1)-$(2).rpt \
   ECO_FLAT_READ=scripts/flat_read.tcl ECO_BARRED='$(CLUSTER_ECO_BARRED)'
 
-cluster-eco:
+cluster-eco: $(MACRO_VIEW_FILES)
 	mkdir -p $(CLUSTER_ECO_WORK)
 	for ext in odb v def; do \
 	  test -f $(CLUSTER_RESULTS)/6_final_pre_eco.$$ext || cp $(CLUSTER_RESULTS)/6_final.$$ext $(CLUSTER_RESULTS)/6_final_pre_eco.$$ext; \
@@ -213,11 +214,11 @@ CLUSTER_HOLD_ECO_STEP_SLOW := 30
 CLUSTER_HOLD_ECO_SETUP_MARGIN := 20
 CLUSTER_HOLD_ECO_THREADS := 4
 cluster_corner_libs = $(foreach vt,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*) \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(CLUSTER_ABSTRACT)/actsched_channel_$(1).lib
+  $(MACRO_VIEWS)/fakeregfile_128x64_$(call lower,$(1)).lib $(CLUSTER_ABSTRACT)/actsched_channel_$(1).lib
 cluster_eco_min = awk '{ if (!($$1 in m) || $$2 < m[$$1]) m[$$1] = $$2 } END { for (k in m) print k, m[k] }' $(1) | sort > $(2)
 
 .PHONY: cluster-eco-hold
-cluster-eco-hold:
+cluster-eco-hold: $(MACRO_VIEW_FILES)
 	mkdir -p $(CLUSTER_ECO_WORK)
 	for mode in func shift; do \
 	  ECO_PHASE=hold ECO_LIBS="$(call cluster_corner_libs,FF)" ECO_VERILOG=$(CLUSTER_RESULTS)/6_final.v \

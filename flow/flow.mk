@@ -1,5 +1,18 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
+# score macro views
+# The kit's view of the score macro is typical only, so each corner's view is derived from it at
+# run time (scripts/macro_views.py).
+export MACRO_VIEWS := $(CURDIR)/build/macro
+MACRO_VIEW_FILES := $(foreach corner,ss tt ff,$(MACRO_VIEWS)/fakeregfile_128x64_$(corner).lib)
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+.PHONY: macro-views
+macro-views: $(MACRO_VIEW_FILES)
+
+$(MACRO_VIEW_FILES) &: scripts/macro_views.py
+	python3 scripts/macro_views.py $(MACRO_VIEWS)
+
 CHANNEL_WORK := build/channel
 CHANNEL_RESULTS := $(CHANNEL_WORK)/results/asap7/channel/base
 CHANNEL_THREADS := 6
@@ -12,7 +25,8 @@ CHANNEL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 CHANNEL_RTL := $(sort $(wildcard rtl/common/*.sv rtl/channel/*.sv))
 CHANNEL_INPUTS_synth := $(CHANNEL_RTL) constraints/channel_func.sdc \
-  flow/channel/config.mk flow/channel/synth.mk
+  flow/channel/config.mk flow/channel/synth.mk $(MACRO_VIEWS)/fakeregfile_128x64_ss.lib \
+  $(MACRO_VIEWS)/fakeregfile_128x64_ff.lib
 CHANNEL_INPUTS_floorplan := $(CHANNEL_WORK)/synth.v flow/channel/floorplan.mk \
   flow/channel/outline.tcl flow/channel/pins.tcl flow/channel/macros.tcl flow/channel/pdn.tcl
 CHANNEL_INPUTS_global := $(CHANNEL_WORK)/floorplan.odb flow/channel/place.mk \
@@ -55,6 +69,7 @@ $(CHANNEL_WORK)/%.inputs: channel-inputs
 	$(if $(CHANNEL_ARGS_$*),@echo '$(CHANNEL_ARGS_$*)' >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(CHANNEL_WORK)/synth.inputs: $(MACRO_VIEW_FILES)
 $(CHANNEL_WORK)/floorplan.inputs: $(CHANNEL_WORK)/synth.v
 $(CHANNEL_WORK)/global.inputs: $(CHANNEL_WORK)/floorplan.odb
 $(CHANNEL_WORK)/place.inputs: $(CHANNEL_WORK)/global_placed.odb
@@ -125,7 +140,7 @@ $(CHANNEL_WORK)/final.odb: $(CHANNEL_WORK)/final.inputs
 CHANNEL_REPORTS := $(CHANNEL_WORK)/reports/asap7/channel/base
 CHANNEL_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHANNEL_TT_LIBS := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
-  $(wildcard $(CHANNEL_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*))) $(CHANNEL_NLDM)/fakeregfile_128x64.lib
+  $(wildcard $(CHANNEL_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*))) $(MACRO_VIEWS)/fakeregfile_128x64_tt.lib
 # 10 ps under sign-off's bound of 60 ps at the typical corner
 CHANNEL_ECO_CLOCK_SLEW := 50
 # sign-off's bound of 320 ps, less the fast corner's 20 ps over the typical one and 10 ps
@@ -176,7 +191,8 @@ $(CHANNEL_WORK)/routed_eco.odb: $(CHANNEL_WORK)/eco.inputs
 CHANNEL_VIEWS_DIR := $(CHANNEL_WORK)/views
 channel-views: $(CHANNEL_VIEWS_DIR)/actsched_channel_FF.lib
 
-$(CHANNEL_VIEWS_DIR)/actsched_channel_FF.lib: $(CHANNEL_WORK)/final.odb scripts/channel_views.tcl constraints/channel_func.sdc
+$(CHANNEL_VIEWS_DIR)/actsched_channel_FF.lib: $(CHANNEL_WORK)/final.odb scripts/channel_views.tcl constraints/channel_func.sdc \
+  $(MACRO_VIEW_FILES)
 	rm -rf $(CHANNEL_VIEWS_DIR)
 	for corner in SS TT FF; do \
 	  CHANNEL_ODB=$< CHANNEL_SPEF=$(CHANNEL_RESULTS)/6_final.spef CHANNEL_SDC=constraints/channel_func.sdc \
@@ -213,7 +229,7 @@ channel-early: $(CHANNEL_CHECKED)
 	signoff run signoff/channel.toml --early $< --out $(CHANNEL_WORK)/early
 
 # timing at SS and the placement picture for runs/
-channel-report: $(CHANNEL_CHECKED)
+channel-report: $(CHANNEL_CHECKED) $(MACRO_VIEW_FILES)
 	mkdir -p $(CHANNEL_WORK)/reports
 	REPORT_ODB=$< REPORT_SDC=constraints/channel_func.sdc REPORT_OUT=$(CHANNEL_WORK)/reports/placed_func.rpt \
 	  openroad -no_init -threads $(CHANNEL_THREADS) -exit scripts/report_placed.tcl

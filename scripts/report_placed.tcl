@@ -5,7 +5,7 @@ foreach group {AO INVBUF OA SIMPLE SEQ} {
     lappend libraries {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
   }
 }
-lappend libraries $platform/lib/NLDM/fakeregfile_128x64.lib
+lappend libraries $::env(MACRO_VIEWS)/fakeregfile_128x64_ss.lib
 foreach library $libraries {
   read_liberty $library
 }

@@ -16,7 +16,7 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach library [glob $lib_dir/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_{211120,220122,220123}.lib*] {
   read_liberty $library
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $::env(MACRO_VIEWS)/fakeregfile_128x64_ss.lib
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)

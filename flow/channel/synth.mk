@@ -9,15 +9,15 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # score macro
-# The macro has a typical view only, so the same Liberty serves both corners.
+# corner views derived from the kit's typical view at run time (scripts/macro_views.py)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/fakeregfile_128x64_ss.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # corners for repair
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_VIEWS)/fakeregfile_128x64_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS)/fakeregfile_128x64_ff.lib
 export HOLD_SLACK_MARGIN = 20
 
 # The flow's SDC leaves scan_en free, so that hold repair also covers the shift paths.

@@ -79,7 +79,11 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 # change, with 7,031 hold buffers against 8,122 (runs/clock_gate_split.rst).
 export ICG_CLONE_GROUP = 16
 export ICG_CLONE_MASTER = ICGx3_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -clk_nets core_clk
+# Each partition column's top registers and clock gates form a group with a tree of its own,
+# rooted at that column's trunk tap (cts_pre.tcl, cts_post.tcl).
+export CLUSTER_GROUP_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  -clk_nets {clock_group_0 clock_group_1 clock_group_2 clock_group_3}
 export CLUSTER_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLUSTER_TRUNK_STEP = 100
 export CLUSTER_DELAY_BUFFER = BUFx4f_ASAP7_75t_L

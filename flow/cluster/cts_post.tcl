@@ -157,41 +157,44 @@ $mux setLocation $mux_x $mux_y
 # The mux is on every clock path, and its RVT cell costs about 25 ps of insertion over SLVT.
 $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
 
-# register branch delay
-# The register tree hangs behind a chain of delay buffers beside the mux, so that the top's
-# registers are clocked about one partition insertion after the partition clock pins. Paths from
-# the top into a partition then meet the partition's hold arcs, which carry its own insertion,
-# without hold buffers, and paths out of a partition keep their setup margin.
 lassign [pin_xy [$mux findITerm Y]] mux_x mux_y
-set register_loads {}
-foreach iterm [$::clock_root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend register_loads $iterm
+# The tree builder buffers the net from the mux to the group roots as well: those buffers go.
+set group_roots {}
+for {set column 0} {$column < 4} {incr column} {
+  set root [$block findInst clock_group_root_$column]
+  if {$root eq "NULL"} {
+    utl::error FLW 967 "clock group root $column is missing"
   }
+  set net [[$root findITerm A] getNet]
+  while {$net ne $::clock_root_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      utl::error FLW 965 "clock group root $column is not driven from [$::clock_root_net getName]"
+    }
+    set input_net [[$driver findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+  lappend group_roots $root
 }
-set tree_x 0
-set tree_y 0
-foreach iterm $register_loads {
-  lassign [pin_xy $iterm] x y
-  set tree_x [expr {$tree_x + $x / [llength $register_loads]}]
-  set tree_y [expr {$tree_y + $y / [llength $register_loads]}]
-}
-set register_net [odb::dbNet_create $block clock_register_root]
-$register_net setSigType CLOCK
-foreach iterm $register_loads {
-  $iterm disconnect
-  $iterm connect $register_net
-}
-set delay_inst [odb::dbInst_create $block $delay_master clock_register_delay_0]
-[$delay_inst findITerm A] connect $::clock_root_net
-[$delay_inst findITerm Y] connect $register_net
-$delay_inst setLocation [expr {int($mux_x)}] [expr {int($mux_y)}]
-$delay_inst setPlacementStatus PLACED
 
 # spine trunk
 # One trunk runs from the mux along the spine centre line to its midpoint between the partition
 # columns, splits west and east, and again to each column, where one buffer drives the north
-# and the south partition's clock pin. Equal branches balance the eight pins.
+# and the south partition's clock pin and the root of the column's group of the top's registers.
+# Equal branches balance the eight pins.
 set columns {}
 for {set column 0} {$column < 4} {incr column} {
   set north [[$block findInst u_channel$column] findITerm clk]
@@ -222,6 +225,9 @@ foreach column {0 1 2 3} half_net [list $west_net $west_net $east_net $east_net]
   set column_net [clock_buffer $buffer_master clock_column_$column $x $spine_y $half_net]
   $north connect $column_net
   $south connect $column_net
+  set root [lindex $group_roots $column]
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $column_net
 }
 utl::info FLW 975 "spine trunk: $repeaters repeaters to the midpoint, 7 branch buffers"
 # The trunk nets keep the default routing rule. At twice the width and spacing (second routed top)
@@ -251,7 +257,7 @@ proc clock_gate_of {net} {
     if {[string match {ICG*} $master]} {
       return $driver
     }
-    if {![string match {BUF*} $master] || [string match {clock_register_delay*} [$driver getName]]} {
+    if {![string match {BUF*} $master] || [regexp {^clock_group} [$driver getName]]} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
@@ -271,10 +277,37 @@ proc ungated_leaf_of {net} {
     }
   }
   if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]
-      || [regexp {^clock_(register_delay|trunk|column)} [$driver getName]]} {
+      || [regexp {^clock_(group|trunk|column)} [$driver getName]]} {
     return ""
   }
   return $driver
+}
+# the column group that clocks a net or an instance, by its drivers up to the group's root
+proc group_of_net {net} {
+  for {set depth 0} {$depth < 48} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^clock_group_root_(\d)$} [$driver getName]  -> column]} {
+      return $column
+    }
+    set input [$driver findITerm [expr {[string match {ICG*} [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+proc group_of_inst {inst} {
+  set input [$inst findITerm [expr {[string match {ICG*} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  group_of_net [$input getNet]
 }
 source /opt/signoff/sdc.tcl
 set_propagated_clock [get_clocks clk]
@@ -297,16 +330,19 @@ dict for {pin corners} $pins {
     dict lappend gate_arrivals $gate [sta::time_sta_ui [dict get $corners slow]]
   }
 }
-set latest 0.0
+set latest {}
 dict for {gate values} $gate_arrivals {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   dict set gate_arrivals $gate $mean
-  set latest [expr {max($latest, $mean)}]
+  set group [group_of_inst $gate]
+  if {![dict exists $latest $group] || $mean > [dict get $latest $group]} {
+    dict set latest $group $mean
+  }
 }
 set step $::env(CLUSTER_GATE_DELAY_STEP)
 set added 0
 dict for {gate mean} $gate_arrivals {
-  set count [expr {int(round(($latest - $mean) / $step))}]
+  set count [expr {int(round(([dict get $latest [group_of_inst $gate]] - $mean) / $step))}]
   set clock_pin [$gate findITerm [expr {[string match {ICG*} [[$gate getMaster] getName]] ? "CLK" : "A"}]]
   lassign [pin_xy $clock_pin] x y
   for {set i 0} {$i < $count} {incr i} {
@@ -318,46 +354,72 @@ dict for {gate mean} $gate_arrivals {
     incr added
   }
 }
-utl::info FLW 978 [format "%d delay buffers before %d clock gates and ungated leaf buffers, latest group at %.1f ps" \
-  $added [dict size $gate_arrivals] $latest]
+utl::info FLW 978 [format "%d delay buffers before %d clock gates and ungated leaf buffers, latest in each group %s" \
+  $added [dict size $gate_arrivals] [lmap {group value} $latest {format "%s %.1f ps" $group $value}]]
 estimate_parasitics -placement
 
 # delay to match the partitions
-# The chain grows one buffer at a time until the top's registers are clocked
-# CLUSTER_REGISTER_OFFSET ps after the mean partition clock pin at the slow corner.
-proc partition_pin_arrival {} {
+# Each group's root gets delay buffers in front of it, one at a time, until the group's
+# registers are clocked CLUSTER_REGISTER_OFFSET ps after its column's partition clock pins at the
+# slow corner.
+proc column_pin_arrival {column} {
   set total 0.0
-  for {set n 0} {$n < 8} {incr n} {
+  foreach n [list $column [expr {$column + 4}]] {
     set vertex [lindex [[sta::find_pin u_channel$n/clk] vertices] 0]
     set times [::clock_arrival::at_vertex $vertex rise]
-    set total [expr {$total + [sta::time_sta_ui [dict get $times clk slow]] / 8.0}]
+    set total [expr {$total + [sta::time_sta_ui [dict get $times clk slow]] / 2.0}]
   }
   return $total
 }
+proc group_arrivals {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set sums {}
+  set group_of_net {}
+  dict for {pin corners} $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![dict exists $group_of_net $net]} {
+      dict set group_of_net $net [group_of_net $net]
+    }
+    set group [dict get $group_of_net $net]
+    if {$group eq ""} {
+      continue
+    }
+    dict lappend sums $group [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set result {}
+  dict for {group values} $sums {
+    dict set result $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $result
+}
 set target $::env(CLUSTER_REGISTER_OFFSET)
-set delay_net $register_net
-for {set count 1} {$count < 40} {incr count} {
-  set register_arrival [mean_clock_arrival clk slow]
-  set pin_arrival [partition_pin_arrival]
-  set offset [expr {$register_arrival - $pin_arrival}]
-  utl::info FLW 976 [format "%d delay buffers: partition pins %.1f ps, registers %.1f ps, offset %.1f ps" \
-    $count $pin_arrival $register_arrival $offset]
-  if {$offset >= $target - 10.0} {
+set chain_length {0 0 0 0}
+for {set round 0} {$round < 40} {incr round} {
+  set arrivals [group_arrivals]
+  set short 0
+  for {set column 0} {$column < 4} {incr column} {
+    if {![dict exists $arrivals $column]} {
+      utl::error FLW 966 "no register of clock group $column is clocked"
+    }
+    set pin_arrival [column_pin_arrival $column]
+    set offset [expr {[dict get $arrivals $column] - $pin_arrival}]
+    utl::info FLW 976 [format "group %d, %d delay buffers: partition pins %.1f ps, registers %.1f ps, offset %.1f ps" \
+      $column [lindex $chain_length $column] $pin_arrival [dict get $arrivals $column] $offset]
+    if {$offset >= $target - 10.0} {
+      continue
+    }
+    incr short
+    set root [lindex $group_roots $column]
+    set root_pin [$root findITerm A]
+    lassign [pin_xy $root_pin] x y
+    set input_net [$root_pin getNet]
+    $root_pin disconnect
+    $root_pin connect [clock_buffer $delay_master clock_group_delay_${column}_[lindex $chain_length $column] $x $y $input_net]
+    lset chain_length $column [expr {[lindex $chain_length $column] + 1}]
+  }
+  if {$short == 0} {
     break
   }
-  set fraction [expr {double($count) / 12}]
-  set delay_inst [odb::dbInst_create $block $delay_master clock_register_delay_$count]
-  set input_net [odb::dbNet_create $block clock_register_delay_${count}_clk]
-  $input_net setSigType CLOCK
-  set previous [$block findInst clock_register_delay_[expr {$count - 1}]]
-  [$previous findITerm Y] disconnect
-  [$previous findITerm Y] connect $input_net
-  [$delay_inst findITerm A] connect $input_net
-  [$delay_inst findITerm Y] connect $register_net
-  set x [expr {$mux_x + min(1.0, $fraction) * ($tree_x - $mux_x)}]
-  set y [expr {$mux_y + min(1.0, $fraction) * ($tree_y - $mux_y)}]
-  $delay_inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $delay_inst setPlacementStatus PLACED
   estimate_parasitics -placement
 }
 

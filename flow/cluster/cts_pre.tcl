@@ -29,6 +29,53 @@ utl::info FLW 973 "8 partition clock pins taken off [$::clock_root_net getName]"
 
 # clock gates
 # Each clock gate is split by location into copies of at most ICG_CLONE_GROUP registers (the
-# partition's script, flow/channel/icg_clone.tcl), and the tree builder builds only the tree from
-# core_clk (CTS_ARGS: -clk_nets core_clk), so that each copy drives its registers itself.
+# partition's script, flow/channel/icg_clone.tcl), and the tree builder builds only the trees of
+# the column groups below (CTS_ARGS: -clk_nets), so that each copy drives its registers itself.
 source [file join [file dirname [info script]] .. channel icg_clone.tcl]
+
+# column groups
+# The top's registers and clock gates are grouped by the nearest partition column, and each
+# group gets a tree of its own from a root buffer at that column's trunk tap (CTS_ARGS lists the
+# group nets). cts_post.tcl hangs each root on the tap that also drives the column's two
+# partition clock pins, so that the trunk's wire is common to both and scales alike between
+# corners. Behind the mux at the west edge, the ninth top's register branch was mostly cell
+# delay and kept 0.61 of its SS insertion at FF, the partitions' sinks behind the trunk 0.73.
+set group_master [[ord::get_db] findMaster $::env(CLUSTER_GROUP_BUFFER)]
+if {$group_master eq "NULL"} {
+  utl::error FLW 969 "no master $::env(CLUSTER_GROUP_BUFFER)"
+}
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+  lassign [[[$block findInst u_channel$column] findITerm clk] getAvgXY] ok north_x north_y
+  lassign [[[$block findInst u_channel[expr {$column + 4}]] findITerm clk] getAvgXY] ok south_x south_y
+  lappend column_x [expr {($north_x + $south_x) / 2}]
+  set spine_y [expr {($north_y + $south_y) / 2}]
+}
+set group_sinks {{} {} {} {}}
+foreach iterm [$::clock_root_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] ok x y
+  set nearest 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $nearest])} {
+      set nearest $column
+    }
+  }
+  lset group_sinks $nearest [linsert [lindex $group_sinks $nearest] end $iterm]
+}
+for {set column 0} {$column < 4} {incr column} {
+  set group_net [odb::dbNet_create $block clock_group_$column]
+  $group_net setSigType CLOCK
+  set root [odb::dbInst_create $block $group_master clock_group_root_$column]
+  [$root findITerm A] connect $::clock_root_net
+  [$root findITerm Y] connect $group_net
+  foreach iterm [lindex $group_sinks $column] {
+    $iterm disconnect
+    $iterm connect $group_net
+  }
+  $root setLocation [expr {int([lindex $column_x $column] - [$group_master getWidth] / 2)}] [expr {int($spine_y)}]
+  $root setPlacementStatus PLACED
+  utl::info FLW 968 "clock group $column: [llength [lindex $group_sinks $column]] sinks"
+}
