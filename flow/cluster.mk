@@ -101,7 +101,7 @@ CLUSTER_VIEWS_DIR := $(CLUSTER_BUILD)/views
 .PHONY: cluster-views
 cluster-views: $(CLUSTER_VIEWS_DIR)/actsched_cluster_FF.lib
 
-$(CLUSTER_VIEWS_DIR)/actsched_cluster_FF.lib: $(CLUSTER_BUILD)/final.odb scripts/cluster_views.tcl constraints/cluster_func.sdc \
+$(CLUSTER_VIEWS_DIR)/actsched_cluster_FF.lib: $(CLUSTER_BUILD)/final.odb scripts/cluster_views.tcl scripts/view_limits.tcl constraints/cluster_func.sdc \
   $(MACRO_VIEW_FILES)
 	rm -rf $(CLUSTER_VIEWS_DIR)
 	for corner in SS TT FF; do \

@@ -191,7 +191,7 @@ $(CHANNEL_WORK)/routed_eco.odb: $(CHANNEL_WORK)/eco.inputs
 CHANNEL_VIEWS_DIR := $(CHANNEL_WORK)/views
 channel-views: $(CHANNEL_VIEWS_DIR)/actsched_channel_FF.lib
 
-$(CHANNEL_VIEWS_DIR)/actsched_channel_FF.lib: $(CHANNEL_WORK)/final.odb scripts/channel_views.tcl constraints/channel_func.sdc \
+$(CHANNEL_VIEWS_DIR)/actsched_channel_FF.lib: $(CHANNEL_WORK)/final.odb scripts/channel_views.tcl scripts/view_limits.tcl constraints/channel_func.sdc \
   $(MACRO_VIEW_FILES)
 	rm -rf $(CHANNEL_VIEWS_DIR)
 	for corner in SS TT FF; do \

@@ -92,11 +92,32 @@ set slvt_share [expr {100.0 * $slvt / $cells}]
 if {$slvt_share > 28.0} {
   fail [format "SLVT cells are %.1f%% of %d, the limit is 28%%" $slvt_share $cells]
 }
-if {$utilization < 45.0 || $utilization > 56.0} {
-  fail [format "utilization is %.1f%%, the floorplan wants 50%%" $utilization]
-}
 puts [format "outline %.2f x %.2f um, utilization %.1f%%, %d cells (%.1f%% SLVT), %d macros, %d scan flops" \
   $die_width $die_height $utilization $cells $slvt_share [llength $macros] [llength $flops]]
+
+# outline against the synthesized netlist
+# The utilization above includes the tree, repair and hold buffers, so it is information only. The
+# die is judged against the outline that the synthesized netlist needs, which the flow keeps beside
+# the database.
+source [file join [file dirname [info script]] outline_rule.tcl]
+if {[info exists ::env(CHECK_SYNTH_ODB)]} {
+  set synth_odb $::env(CHECK_SYNTH_ODB)
+} else {
+  set synth_odb [file join [file dirname $::env(CHECK_ODB)] results asap7 channel base 1_synth.odb]
+}
+if {[catch {synthesized_area $synth_odb} synthesized]} {
+  fail $synthesized
+} else {
+  set margin [ord::dbu_to_microns [expr {[$core xMin] - [$die xMin]}]]
+  set area [expr {[dict get $synthesized cells] + [dict get $synthesized macros]}]
+  lassign [rule_outline $area $margin] width height
+  puts [format "synthesized netlist: cells %.1f um2, macros %.1f um2, outline at 50%% and 3:2 %.3f x %.3f um" \
+    [dict get $synthesized cells] [dict get $synthesized macros] $width $height]
+  if {$die_width < $width - 0.0005 || $die_height < $height - 0.0005} {
+    fail [format "die is %.3f x %.3f um, smaller than the outline of %.3f x %.3f um for 50%% of the synthesized netlist" \
+      $die_width $die_height $width $height]
+  }
+}
 
 # macros face the queue
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]

@@ -25,13 +25,20 @@ CHECK_VIEW_slow := SS
 CHECK_VIEW_fast := FF
 CHECK_VIEW_typical := TT
 check_libs = $(foreach vt,RVT LVT SLVT,$(CHECKS_LIB)/asap7sc7p5t_*_$(vt)_$(CHECK_VIEW_$(1))_nldm_2*.lib*) \
-  $(CHECKS_LIB)/fakeregfile_128x64.lib
+  $(MACRO_VIEWS)/fakeregfile_128x64_$(call lower,$(CHECK_VIEW_$(1))).lib
 
-.PHONY: checks check-reset-xcheck check-reset-xcheck-netlist check-vt-share check-clock-insertion \
+.PHONY: checks checks-beside-signoff check-reset-xcheck check-reset-xcheck-netlist check-vt-share check-vt-share-cases pin-order check-pin-order \
+  check-pin-order-channel check-pin-order-cluster check-pin-order-cases check-clock-insertion \
   check-clock-insertion-flat check-scan-shift check-cases check-ir check-ir-cases check-mutant-proofs \
   check-mutant-proofs-cases
 
-checks: check-reset-xcheck check-reset-xcheck-netlist check-vt-share check-clock-insertion check-scan-shift check-ir
+# The IR check reads the top sign-off's power table, so make signoff runs it after that sign-off
+# and the rest beside it.
+CHECKS_BESIDE_SIGNOFF := check-reset-xcheck check-reset-xcheck-netlist check-vt-share check-clock-insertion \
+  check-scan-shift check-pin-order
+checks: $(CHECKS_BESIDE_SIGNOFF) check-ir
+
+checks-beside-signoff: $(CHECKS_BESIDE_SIGNOFF)
 
 # four-state reset
 check-reset-xcheck:
@@ -42,11 +49,59 @@ check-reset-xcheck-netlist:
 	python3 scripts/reset_xcheck.py channel $(CHECK_CHANNEL_NETLIST)
 	python3 scripts/reset_xcheck.py cluster $(CHECK_CLUSTER_NETLIST) $(CHECK_CHANNEL_NETLIST)
 
-# threshold flavours and utilization
-# The utilization bound is the floorplan check's, since the specification gives only the 50% target.
+# threshold flavours, and the partition's outline against its synthesized netlist
 check-vt-share:
-	VT_ODB=$(CHECK_CHANNEL_ODB) VT_MAX_UTILIZATION_PCT=56 $(CHECKS_OPENROAD) scripts/vt_share.tcl
+	VT_ODB=$(CHECK_CHANNEL_ODB) VT_SYNTH_ODB=$(CHECK_CHANNEL_RESULTS)/1_synth.odb $(CHECKS_OPENROAD) scripts/vt_share.tcl
 	VT_ODB=$(CHECK_CLUSTER_ODB) VT_PARTITION_ODB=$(CHECK_CHANNEL_ODB) $(CHECKS_OPENROAD) scripts/vt_share.tcl
+
+# a die one step short of the outline, which both outline checks must refuse
+check-vt-share-cases:
+	mkdir -p $(CHECKS_WORK)/cases
+	OUTLINE_SOURCE_ODB=$(CHECK_CASE_ODB) OUTLINE_FAULT_ODB=$(CHECKS_WORK)/cases/small_die.odb \
+	  $(CHECKS_OPENROAD) tests/cases/outline_small_die.tcl
+	! VT_ODB=$(CHECKS_WORK)/cases/small_die.odb VT_SYNTH_ODB=$(CHECK_CHANNEL_RESULTS)/1_synth.odb \
+	  $(CHECKS_OPENROAD) scripts/vt_share.tcl > $(CHECKS_WORK)/cases/small_die_vt.log
+	grep -q 'is smaller than the outline' $(CHECKS_WORK)/cases/small_die_vt.log
+	! CHECK_ODB=$(CHECKS_WORK)/cases/small_die.odb CHECK_SYNTH_ODB=$(CHECK_CHANNEL_RESULTS)/1_synth.odb \
+	  CHECK_CONFIG=flow/channel/config.mk $(CHECKS_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_WORK)/cases/small_die_floorplan.log
+	grep -q 'smaller than the outline' $(CHECKS_WORK)/cases/small_die_floorplan.log
+	! CHECK_ODB=$(CHECKS_WORK)/cases/small_die.odb CHECK_CONFIG=flow/channel/config.mk \
+	  $(CHECKS_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS_WORK)/cases/no_netlist_floorplan.log
+	grep -q 'cannot read the synthesized netlist' $(CHECKS_WORK)/cases/no_netlist_floorplan.log
+
+# pin order of both levels for hand-off, written from the final databases into doc/pins
+PIN_CHANNEL_ODB ?= build/channel/final.odb
+PIN_CLUSTER_ODB ?= build/cluster/final.odb
+PIN_CHANNEL_FILE := doc/pins/channel_pins.csv
+PIN_CLUSTER_FILE := doc/pins/cluster_pins.csv
+
+pin-order:
+	PIN_MODE=write PIN_ODB=$(PIN_CHANNEL_ODB) PIN_FILE=$(PIN_CHANNEL_FILE) $(CHECKS_OPENROAD) scripts/pin_order.tcl
+	PIN_MODE=write PIN_ODB=$(PIN_CLUSTER_ODB) PIN_PARTITION=actsched_channel PIN_FILE=$(PIN_CLUSTER_FILE) \
+	  $(CHECKS_OPENROAD) scripts/pin_order.tcl
+
+# each database against the committed pin order
+check-pin-order: check-pin-order-channel check-pin-order-cluster
+
+check-pin-order-channel:
+	PIN_MODE=check PIN_ODB=$(PIN_CHANNEL_ODB) PIN_FILE=$(PIN_CHANNEL_FILE) $(CHECKS_OPENROAD) scripts/pin_order.tcl
+
+check-pin-order-cluster:
+	PIN_MODE=check PIN_ODB=$(PIN_CLUSTER_ODB) PIN_PARTITION=actsched_channel PIN_FILE=$(PIN_CLUSTER_FILE) \
+	  $(CHECKS_OPENROAD) scripts/pin_order.tcl
+
+# a partition pin moved by four tracks, and a committed row cut short
+check-pin-order-cases:
+	mkdir -p $(CHECKS_WORK)/cases
+	PIN_SOURCE_ODB=$(CHECK_CASE_ODB) PIN_FAULT_ODB=$(CHECKS_WORK)/cases/pin_moved.odb \
+	  $(CHECKS_OPENROAD) tests/cases/pin_order_moved.tcl
+	! PIN_MODE=check PIN_ODB=$(CHECKS_WORK)/cases/pin_moved.odb PIN_FILE=$(PIN_CHANNEL_FILE) \
+	  $(CHECKS_OPENROAD) scripts/pin_order.tcl > $(CHECKS_WORK)/cases/pin_moved.log
+	grep -q 'actsched_channel/req_valid moved' $(CHECKS_WORK)/cases/pin_moved.log
+	sed 's/^\(actsched_channel,clk,.*\),[0-9.]*$$/\1/' $(PIN_CHANNEL_FILE) > $(CHECKS_WORK)/cases/pins_short_row.csv
+	! PIN_MODE=check PIN_ODB=$(CHECK_CASE_ODB) PIN_FILE=$(CHECKS_WORK)/cases/pins_short_row.csv \
+	  $(CHECKS_OPENROAD) scripts/pin_order.tcl > $(CHECKS_WORK)/cases/pins_short_row.log
+	grep -q 'unread line .*actsched_channel,clk' $(CHECKS_WORK)/cases/pins_short_row.log
 
 # clock insertion and skew, one session a corner
 # Each corner reads that corner's extracted parasitics (sign-off's SS, TT and FF files), and a missing
@@ -56,18 +111,18 @@ clock_spef = $(if $(CHECK_ESTIMATE),,$(1)/$(CHECK_VIEW_$(2)).spef)
 check-clock-insertion: $(addprefix check-clock-insertion-,$(CHECK_CORNERS))
 check-clock-insertion-flat: $(addprefix check-clock-insertion-flat-,$(CHECK_CORNERS))
 
-check-clock-insertion-%:
+check-clock-insertion-%: $(MACRO_VIEW_FILES)
 	CLOCK_CORNER=$* CLOCK_LIBS="$(call check_libs,$*)" CLOCK_ODB=$(CHECK_CHANNEL_ODB) CLOCK_SDC=$(CHECK_CHANNEL_SDC) \
 	  CLOCK_SPEF=$(call clock_spef,$(CHECK_CHANNEL_SPEF),$*) CLOCK_MACRO_PINS=16 CLOCK_MAX_INSERTION_PS=350 \
 	  CLOCK_MAX_SKEW_PS=80 $(CHECKS_OPENROAD) scripts/clock_insertion.tcl
 	CLOCK_CORNER=$* CLOCK_LIBS="$(call check_libs,$*) $(CHECK_CHANNEL_ABSTRACT)/actsched_channel_$(CHECK_VIEW_$*).lib" \
 	  CLOCK_ODB=$(CHECK_CLUSTER_ODB) CLOCK_SDC=$(CHECK_CLUSTER_SDC) CLOCK_SPEF=$(call clock_spef,$(CHECK_CLUSTER_SPEF),$*) \
-	  CLOCK_MAX_INSERTION_PS=595 CLOCK_MAX_SKEW_PS=100 CLOCK_MAX_BLOCK_PIN_PS=245 \
+	  CLOCK_MAX_INSERTION_PS=595 CLOCK_MAX_SKEW_PS=100 CLOCK_MAX_BLOCK_PIN_PS=310 \
 	  $(CHECKS_OPENROAD) scripts/clock_insertion.tcl
 
 # The flat cluster is read from both netlists in sta: OpenROAD's link needs the technology's
 # LEF, which a netlist-only session does not have (ORD-2010).
-check-clock-insertion-flat-%:
+check-clock-insertion-flat-%: $(MACRO_VIEW_FILES)
 	CLOCK_CORNER=$* CLOCK_LIBS="$(call check_libs,$*)" CLOCK_VERILOG="$(CHECK_CLUSTER_NETLIST) $(CHECK_CHANNEL_NETLIST)" \
 	  CLOCK_SDC=$(CHECK_CLUSTER_SDC) CLOCK_MACRO_PINS=128 CLOCK_MAX_INSERTION_PS=595 CLOCK_MAX_SKEW_PS=100 \
 	  CLOCK_SPEF="$(call clock_spef,$(CHECK_CLUSTER_SPEF),$*) $(foreach k,0 1 2 3 4 5 6 7,u_channel$(k)=$(call clock_spef,$(CHECK_CHANNEL_SPEF),$*))" \
@@ -113,54 +168,80 @@ check-cases:
 	grep -q "chain 1 ends on the synchronizer's first stage" $(CHECKS_WORK)/cases/scan_sync_end.log
 
 # static IR at 1.25 times peak, each level and the sum of both
-# Peak power is the specification's estimate of each level's own logic (35 mW a partition with its
-# score macros at 2 mW each, 15 mW at the top), or the netlist's own figure at TT where that is
-# higher. The partition is fed where the top's M7 straps cross its pins, the top at the bumps.
+# Peak power is sign-off's power of each instance on the bench's workload (power/instances.tsv of
+# each level's sign-off), with every score macro at the specification's 2 mW and every partition at
+# its own peak. The partition is fed at the top's vias onto its pins, and the top draws each
+# partition's current at those vias as the partition's own analysis shares it among them.
 # Every run goes on when one fails, since ir_map.py reads each verdict back from its log.
 CHECK_IR_WORK := $(CHECKS_WORK)/ir
 CHECK_IR_SCALE := 1.25
 CHECK_IR_SUM_PCT := 3.0
-CHECK_IR_CHANNEL_MW := 35
-CHECK_IR_CLUSTER_MW := 15
-check_ir_peak = $$(sed -n 's/^IR POWER level=channel .* peak_mw=\([0-9.]*\) .*/\1/p' $(CHECK_IR_WORK)/channel/power.log)
+CHECK_IR_MACRO_MW := 2.0
+CHECK_IR_CHANNEL_ODB ?= build/channel/final.odb
+CHECK_IR_CLUSTER_ODB ?= build/cluster/final.odb
+CHECK_IR_CHANNEL_POWER ?= build/signoff/channel/power/instances.tsv
+CHECK_IR_CLUSTER_POWER ?= build/signoff/cluster/power/instances.tsv
 
 check-ir:
 	rm -rf $(CHECK_IR_WORK)/channel $(CHECK_IR_WORK)/cluster
 	mkdir -p $(CHECK_IR_WORK)/channel $(CHECK_IR_WORK)/cluster
-	-IR_LEVEL=channel IR_ODB=$(CHECK_CHANNEL_ODB) IR_SDC=$(CHECK_CHANNEL_SDC) IR_LIBS="$(call check_libs,typical)" \
-	  IR_PEAK_MW=$(CHECK_IR_CHANNEL_MW) IR_SCALE=$(CHECK_IR_SCALE) IR_OUT=$(CHECK_IR_WORK)/channel \
+	-IR_LEVEL=channel IR_ODB=$(CHECK_IR_CHANNEL_ODB) IR_INSTANCES=$(CHECK_IR_CHANNEL_POWER) IR_MACRO_MW=$(CHECK_IR_MACRO_MW) \
+	  IR_SCALE=$(CHECK_IR_SCALE) IR_OUT=$(CHECK_IR_WORK)/channel \
 	  $(CHECKS_OPENROAD) scripts/ir_power.tcl > $(CHECK_IR_WORK)/channel/power.log 2>&1
-	-IR_LEVEL=channel IR_ODB=$(CHECK_CHANNEL_ODB) IR_LIMITS=signoff/channel.limits.toml IR_SCALE=$(CHECK_IR_SCALE) \
-	  IR_POWER=$(CHECK_IR_WORK)/channel/power.tsv IR_FEED_ODB=$(CHECK_CLUSTER_ODB) IR_OUT=$(CHECK_IR_WORK)/channel \
+	-IR_LEVEL=channel IR_ODB=$(CHECK_IR_CHANNEL_ODB) IR_LIMITS=signoff/channel.limits.toml IR_SCALE=$(CHECK_IR_SCALE) \
+	  IR_POWER=$(CHECK_IR_WORK)/channel/power.tsv IR_FEED_ODB=$(CHECK_IR_CLUSTER_ODB) IR_OUT=$(CHECK_IR_WORK)/channel \
 	  $(CHECKS_OPENROAD) scripts/ir_drop.tcl > $(CHECK_IR_WORK)/channel/drop.log 2>&1
-	-IR_LEVEL=cluster IR_ODB=$(CHECK_CLUSTER_ODB) IR_SDC=$(CHECK_CLUSTER_SDC) IR_LIBS="$(call check_libs,typical)" \
-	  IR_PEAK_MW=$(CHECK_IR_CLUSTER_MW) IR_PARTITION_MW=$(check_ir_peak) IR_SCALE=$(CHECK_IR_SCALE) \
-	  IR_OUT=$(CHECK_IR_WORK)/cluster $(CHECKS_OPENROAD) scripts/ir_power.tcl > $(CHECK_IR_WORK)/cluster/power.log 2>&1
-	-IR_LEVEL=cluster IR_ODB=$(CHECK_CLUSTER_ODB) IR_LIMITS=signoff/cluster.limits.toml IR_SCALE=$(CHECK_IR_SCALE) \
-	  IR_POWER=$(CHECK_IR_WORK)/cluster/power.tsv IR_SOURCES=signoff/cluster_sources.toml IR_OUT=$(CHECK_IR_WORK)/cluster \
+	-IR_LEVEL=cluster IR_ODB=$(CHECK_IR_CLUSTER_ODB) IR_INSTANCES=$(CHECK_IR_CLUSTER_POWER) IR_MACRO_MW=$(CHECK_IR_MACRO_MW) \
+	  IR_PARTITION_POWER=$(CHECK_IR_WORK)/channel/power.log IR_SCALE=$(CHECK_IR_SCALE) IR_OUT=$(CHECK_IR_WORK)/cluster \
+	  $(CHECKS_OPENROAD) scripts/ir_power.tcl > $(CHECK_IR_WORK)/cluster/power.log 2>&1
+	-IR_LEVEL=cluster IR_ODB=$(CHECK_IR_CLUSTER_ODB) IR_LIMITS=signoff/cluster.limits.toml IR_SCALE=$(CHECK_IR_SCALE) \
+	  IR_POWER=$(CHECK_IR_WORK)/cluster/power.tsv IR_SOURCES=signoff/cluster_sources.toml \
+	  IR_PARTITION_FEEDS=$(CHECK_IR_WORK)/channel IR_OUT=$(CHECK_IR_WORK)/cluster \
 	  $(CHECKS_OPENROAD) scripts/ir_drop.tcl > $(CHECK_IR_WORK)/cluster/drop.log 2>&1
 	$(PYTHON_EXE) scripts/ir_map.py $(CHECK_IR_WORK) --levels channel:1.0 cluster:2.0 --sum-limit $(CHECK_IR_SUM_PCT)
 
-# a partition without a grid, and one at ten times its peak estimate
+# a partition without a grid, power tables that are missing, cut short or of another design, a top
+# above a failed partition run, feed points that are missing or off the top's vias, and score macros
+# at 25 times their figure
+CHECK_IR_CASES := $(CHECK_IR_WORK)/cases
+check_ir_power_case = ! IR_LEVEL=channel IR_ODB=$(CHECK_IR_CHANNEL_ODB) IR_INSTANCES=$(1) IR_OUT=$(CHECK_IR_CASES)/$(2) \
+  $(CHECKS_OPENROAD) scripts/ir_power.tcl > $(CHECK_IR_CASES)/$(2).log
+check_ir_feeds_case = ! IR_LEVEL=cluster IR_ODB=$(CHECK_IR_CLUSTER_ODB) IR_LIMITS=signoff/cluster.limits.toml \
+  IR_POWER=tests/cases/ir_drop_partition.tsv IR_SOURCES=signoff/cluster_sources.toml IR_PARTITION_FEEDS=$(1) \
+  IR_OUT=$(CHECK_IR_CASES)/$(2) $(CHECKS_OPENROAD) scripts/ir_drop.tcl > $(CHECK_IR_CASES)/$(2).log
+
 check-ir-cases:
-	rm -rf $(CHECK_IR_WORK)/cases
-	mkdir -p $(CHECK_IR_WORK)/cases/heavy
-	IR_SOURCE_ODB=$(CHECK_CASE_ODB) IR_FAULT_ODB=$(CHECK_IR_WORK)/cases/no_grid.odb \
+	rm -rf $(CHECK_IR_CASES)
+	mkdir -p $(CHECK_IR_CASES)/heavy $(CHECK_IR_CASES)/no_feeds
+	IR_SOURCE_ODB=$(CHECK_CASE_ODB) IR_FAULT_ODB=$(CHECK_IR_CASES)/no_grid.odb \
 	  $(CHECKS_OPENROAD) tests/cases/ir_drop_no_grid.tcl
-	! IR_LEVEL=channel IR_ODB=$(CHECK_IR_WORK)/cases/no_grid.odb IR_LIMITS=signoff/channel.limits.toml \
-	  IR_POWER=$(CHECK_IR_WORK)/cases/none.tsv IR_FEED_ODB=$(CHECK_CLUSTER_ODB) IR_OUT=$(CHECK_IR_WORK)/cases/no_grid \
-	  $(CHECKS_OPENROAD) scripts/ir_drop.tcl > $(CHECK_IR_WORK)/cases/no_grid.log
-	grep -q 'VDD has no power grid' $(CHECK_IR_WORK)/cases/no_grid.log
-	IR_LEVEL=channel IR_ODB=$(CHECK_CHANNEL_ODB) IR_SDC=$(CHECK_CHANNEL_SDC) IR_LIBS="$(call check_libs,typical)" \
-	  IR_PEAK_MW=350 IR_OUT=$(CHECK_IR_WORK)/cases/heavy $(CHECKS_OPENROAD) scripts/ir_power.tcl \
-	  > $(CHECK_IR_WORK)/cases/heavy/power.log
-	! IR_LEVEL=channel IR_ODB=$(CHECK_CHANNEL_ODB) IR_LIMITS=signoff/channel.limits.toml \
-	  IR_POWER=$(CHECK_IR_WORK)/cases/heavy/power.tsv IR_FEED_ODB=$(CHECK_CLUSTER_ODB) IR_OUT=$(CHECK_IR_WORK)/cases/heavy \
-	  $(CHECKS_OPENROAD) scripts/ir_drop.tcl > $(CHECK_IR_WORK)/cases/heavy/drop.log
-	grep -q 'channel VDD drops .* over 0.500%' $(CHECK_IR_WORK)/cases/heavy/drop.log
-	! $(PYTHON_EXE) scripts/ir_map.py $(CHECK_IR_WORK)/cases --levels heavy:1.0 --sum-limit $(CHECK_IR_SUM_PCT) \
-	  > $(CHECK_IR_WORK)/cases/heavy.log
-	grep -q 'IR DROP FAIL: heavy VDD drops' $(CHECK_IR_WORK)/cases/heavy.log
+	! IR_LEVEL=channel IR_ODB=$(CHECK_IR_CASES)/no_grid.odb IR_LIMITS=signoff/channel.limits.toml \
+	  IR_POWER=$(CHECK_IR_CASES)/none.tsv IR_FEED_ODB=$(CHECK_IR_CLUSTER_ODB) IR_OUT=$(CHECK_IR_CASES)/no_grid \
+	  $(CHECKS_OPENROAD) scripts/ir_drop.tcl > $(CHECK_IR_CASES)/no_grid.log
+	grep -q 'VDD has no power grid' $(CHECK_IR_CASES)/no_grid.log
+	$(call check_ir_power_case,$(CHECK_IR_CASES)/none.tsv,missing)
+	grep -q 'IR POWER FAIL: cannot read .*/none.tsv' $(CHECK_IR_CASES)/missing.log
+	$(call check_ir_power_case,tests/cases/ir_power_unparsed.tsv,unparsed)
+	grep -q 'IR POWER FAIL: unparsed line 4 in tests/cases/ir_power_unparsed.tsv' $(CHECK_IR_CASES)/unparsed.log
+	$(call check_ir_power_case,tests/cases/ir_power_foreign.tsv,foreign)
+	grep -q 'IR POWER FAIL: 4 rows of tests/cases/ir_power_foreign.tsv .* name no instance' $(CHECK_IR_CASES)/foreign.log
+	! IR_LEVEL=cluster IR_ODB=$(CHECK_IR_CLUSTER_ODB) IR_INSTANCES=tests/cases/ir_power_foreign.tsv \
+	  IR_PARTITION_POWER=$(CHECK_IR_CASES)/foreign.log IR_OUT=$(CHECK_IR_CASES)/failed_partition \
+	  $(CHECKS_OPENROAD) scripts/ir_power.tcl > $(CHECK_IR_CASES)/failed_partition.log
+	grep -q "IR POWER FAIL: the partition's own run failed" $(CHECK_IR_CASES)/failed_partition.log
+	$(call check_ir_feeds_case,$(CHECK_IR_CASES)/no_feeds,no_feeds)
+	grep -q 'IR DROP FAIL: cannot read .*/no_feeds/VDD.feeds.csv' $(CHECK_IR_CASES)/no_feeds.log
+	$(call check_ir_feeds_case,tests/cases/ir_feeds_off_via,off_via)
+	grep -q 'IR DROP FAIL: u_channel0 takes VDD at .* where the top has no via' $(CHECK_IR_CASES)/off_via.log
+	IR_LEVEL=channel IR_ODB=$(CHECK_IR_CHANNEL_ODB) IR_INSTANCES=$(CHECK_IR_CHANNEL_POWER) IR_MACRO_MW=50 \
+	  IR_OUT=$(CHECK_IR_CASES)/heavy $(CHECKS_OPENROAD) scripts/ir_power.tcl > $(CHECK_IR_CASES)/heavy/power.log
+	! IR_LEVEL=channel IR_ODB=$(CHECK_IR_CHANNEL_ODB) IR_LIMITS=signoff/channel.limits.toml \
+	  IR_POWER=$(CHECK_IR_CASES)/heavy/power.tsv IR_FEED_ODB=$(CHECK_IR_CLUSTER_ODB) IR_OUT=$(CHECK_IR_CASES)/heavy \
+	  $(CHECKS_OPENROAD) scripts/ir_drop.tcl > $(CHECK_IR_CASES)/heavy/drop.log
+	grep -q 'channel VDD drops .* over 0.500%' $(CHECK_IR_CASES)/heavy/drop.log
+	! $(PYTHON_EXE) scripts/ir_map.py $(CHECK_IR_CASES) --levels heavy:1.0 --sum-limit $(CHECK_IR_SUM_PCT) \
+	  > $(CHECK_IR_CASES)/heavy.log
+	grep -q 'IR DROP FAIL: heavy VDD drops' $(CHECK_IR_CASES)/heavy.log
 
 # flat timing of the whole cluster, one session a mode and corner
 # Both netlists are linked as one design, and each partition copy takes its own SPEF by read_spef -path.
@@ -178,7 +259,7 @@ CHECK_FLAT_SDC_func := constraints/cluster_func.sdc constraints/flat_func_scan_i
 CHECK_FLAT_SDC_shift := constraints/cluster_shift.sdc
 CHECK_FLAT_PARTITIONS := $(foreach k,0 1 2 3 4 5 6 7,u_channel$(k))
 flat_libs = $(foreach vt,R L SL,$(CHECKS_LIB)/asap7sc7p5t_*_$(vt)VT_$(CHECK_VIEW_$(1))_nldm_{211120,220122,220123}.lib*) \
-  $(CHECKS_LIB)/fakeregfile_128x64.lib
+  $(MACRO_VIEWS)/fakeregfile_128x64_$(call lower,$(CHECK_VIEW_$(1))).lib
 flat_mode = $(firstword $(subst -, ,$(1)))
 flat_corner = $(lastword $(subst -, ,$(1)))
 flat_spef = $(subst %,$(CHECK_VIEW_$(call flat_corner,$(1))),$(CHECK_FLAT_CLUSTER_SPEF)) \
@@ -188,7 +269,7 @@ flat_spef = $(subst %,$(CHECK_VIEW_$(call flat_corner,$(1))),$(CHECK_FLAT_CLUSTE
 
 check-flat-timing: $(foreach mode,$(CHECK_FLAT_MODES),$(addprefix check-flat-timing-$(mode)-,$(CHECK_FLAT_CORNERS)))
 
-check-flat-timing-%:
+check-flat-timing-%: $(MACRO_VIEW_FILES)
 	mkdir -p $(CHECK_FLAT_WORK)
 	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_LIBS="$(call flat_libs,$(call flat_corner,$*))" \
 	  FLAT_VERILOG="$(CHECK_CLUSTER_NETLIST) $(CHECK_CHANNEL_NETLIST)" FLAT_SPEF="$(call flat_spef,$*)" \

@@ -22,6 +22,8 @@ layout() {
   step channel-place make channel-place || return
   step channel-check make channel-check
   step channel-check-cases make channel-check-cases
+  step channel-pin-outline make check-pin-order-channel PIN_CHANNEL_ODB=build/channel/placed.odb \
+    check-pin-order-cases check-vt-share-cases
   step channel-early make channel-early
   step cluster-synth make cluster-synth || return
   step cluster-early signoff run signoff/cluster.toml -D views=build/cluster/abstract --early build/cluster/orfs/results/asap7/cluster/base/1_2_yosys.v \

@@ -106,6 +106,11 @@ def main():
     plan["bump_size"] = float(rows[0]["pad_um"])
     plan.update(volts=arguments.volts, partition_mw=arguments.partition_mw, top_mw=arguments.top_mw)
 
+    count = len(plan["partitions"])
+    basis = "the plan's estimate" if (arguments.partition_mw, arguments.top_mw) == (35.0, 15.0) else "given"
+    print(f"peak power {count * arguments.partition_mw + arguments.top_mw:.1f} mW ({basis}): {count} partitions "
+          f"at {arguments.partition_mw:.2f} mW, the top's own cells {arguments.top_mw:.2f} mW")
+
     failed = False
     print(f"{'net':4} {'scale':>5} {'drop %':>7} {'limit %':>7}  worst at")
     for net in ("VDD", "VSS"):

@@ -11,7 +11,7 @@ foreach name {CLUSTER_CORNER CLUSTER_ODB CLUSTER_SDC CLUSTER_SPEF CLUSTER_VIEWS 
 set corner $::env(CLUSTER_CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries [glob $lib_dir/asap7sc7p5t_*_{L,R,SL}VT_${corner}_nldm_{211120,220122,220123}.lib*]
-lappend libraries $lib_dir/fakeregfile_128x64.lib
+lappend libraries $::env(MACRO_VIEWS)/fakeregfile_128x64_[string tolower $corner].lib
 set partition_view $::env(CLUSTER_PARTITION_VIEWS)/actsched_channel_$corner.lib
 if {![file exists $partition_view]} {
   error "no partition view at $partition_view"
@@ -40,6 +40,13 @@ set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(CLUSTER_VIEWS)
 write_timing_model -library_name actsched_cluster_$corner $::env(CLUSTER_VIEWS)/actsched_cluster_$corner.lib
+
+# boundary limits
+# The limits are read after write_timing_model, from parasitics read again, because the model
+# drops the parasitics of the port nets and a timing update ahead of it would change its arcs.
+source [file join [file dirname [info script]] view_limits.tcl]
+read_spef $::env(CLUSTER_SPEF)
+write_boundary_limits $::env(CLUSTER_VIEWS)/actsched_cluster_$corner.lib [boundary_limits]
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(CLUSTER_VIEWS)/actsched_cluster.lef
 }

@@ -9,7 +9,7 @@ import klayout.lay as lay
 import numpy
 
 BANDS = 10
-LINE = re.compile(r"^IR (POWER|DROP) (level=.*)$")
+LINE = re.compile(r"^IR (POWER|DROP|FEEDS) (level=.*)$")
 
 
 def fields(text):
@@ -17,7 +17,7 @@ def fields(text):
 
 
 def read_log(path, level, problems):
-    """The IR POWER and IR DROP lines of one level's run, and whether it finished."""
+    """The IR POWER, FEEDS and DROP lines of one level's run, and whether it finished."""
     if not os.path.exists(path):
         problems.append(f"{path} does not exist")
         return []
@@ -30,7 +30,9 @@ def read_log(path, level, problems):
                 problems.append(line.split(": ", 1)[1])
             elif line.startswith("IR DROP END"):
                 finished = True
-            elif line.startswith("IR POWER") or line.startswith("IR DROP level="):
+            elif line.startswith("IR POWER NOTE: ") or line.startswith("IR DROP NOTE: "):
+                lines.append({"kind": "NOTE", "line": line})
+            elif line.startswith("IR "):
                 match = LINE.match(line)
                 try:
                     record = fields(match.group(2))
@@ -143,15 +145,15 @@ def main():
     for entry in arguments.levels:
         level, step = entry.split(":")
         folder = os.path.join(arguments.work, level)
-        powers = [r for r in read_log(os.path.join(folder, "power.log"), level, problems) if r["kind"] == "POWER"]
-        if len(powers) != 1:
+        records = read_log(os.path.join(folder, "power.log"), level, problems)
+        if len([record for record in records if record["kind"] == "POWER"]) != 1:
             problems.append(f"{level}: no IR POWER line")
-        for record in powers:
+        for record in records:
             print(record["line"])
         for record in read_log(os.path.join(folder, "drop.log"), level, problems):
+            print(record["line"])
             if record["kind"] != "DROP":
                 continue
-            print(record["line"])
             net = record.get("net", "?")
             try:
                 share, limit = float(record["drop_pct"]), float(record["limit_pct"])

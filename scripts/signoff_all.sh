@@ -6,8 +6,9 @@
 # Order: the partition's layout and views first; then the top's layout, with the partition's
 # sign-off beside it (it reads only the partition); the top's sign-off once its layout exists; and
 # the own checks beside the top's sign-off, once it reports its parasitics item (the checks read
-# both sign-off runs' parasitics). The flat checks take
-# about 23 GB each and run one after another, beside the lighter checks.
+# both sign-off runs' parasitics), except the IR check, which reads the top sign-off's power table
+# and runs after it. The flat checks take about 23 GB each and run one after another, beside the
+# lighter checks.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_all
@@ -67,9 +68,12 @@ done
   step check-clock-insertion-flat make -k check-clock-insertion-flat
 ) &
 flat=$!
-step checks make -k checks
+step checks make -k checks-beside-signoff
 wait $flat
 wait $cluster_signoff
+
+# IR at 1.25 times peak reads both sign-offs' power tables
+step check-ir make check-ir
 
 passed=0
 failed=0

@@ -65,8 +65,29 @@ puts [format "%s: %d standard cells, %d SLVT (%.1f%% of cells, %.1f%% of cell ar
   [expr {100.0 * [dict get $counts slvt_area] / [dict get $counts cell_area]}]]
 puts [format "%s: core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f%%" [$block getName] $core_area \
   [dict get $counts cell_area] [dict get $counts macro_area] $utilization]
-if {[info exists ::env(VT_MAX_UTILIZATION_PCT)] && $utilization > $::env(VT_MAX_UTILIZATION_PCT)} {
-  fail [format "utilization %.1f%% is over %s%%" $utilization $::env(VT_MAX_UTILIZATION_PCT)]
+
+# outline against the synthesized netlist
+# The routed utilization above includes the tree, repair and hold buffers, so it is information
+# only. A partition's die is judged against the outline that its synthesized netlist needs.
+if {[info exists ::env(VT_SYNTH_ODB)]} {
+  source [file join [file dirname [info script]] outline_rule.tcl]
+  if {[catch {synthesized_area $::env(VT_SYNTH_ODB)} synthesized]} {
+    fail $synthesized
+  } else {
+    set die [$block getDieArea]
+    set die_width [expr {double([$die dx]) / $dbu}]
+    set die_height [expr {double([$die dy]) / $dbu}]
+    set margin [expr {double([$core xMin] - [$die xMin]) / $dbu}]
+    set area [expr {[dict get $synthesized cells] + [dict get $synthesized macros]}]
+    lassign [rule_outline $area $margin] width height
+    puts [format "%s: synthesized cells %.1f um2, macros %.1f um2, %.1f%% of the core; outline at 50%% and 3:2 %.3f x %.3f um,\
+      die %.3f x %.3f um" [$block getName] [dict get $synthesized cells] [dict get $synthesized macros] \
+      [expr {100.0 * $area / $core_area}] $width $height $die_width $die_height]
+    if {$die_width < $width - 0.0005 || $die_height < $height - 0.0005} {
+      fail [format "die %.3f x %.3f um is smaller than the outline of %.3f x %.3f um for 50%% of the synthesized netlist" \
+        $die_width $die_height $width $height]
+    }
+  }
 }
 
 # a top counts each copy of its partition's cells

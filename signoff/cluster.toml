@@ -12,6 +12,7 @@ layout = "build/cluster"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+lib = { slow = "build/macro/fakeregfile_128x64_ss.lib", typical = "build/macro/fakeregfile_128x64_tt.lib", fast = "build/macro/fakeregfile_128x64_ff.lib" }
 
 [[macro]]
 name = "actsched_channel"
@@ -23,6 +24,12 @@ lib = { slow = "$views/actsched_channel_SS.lib", typical = "$views/actsched_chan
 synth = "$layout/orfs/results/asap7/cluster/base/1_2_yosys.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
+
+# peak power: both fabric ports accepting a row miss every cycle, over the steady window
+[power]
+workload = "test=peak"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 
 
 [[allow]]
