@@ -49,6 +49,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=throughput",
       "+test=latency",
       "+test=order",
@@ -58,8 +59,7 @@
       "+test=reset",
       "+test=pause",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2",
-      "+test=mixed +seed=3"
+      "+test=mixed +seed=2 +rounds=2"
     ]
   },
   "spec": "doc/specification.rst",

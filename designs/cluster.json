@@ -66,6 +66,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=throughput",
       "+test=hammer",
       "+test=config",
@@ -74,7 +75,8 @@
       "+test=wait_bound",
       "+test=latency",
       "+test=pause",
-      "+test=shift"
+      "+test=shift",
+      "+test=score"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,9 +1,12 @@
 include = "signoff/channel.limits.toml"
 design = "designs/channel.json"
 
+# The kit's view of the score macro is typical only; each corner's view is derived from it by
+# make macro-views (scripts/macro_views.py), with the kit's placeholder energies set to zero.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+lib = { slow = "build/macro/fakeregfile_128x64_ss.lib", typical = "build/macro/fakeregfile_128x64_tt.lib", fast = "build/macro/fakeregfile_128x64_ff.lib" }
 
 # The partition's layout folder; another run's folder is judged with -D layout=FOLDER.
 [vars]
@@ -13,6 +16,14 @@ layout = "build/channel"
 synth = "$layout/synth.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
+
+# Each score macro is held at the specification's 2 mW at full rate, whatever its access rate.
+# The activity is one channel's share of the cluster's peak stream, over its steady window.
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
+workload = "test=peak"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 
 [[mode]]
 name = "func"

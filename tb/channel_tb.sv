@@ -66,6 +66,7 @@ module channel_tb;
   // run control
   string  test_name;
   int     seed;
+  int     rounds;
   real    period_ns;
   longint cycle;
   longint cycle_limit;
@@ -87,6 +88,7 @@ module channel_tb;
   int     next_tag;
   int     stall;
   int     max_stall;
+  int     window_stalls;
   longint last_handshake;
 
   // epoch generator
@@ -142,6 +144,12 @@ module channel_tb;
     random_state ^= random_state >> 17;
     random_state ^= random_state << 5;
     return random_state;
+  endfunction
+
+  function automatic void reseed(int value);
+    random_state = 32'h9e3779b9 ^ (value * 32'h85ebca6b);
+    if (random_state == 0)
+      random_state = 1;
   endfunction
 
   function automatic int random_below(int limit);
@@ -371,6 +379,8 @@ module channel_tb;
 
     // requests
     if (req_valid && !req_ready) begin
+      if (cycle >= count_from && cycle < count_to)
+        window_stalls++;
       stall++;
       if (stall > max_stall)
         max_stall = stall;
@@ -570,6 +580,50 @@ module channel_tb;
     $display("FIGURE workload_command_permille %0d", counted * 1000 / (count_to - count_from));
     $display("FIGURE workload_requests %0d", board.served);
     $display("FIGURE workload_wait_max %0d", board.max_wait_group[0]);
+  endtask
+
+  function automatic int bank_waiting(int bank);
+    int count = 0;
+    foreach (board.queue[i])
+      if (board.queue[i].request.bank == bank)
+        count++;
+    foreach (offers[i])
+      if (decode_request(offers[i].data).bank == bank)
+        count++;
+    return count;
+  endfunction
+
+  // One channel's share of the cluster's peak stream: a random row miss in a quarter of the cycles.
+  // Like the cluster bench, it never sends a fifth request to a bank or a 25th to the partition, so by
+  // the specification req_ready must take every request.
+  task automatic test_peak();
+    int taken;
+    start(1024);
+    count_from = cycle + 400;
+    count_to = cycle + 2400;
+    for (int i = 0; i < 2400; i++) begin
+      if (random_below(4) == 0 && board.queue.size() + offers.size() < QUEUE_DEPTH_MIN) begin
+        int bank;
+        do
+          bank = random_below(64);
+        while (bank_waiting(bank) >= BANK_LIMIT);
+        offer(random_below(3) == 0, bank, random_below(65536), random_column());
+      end
+      if (cycle == count_from)
+        taken = board.requests;
+      tick(1);
+    end
+    taken = board.requests - taken;
+    drain();
+    $display("peak: %0d requests taken and %0d commands issued in cycles %0d to %0d, %0d cycles stalled",
+             taken, counted, count_from, count_to - 1, window_stalls);
+    $display("FIGURE peak_requests %0d", taken);
+    $display("FIGURE peak_command_permille %0d", counted * 1000 / int'(count_to - count_from));
+    $display("FIGURE peak_stall_cycles %0d", window_stalls);
+    $display("FIGURE peak_from_ns %0d", longint'(count_from * period_ns));
+    $display("FIGURE peak_to_ns %0d", longint'(count_to * period_ns));
+    if (window_stalls > 0)
+      fail($sformatf("req_ready held %0d requests of the peak stream back", window_stalls));
   endtask
 
   task automatic test_throughput();
@@ -1072,6 +1126,7 @@ module channel_tb;
     next_tag = 0;
     stall = 0;
     max_stall = 0;
+    window_stalls = 0;
     last_handshake = NEVER;
     epoch_running = 0;
     window_length = WINDOW_LENGTH_RESET;
@@ -1105,13 +1160,14 @@ module channel_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
-    if (random_state == 0)
-      random_state = 1;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 1;
+    reseed(seed);
 
     tick(3);
     case (test_name)
       "workload": test_workload();
+      "peak": test_peak();
       "throughput": test_throughput();
       "latency": test_latency();
       "order": test_order();
@@ -1120,7 +1176,12 @@ module channel_tb;
       "config": test_config();
       "reset": test_reset();
       "pause": test_pause();
-      "mixed": test_mixed();
+      "mixed":
+        // each round is the run of the next seed, from its own reset
+        for (int round = 0; round < rounds; round++) begin
+          reseed(seed + round);
+          test_mixed();
+        end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -29,11 +29,23 @@ module cluster_tb;
   localparam int SPINE_REGISTERS [4] = '{0, 1, 1, 2};
   localparam int BUDGET_THRESHOLD = 2;
   localparam int OTHER_PORT_HOLD_LIMIT = 64;
-  localparam int WAIT_ALLOWANCE = 48;
   localparam int HOT_WAITING = 12;
   localparam int HELD_ENTRIES = 19;
   localparam int HELD_GROUP = 21;
   localparam int RELEASE_GROUP = 37;
+  localparam int PEAK_SETTLE_CYCLES = 400;
+  localparam int PEAK_CYCLES = 2400;
+  localparam int SCORE_WINDOW = 512;
+  localparam int SWEEP_GUESSES = 32;
+  localparam int VICTIM_MACRO = 3;
+  localparam int RESET_BANK = 61;
+  localparam int RATE_BANK = 44;
+  localparam int RATE_GROUP = 9;
+  localparam int RELEASE_SLACK = 32;
+
+  // cycles from the top's window end to the first read of a sweep pass in a column-0 partition with an
+  // idle read port, as simulated; the timed updates cover 32 cycles around it
+  localparam int SWEEP_START = 5;
 
   typedef struct {
     logic [95:0] word;
@@ -163,6 +175,10 @@ module cluster_tb;
   longint head_since [PORTS] = '{-1, -1};
   longint hold_max [PORTS][4];
   int accepted_words [PORTS] = '{0, 0};
+  longint window_from = -1;
+  longint window_to = -1;
+  int window_offers [PORTS] = '{0, 0};
+  int window_accepts [PORTS] = '{0, 0};
   longint first_ready [PORTS] = '{-1, -1};
   longint first_accept [PORTS] = '{-1, -1};
   int next_tag = 1;
@@ -312,6 +328,11 @@ module cluster_tb;
         fab_data[p] = waiting_words[p][0].word;
         if (head_since[p] < 0)
           head_since[p] = cycle;
+        if (cycle >= window_from && cycle < window_to) begin
+          window_offers[p]++;
+          if (fab_ready[p])
+            window_accepts[p]++;
+        end
         if (fab_ready[p])
           accept(p, waiting_words[p].pop_front());
       end else if (offer_junk[p] && !fab_ready[p] && $urandom_range(1) == 1) begin
@@ -731,6 +752,211 @@ module cluster_tb;
     drain();
   endtask
 
+  // score memory words with one lane filled in epoch 0, and the requests that later touch them
+  typedef struct {
+    int channel;
+    int bank;
+    int group;
+    int fill_row;
+    longint act;
+  } victim_t;
+
+  victim_t victims[$];
+  longint accept_at[$];
+
+  // Channels 0 to 3: each macro gets one ACT in the first sweep pass, at epoch 4, timed so that its
+  // update reads its word just as the sweep writes it, under one of 32 guesses of the cycle in which
+  // the pass starts (the ports do not show it). The sweep of an idle macro reads word w in cycle
+  // start + w, one cycle later once the update's own lookup has taken the read port, and writes it two
+  // cycles after its read. Words 40 + 10m keep the PRE, ACT and RD of the eight updates of a channel
+  // in different cycles.
+  function automatic void plan_updates();
+    for (int c = 0; c < 4; c++)
+      for (int m = 0; m < 8; m++) begin
+        victim_t victim;
+        int word = 40 + 10 * m;
+        int guess = 8 * c + m - SWEEP_GUESSES / 2;
+        longint start = board.epoch_base + 4 * SCORE_WINDOW + SWEEP_START + SPINE_REGISTERS[c] + guess;
+        victim.channel = c;
+        victim.bank = 8 * m + word / 16;
+        victim.group = 4 * (word % 16) + 1;
+        victim.fill_row = (victim.group << 10) | 16'h0011;
+        victim.act = start + word + 3;
+        victims.push_back(victim);
+        accept_at.push_back(victim.act - T_RP - first_command_cycles(c));
+      end
+  endfunction
+
+  int reset_first [CHANNELS];
+  int reset_second [CHANNELS];
+
+  // every channel opens a row as soon as it takes requests, and a second row of that group must wait
+  // for the partition's first epoch change
+  task automatic epoch_after_reset();
+    int group = 5;
+    for (int c = 0; c < CHANNELS; c++)
+      reset_first[c] = push_request(c / 4, 1'b0, make_address(c, RESET_BANK, (group << 10) | 1, random_column()));
+    for (int c = 0; c < CHANNELS; c++)
+      reset_second[c] = push_request(c / 4, 1'b0, make_address(c, RESET_BANK, (group << 10) | 2, random_column()));
+  endtask
+
+  task automatic epoch_after_reset_check();
+    longint earliest = board.epoch_base + PHASE_EARLIEST + SCORE_WINDOW;
+    longint latest = board.epoch_base + PHASE_LATEST + SCORE_WINDOW + RELEASE_SLACK;
+    for (int c = 0; c < CHANNELS; c++)
+      wait_served(reset_second[c], 2 * SCORE_WINDOW);
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint served_first = board.requests[reset_first[c]].served;
+      longint opened = command_after(c, RESET_BANK, OP_ACT, served_first);
+      if (served_first >= earliest)
+        bench_fail($sformatf("channel %0d: the first request after reset was served in cycle %0d, after epoch 0 could end",
+                             c, served_first));
+      if (opened < earliest || opened > latest)
+        bench_fail($sformatf("channel %0d: a second ACT to a row group at the threshold in cycle %0d, outside the first epoch change (cycles %0d to %0d)",
+                             c, opened, earliest, latest));
+      if (c == 0)
+        $display("score: u_channel0 opened the held row group %0d cycles after rst_n rose", opened - board.reset_rise);
+    end
+  endtask
+
+  // row hits to the open rows of one macro on channels 5 and 7, alternating its two bank groups
+  task automatic keep_macro_busy(longint stop);
+    int busy [2] = '{5, 7};
+    int tags[$];
+    for (int k = 0; cycle < stop; k++) begin
+      int c = busy[(k / 8) % 2];
+      int bank = 8 * VICTIM_MACRO + (k % 2) * 4 + (k / 2) % 4;
+      int waiting = 0;
+      foreach (tags[i])
+        if (!served(tags[i]))
+          waiting++;
+      while (waiting_words[1].size() > 0)
+        step();
+      if (waiting < 12 && board.bank_open[c][bank])
+        tags.push_back(push_request(1, 1'b0, make_address(c, bank, board.bank_row[c][bank], random_column())));
+      else
+        step();
+    end
+  endtask
+
+  task automatic run_score();
+    int fills[$];
+    int held [CHANNELS];
+    longint start;
+    power_up();
+    push_config(0, REGISTER_WINDOW_LENGTH, SCORE_WINDOW);
+    push_config(1, REGISTER_THRESHOLD, 1);
+    epoch_after_reset();
+
+    // one lane of each word filled in epoch 0; channels 4 to 7 fill all eight banks of one macro
+    plan_updates();
+    for (int c = 4; c < CHANNELS; c++)
+      for (int j = 0; j < 8; j++) begin
+        victim_t victim;
+        victim.channel = c;
+        victim.bank = 8 * VICTIM_MACRO + j;
+        victim.group = 4 * (4 + j) + 1;
+        victim.fill_row = (victim.group << 10) | 16'h0022;
+        victim.act = -1;
+        victims.push_back(victim);
+      end
+    foreach (victims[i])
+      fills.push_back(push_request(victims[i].channel / 4, 1'b0,
+                                   make_address(victims[i].channel, victims[i].bank, victims[i].fill_row, random_column())));
+    foreach (fills[i])
+      wait_served(fills[i], SCORE_WINDOW);
+    epoch_after_reset_check();
+    foreach (fills[i])
+      if (board.requests[fills[i]].served >= board.epoch_base + PHASE_EARLIEST + SCORE_WINDOW)
+        bench_fail($sformatf("tag 0x%04h filled its lane after epoch 0 could end", fills[i]));
+
+    // the pass at epoch 4: timed updates on channels 0 to 3, row hits keeping the read port of the
+    // filled macro busy on channels 5 and 7
+    start = board.epoch_base + 4 * SCORE_WINDOW;
+    while (cycle < start - 64)
+      step();
+    fork
+      begin
+        int order[$];
+        foreach (accept_at[i])
+          order.push_back(i);
+        order.sort() with (accept_at[item]);
+        foreach (order[k]) begin
+          victim_t victim = victims[order[k]];
+          while (cycle < accept_at[order[k]] - 1)
+            step();
+          void'(push_request(0, 1'b0, make_address(victim.channel, victim.bank, (victim.group - 1) << 10 | 16'h0033,
+                                                   random_column())));
+        end
+      end
+      keep_macro_busy(start + 400);
+    join
+    foreach (victims[i])
+      if (victims[i].act >= 0) begin
+        if (command_after(victims[i].channel, victims[i].bank, OP_ACT, victims[i].act - 1) != victims[i].act)
+          bench_fail($sformatf("channel %0d: no ACT to bank %0d in cycle %0d, where the update was timed against the sweep",
+                               victims[i].channel, victims[i].bank, victims[i].act));
+      end
+
+    // epoch 8: a lane of age 8 that missed the pass at epoch 4 would read as age 0 and hold its row group
+    while (cycle < board.epoch_base + PHASE_LATEST + 8 * SCORE_WINDOW + 200)
+      step();
+    sweeps_running = CHANNELS;
+    for (int c = 0; c < CHANNELS; c++)
+      fork
+        automatic int channel = c;
+        begin
+          foreach (victims[i])
+            if (victims[i].channel == channel) begin
+              int tag;
+              longint precharge;
+              request_at(cycle + 1, channel, 1'b0, victims[i].bank, victims[i].fill_row + 1, random_column(), tag);
+              precharge = board.requests[tag].accepted + first_command_cycles(channel);
+              expect_first(channel, tag, victims[i].bank, OP_PRE);
+              expect_command(channel, victims[i].bank, OP_ACT, precharge + T_RP);
+            end
+          sweeps_running--;
+        end
+      join_none
+    while (sweeps_running > 0)
+      step();
+    $display("score: %0d lanes filled in epoch 0 opened again without delay at epoch 8", victims.size());
+
+    // Epoch 12: a decay-rate write 100 cycles before the wrap leaves its pass unfinished when the
+    // epoch changes at the port, so the pass turns overdue beside the busy macros and must end within
+    // 256 cycles. A row group held at the threshold since epoch 11 is released only after it.
+    start = board.epoch_base + 12 * SCORE_WINDOW;
+    while (cycle < start - SCORE_WINDOW + 100)
+      step();
+    for (int c = 0; c < CHANNELS; c++)
+      held[c] = push_request(c / 4, 1'b0, make_address(c, RATE_BANK, (RATE_GROUP << 10) | 1, random_column()));
+    foreach (held[c])
+      wait_served(held[c], SCORE_WINDOW);
+    for (int c = 0; c < CHANNELS; c++)
+      held[c] = push_request(c / 4, 1'b0, make_address(c, RATE_BANK, (RATE_GROUP << 10) | 2, random_column()));
+    fork
+      keep_macro_busy(start + 400);
+      begin
+        while (cycle < start - 100)
+          step();
+        push_config(0, REGISTER_DECAY_RATE, 2);
+      end
+    join
+    foreach (held[c]) begin
+      longint earliest = start + PHASE_EARLIEST;
+      longint latest = start + PHASE_LATEST + 256 + RELEASE_SLACK;
+      longint opened;
+      wait_served(held[c], SCORE_WINDOW);
+      opened = command_after(c, RATE_BANK, OP_ACT, board.requests[held[c]].accepted);
+      if (opened < earliest || opened > latest)
+        bench_fail($sformatf("channel %0d: a row group held across the rate write opened in cycle %0d, outside cycles %0d to %0d",
+                             c, opened, earliest, latest));
+      if (c == 5)
+        $display("score: u_channel5 opened the held row group %0d cycles after epoch 12 could begin", opened - earliest);
+    end
+    drain();
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -751,6 +977,69 @@ module cluster_tb;
     $display("FIGURE workload_to_ns %0d", longint'(stop * period_ns));
     $display("workload: %0d and %0d requests accepted on the two ports in %0d cycles",
              accepted_words[0], accepted_words[1], stop - start);
+  endtask
+
+  function automatic int channel_waiting(int c);
+    int count = 0;
+    for (int b = 0; b < 64; b++)
+      count += board.bank_waiting[c][b];
+    return count;
+  endfunction
+
+  // a random row miss to a channel other than the one the other port offers, never a fifth to a bank
+  // or a 25th to a channel
+  function automatic logic [37:0] peak_address(int avoid);
+    int open [$];
+    int channel;
+    int bank;
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != avoid && channel_waiting(c) < QUEUE_DEPTH_MIN)
+        open.push_back(c);
+    if (open.size() == 0)
+      return random_address(-1, avoid);
+    channel = open[$urandom_range(open.size() - 1)];
+    do
+      bank = $urandom_range(PROBE_BANK - 1);
+    while (board.bank_waiting[channel][bank] >= BANK_LIMIT);
+    return make_address(channel, bank, $urandom_range(16'hffff), $urandom_range(127) << 4);
+  endfunction
+
+  // Both ports offer a word in every cycle, to two different channels, and no bank or queue is
+  // offered more than it holds. By the specification no port may then stall, so each must accept
+  // every word of the steady window, a quarter of a request a cycle for each channel.
+  task automatic run_peak();
+    int lowest = 1000;
+    power_up();
+    step(READY_CYCLES);
+    window_from = cycle + PEAK_SETTLE_CYCLES;
+    window_to = cycle + PEAK_CYCLES;
+    while (cycle < window_to) begin
+      for (int p = 0; p < PORTS; p++)
+        if (waiting_words[p].size() == 0) begin
+          int other = -1;
+          if (waiting_words[1 - p].size() > 0)
+            other = address_channel(waiting_words[1 - p][0].word[37:0]);
+          void'(push_request(p, random_write(), peak_address(other)));
+        end
+      step();
+    end
+    drain();
+
+    for (int p = 0; p < PORTS; p++) begin
+      int permille = window_accepts[p] * 1000 / int'(window_to - window_from);
+      $display("peak: port %0d offered %0d words and accepted %0d in cycles %0d to %0d", p, window_offers[p],
+               window_accepts[p], window_from, window_to - 1);
+      if (permille < lowest)
+        lowest = permille;
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      $display("peak: u_channel%0d issued %0d commands in the window", c, board.commands_between(c, window_from, window_to));
+    $display("FIGURE peak_accept_permille %0d", lowest);
+    $display("FIGURE peak_requests %0d", window_accepts[0] + window_accepts[1]);
+    $display("FIGURE peak_from_ns %0d", longint'(window_from * period_ns));
+    $display("FIGURE peak_to_ns %0d", longint'(window_to * period_ns));
+    if (lowest < 1000)
+      bench_fail($sformatf("a fabric port accepted %0d words per 1000 cycles of the peak stream, with no bank or queue full", lowest));
   endtask
 
   task automatic run_throughput();
@@ -959,11 +1248,21 @@ module cluster_tb;
     reused_entry();
   endtask
 
+  // The bound runs from allocation, which the ports do not show. Each miss is therefore offered alone,
+  // once its bank holds at most three requests, so that it is allocated in the cycle after it reaches
+  // the partition port. Hits resume behind it and keep the row open until the miss turns urgent.
   task automatic run_wait_bound();
     int channel = 5;
     int bank = 20;
+    int miss_ports [2] = '{0, 1};
+    int miss_at [2] = '{300, 650};
+    bit miss_writes [2] = '{1'b0, 1'b1};
+    int miss_rows [2] = '{16'h4567, 16'h89ab};
+    int miss_columns [2] = '{16'h200, 16'h310};
     int misses [2];
     int hits[$];
+    int missed = 0;
+    bit quiet = 0;
     longint start;
     longint worst = 0;
     power_up();
@@ -973,26 +1272,37 @@ module cluster_tb;
       foreach (hits[i])
         if (!served(hits[i]))
           waiting_hits++;
-      if (waiting_hits < 6)
-        hits.push_back(push_request(1, 1'b0, make_address(channel, bank, 16'h0123, $urandom_range(127) << 4)));
-      if ((cycle - start) % 16 == 0)
-        hits.push_back(push_request(0, 1'b0, make_address(channel, bank, 16'h0123, $urandom_range(127) << 4)));
-      if (cycle == start + 300)
-        misses[0] = push_request(0, 1'b0, make_address(channel, bank, 16'h4567, 16'h200));
-      if (cycle == start + 650)
-        misses[1] = push_request(1, 1'b1, make_address(channel, bank, 16'h89ab, 16'h310));
+      if (missed < 2 && cycle == start + miss_at[missed])
+        quiet = 1;
+      if (quiet) begin
+        if (waiting_words[0].size() + waiting_words[1].size() == 0 && board.bank_waiting[channel][bank] < BANK_LIMIT) begin
+          misses[missed] = push_request(miss_ports[missed], miss_writes[missed],
+                                        make_address(channel, bank, miss_rows[missed], miss_columns[missed]));
+          missed++;
+          quiet = 0;
+        end
+      end else begin
+        if (waiting_hits < 6)
+          hits.push_back(push_request(1, 1'b0, make_address(channel, bank, 16'h0123, $urandom_range(127) << 4)));
+        if ((cycle - start) % 16 == 0)
+          hits.push_back(push_request(0, 1'b0, make_address(channel, bank, 16'h0123, $urandom_range(127) << 4)));
+      end
       step();
     end
     drain();
-    foreach (misses[i]) begin
-      longint waited = board.requests[misses[i]].served - board.requests[misses[i]].accepted;
-      $display("wait_bound: miss tag 0x%04h served %0d cycles after its handshake", misses[i], waited);
+    if (missed < 2)
+      bench_fail($sformatf("only %0d of the two misses were offered", missed));
+    for (int i = 0; i < missed; i++) begin
+      longint allocated = board.requests[misses[i]].accepted + FABRIC_TO_PARTITION + SPINE_REGISTERS[channel % 4] + 1;
+      longint waited = board.requests[misses[i]].served - allocated;
+      $display("wait_bound: miss tag 0x%04h allocated in cycle %0d and served %0d cycles later", misses[i], allocated, waited);
       if (waited > worst)
         worst = waited;
       if (waited < URGENT_AGE)
-        bench_fail($sformatf("miss tag 0x%04h served after %0d cycles, before it could be urgent, so no hit held it", misses[i], waited));
-      if (waited > WAIT_BOUND + WAIT_ALLOWANCE)
-        bench_fail($sformatf("miss tag 0x%04h waited %0d cycles beside the hot page", misses[i], waited));
+        bench_fail($sformatf("miss tag 0x%04h served %0d cycles after allocation, before it could be urgent, so no hit held it",
+                             misses[i], waited));
+      if (waited > WAIT_BOUND)
+        bench_fail($sformatf("miss tag 0x%04h waited %0d cycles from allocation beside the hot page", misses[i], waited));
     end
     $display("FIGURE wait_bound_cycles %0d", worst);
   endtask
@@ -1120,6 +1430,8 @@ module cluster_tb;
     clear_holds();
     case (test)
       "workload": run_workload();
+      "peak": run_peak();
+      "score": run_score();
       "throughput": run_throughput();
       "hammer": run_hammer();
       "config": run_config();
