@@ -12,10 +12,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # functional mode
 # test_mode is low outside test, so the score macros follow their read and write enables.
 # scan_en is low outside test, so every scan flop takes D and every clock gate follows its enable.
+# Its own paths to the SE pins and clock-gate test enables are timed in shift mode, against
+# scan_clk (channel_shift.sdc).
 # The implementation flow sets SCAN_ENABLE_FREE and leaves both free, so that hold repair also
 # covers the shift paths into SI, and so that test_mode's net, which reaches all eight macros,
 # is buffered (a net under case analysis gets no port buffer and no repair: unbuffered, it
-# reached 562 ps of slew at SS).
+# reached 562 ps of slew at SS). The flow then times scan_en against clk from the 60% input
+# budget, which is tighter than shift mode needs.
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -26,7 +29,8 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the score macro has a typical view only
+# The score macro's corner views are scaled from a typical-only view (scripts/macro_views.py), so it
+# keeps the 10% derate of a typical-only view.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 

@@ -13,15 +13,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # shift mode
 # test_mode is high for the whole of scan test, which holds the score macros' enables low.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is high while the chains shift, so every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the score macro has a typical view only
+# The score macro's corner views are scaled from a typical-only view (scripts/macro_views.py), so it
+# keeps the 10% derate of a typical-only view.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
@@ -53,5 +52,8 @@ set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # test
+# scan_en is not held by case analysis. It falls after the last shift edge and must settle at
+# every SE pin and clock-gate test enable before the capture edge, so it is timed against
+# scan_clk like the other inputs, and the D paths are timed for the capture cycle.
 set_input_delay {*}$outside -max $budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]

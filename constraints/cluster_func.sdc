@@ -20,8 +20,10 @@ set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # scan_en never changes in functional operation, so its own paths to the 4,400 SE pins and the
-  # clock gates are not timed against clk here. Its shift timing is held by cluster_shift.sdc.
+  # scan_en never changes in functional operation, so its paths are cut here rather than timed
+  # against clk. Shift mode leaves it free and times it against scan_clk (cluster_shift.sdc, and
+  # channel_shift.sdc inside the partitions). Of the flow's steps only the top's ECOs read the
+  # shift SDC, so placement, tree and route repair see only the net's slew, capacitance and fanout.
   set_false_path -from [get_ports scan_en]
 }
 

@@ -14,8 +14,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # shift mode
 # test_mode is high for the whole of scan test, so the root clock mux passes scan_clk and blocks clk.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is high while the chains shift, so every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
 # The partition's Liberty views are per corner, and the typical-only score macro sits inside the
@@ -56,5 +54,9 @@ set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # test
+# scan_en is not held by case analysis. It falls after the last shift edge and must settle at
+# every SE pin and clock-gate test enable, in the top and in the partitions, before the capture
+# edge, so it is timed against scan_clk like the other inputs, and the D paths are timed for the
+# capture cycle.
 set_input_delay {*}$outside -max $budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]

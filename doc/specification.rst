@@ -59,8 +59,9 @@ shift  1          1
 Setup is signed off at the SS corner (0.63 V, 100 C), hold at SS and FF, and
 power at TT. The setup uncertainty is 35 ps and the hold uncertainty 8 ps in
 both modes. Cells and nets carry 5% derates early and late, and the score
-macro, which has a typical view only, 10%. Every figure that rests on the
-macro's timing is an estimate.
+macro 10%, because its corner views are scaled from a typical-only view
+(Score memory timing below). Every figure that rests on the macro's timing is
+an estimate.
 
 There is one reset, rst_n, active low and asynchronous at the top port. A
 two-stage synchronizer brings it into the clk domain. It is then registered
@@ -207,6 +208,29 @@ stamp[3:0]}.
 
 The kit's behavioural model of the macro has the wrong ports, so the project
 keeps its own simulation model in rtl/macros.
+
+Score memory timing
+~~~~~~~~~~~~~~~~~~~
+
+The kit gives the macro a typical view only (218 ps from rclk to rdata_out, 50
+ps of setup and hold at every input). Each corner's view is scaled from it at
+run time (make macro-views, scripts/macro_views.py) by the ratio that the
+kit's DFFHQNx1 (RVT) shows between that corner and typical, the mean over
+both edges and every point of its tables. Delay, setup, hold and minimum
+period take the clock-to-output ratio and output transitions the transition
+ratio.
+
+======  ===========  ==========  ==================  ==========
+Corner  Delay ratio  Read delay  Setup and hold      Transition
+======  ===========  ==========  ==================  ==========
+SS      1.489        324.6 ps    74.5 ps             1.572
+TT      1.000        218.0 ps    50.0 ps             1.000
+FF      0.705        153.8 ps    35.3 ps             0.703
+======  ===========  ==========  ==================  ==========
+
+The views carry no energy, since the macro's power is taken as 2 mW at full
+rate (Power grid and bumps). The flow, the partition's views and sign-off read
+the same three views.
 
 =========  =========  =====  =============================================
 Pin        Direction  Width  Function
@@ -398,19 +422,31 @@ Clock tree
 ----------
 
 The top's tree starts at the clock mux beside the west edge and runs one
-balanced trunk along the spine to the eight partition clock pins and the
-top's own register groups, whose insertion is matched to the partitions'
-internal insertion.
+balanced trunk along the spine, splitting at its midpoint and again at each
+half, to one tap buffer at each partition column. A tap drives the clock pins
+of the column's two partitions and the root of a tree for the top's own
+registers and clock gates nearest that column (the front end's go to the
+nearest column too). The trunk's wire is then common to every sink of a
+column, so the top's registers and the partitions' move together between
+corners. A short delay chain in front of each group's root clocks the top's
+registers about 185 ps after their column's partition clock pins at SS, which
+the partition's hold arcs at its inputs need.
 
 ========================================  ======  =====
 Insertion or skew                         Target  Limit
 ========================================  ======  =====
-top root to partition clock pin           200 ps  245 ps
+top root to partition clock pin           280 ps  310 ps
 partition clock pin to any sink           300 ps  350 ps
 top root to any sink                              595 ps
 skew within a partition                           80 ps
 skew across the cluster                           100 ps
 ========================================  ======  =====
+
+The plan split the 595 ps from root to sink as 245 ps to the partition pin
+and 350 ps inside. The partition's measured insertion is 265.0 ps at SS
+(channel run 9), so the top's share is set to 595 less that and 20 ps of
+margin, 310 ps. The limits that matter to the design are the 350 ps inside the
+partition and the 595 ps from the root, read flat.
 
 The 16 macro clock pins and every clock gate of a partition count as sinks.
 Clock gates are explicit in the RTL behind the clock_gate wrapper, on the

@@ -29,7 +29,7 @@ cluster-channel-views: $(MACRO_VIEW_FILES)
 	test -n "$(CHANNEL_DB)" || { echo "no channel database with a clock tree under $(CHANNEL_DB_RESULTS)"; exit 1; }
 	for corner in SS TT FF; do \
 	  CHANNEL_ODB=$(CHANNEL_DB) CHANNEL_SPEF=$(CHANNEL_DB_RESULTS)/6_final.spef CHANNEL_SDC=constraints/channel_func.sdc \
-	  CHANNEL_CORNER=$$corner CHANNEL_VIEWS=$(CHANNEL_VIEWS) openroad -no_init -exit scripts/channel_views.tcl || exit 1; \
+	  SCAN_ENABLE_FREE=1 CHANNEL_CORNER=$$corner CHANNEL_VIEWS=$(CHANNEL_VIEWS) openroad -no_init -exit scripts/channel_views.tcl || exit 1; \
 	done
 
 cluster-abstract: $(CLUSTER_ABSTRACT)/abstract.json

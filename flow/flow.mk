@@ -188,6 +188,9 @@ $(CHANNEL_WORK)/routed_eco.odb: $(CHANNEL_WORK)/eco.inputs
 
 # hand-off views for the top: the abstract LEF and one Liberty view a corner, each corner in a
 # session of its own (scripts/channel_views.tcl)
+# The views are written with scan_en and test_mode free (SCAN_ENABLE_FREE), so that they carry
+# the arcs by which the top's shift mode times scan_en into the partitions. Sign-off's functional
+# mode holds both at 0, and the top's flow cuts scan_en, so functional timing is unchanged.
 CHANNEL_VIEWS_DIR := $(CHANNEL_WORK)/views
 channel-views: $(CHANNEL_VIEWS_DIR)/actsched_channel_FF.lib
 
@@ -196,7 +199,7 @@ $(CHANNEL_VIEWS_DIR)/actsched_channel_FF.lib: $(CHANNEL_WORK)/final.odb scripts/
 	rm -rf $(CHANNEL_VIEWS_DIR)
 	for corner in SS TT FF; do \
 	  CHANNEL_ODB=$< CHANNEL_SPEF=$(CHANNEL_RESULTS)/6_final.spef CHANNEL_SDC=constraints/channel_func.sdc \
-	  CHANNEL_CORNER=$$corner CHANNEL_VIEWS=$(CHANNEL_VIEWS_DIR) openroad -no_init -exit scripts/channel_views.tcl \
+	  SCAN_ENABLE_FREE=1 CHANNEL_CORNER=$$corner CHANNEL_VIEWS=$(CHANNEL_VIEWS_DIR) openroad -no_init -exit scripts/channel_views.tcl \
 	    > $(CHANNEL_WORK)/views_$$corner.log || exit 1; \
 	done
 
