@@ -5,9 +5,12 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Findings R1 to R8 come from the first review of the plan. Findings
 R9 to R13 come from the review of the architecture changes that followed, and
 were found by reading. Findings R14 to R18 are counterexamples of the protocol
-models (see Protocol models). Each row gives the failing case, its severity, the
-fix now in the specification and the run that covers it. Model runs are those
-of ``make model``.
+models (see Protocol models). Findings R19 to R26 come from the review of the
+closure work on the layouts, benches and checks, and their failing cases are
+taken from run records and from the kit's views. Each row gives the failing
+case, its severity, the fix now in the specification or the flow and the run
+that covers it. Where a row quotes a figure, it names the run that measured
+it. Model runs are those of ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +171,113 @@ of ``make model``.
      - low
      - A sweep write with an empty mask is not performed.
      - channel bench, test=wait_bound; model run score_threshold
+   * - R19
+     - The score macro was timed by the kit's typical view at every corner
+       with a 10% derate, so its 218 ps read was timed as 240 ps at SS, where
+       the kit's DFFHQNx1 takes 1.489 times its typical clock-to-output
+       delay. Its 50 ps setup and hold checks were not scaled at all.
+     - high
+     - A view for each corner is scaled from the typical view at run time by
+       the DFFHQNx1 ratios (SS 1.489, FF 0.705), which gives a 324.6 ps read
+       and 74.5 ps of setup at SS. The 10% derate stays, because the views
+       still rest on a typical-only model.
+     - channel run 9 read with the corner views (read address into a macro
+       +10.0 ps at SS, hold into a macro +26.4 ps at FF); signoff run channel,
+       timing
+   * - R20
+     - Both shift SDCs held scan_en at 1 by case analysis and the functional
+       SDCs hold it at 0, so sign-off timed its fall after the last shift edge
+       in neither mode. On channel run 9 no path from scan_en was timed, and a
+       scan_en reaching the 5,987 scan-enable and clock-gate test-enable pins
+       3.8 ns late would have passed.
+     - medium
+     - The shift SDCs leave scan_en free and time it against scan_clk from
+       its port budget (30% of the scan_clk period outside the top, 60%
+       outside the partition), so it must settle at every pin before the next edge.
+     - signoff run channel and cluster, timing in shift mode (channel run 9:
+       scan_en setup +3,520.6 ps at SS, and -279.4 ps when read in sta with
+       scan_en 3.8 ns late)
+   * - R21
+     - Peak power was never measured. Sign-off's power item read the whole
+       workload run with the kit's placeholder macro energies (48.47 mW a
+       partition on channel run 9, 37.65 mW of it in the macros), while the
+       project's IR check took the specification's estimates (35 mW a
+       partition, 15 mW at the top) and spread what they added over a
+       vectorless netlist figure by cell area. The partition was fed wherever
+       a top M7 strap crossed its pins, with or without a via, and the top set
+       each partition's power on the instance as a whole.
+     - high
+     - Peak runs at both levels (test=peak), in which both fabric ports accept
+       a word in every cycle of the window, are read by sign-off's power item
+       with each macro at 2 mW. The IR check takes that power of every
+       instance times 1.25, feeds the partition at the top's vias onto its
+       pins, and draws each partition's current at the top through the same
+       vias in the shares that the partition's analysis found.
+     - channel and cluster bench, test=peak; signoff run channel and cluster,
+       power (27.13 mW a partition, channel run 9); make check-ir and
+       check-ir-cases (IR check on channel run 9 and the ninth top with the
+       power of their earlier sign-off runs: sums 1.243% VDD and 1.250% VSS
+       against 3%)
+   * - R22
+     - Read flat, the ninth top's skew across the cluster was 113.1 ps at FF
+       against 100. The top's registers hung behind a delay chain at the clock
+       mux and 472 gate-balance buffers, all cell delay, which keeps
+       0.61 of its SS value at FF, while the partitions' sinks behind the
+       wire-heavy trunk keep 0.73. The plan's 245 ps from root to partition
+       pin was also missed (282.0 to 300.0 ps at SS) with root to any sink at
+       514.9 ps against 595.
+     - high
+     - The top's registers and clock gates are grouped by partition column,
+       and each group is clocked from its column's trunk tap behind a short
+       delay chain, so a column's partitions and registers share the trunk
+       wire. Root to partition pin is limited to 595 ps less the partition's
+       measured 265.0 ps and 20 ps of margin, 310 ps.
+     - make check-clock-insertion and check-clock-insertion-flat (ninth top's
+       placement with the grouped tree, estimated top wires: 76.8 ps at SS,
+       70.7 ps at FF)
+   * - R23
+     - write_timing_model gave the partition's pins no slew or capacitance
+       limit, so the top's electrical item never judged a net that ends at a
+       partition pin. With the limits written, the ninth top showed test_mode
+       at up to 499 ps into u_channel3 against the 320 ps of the cells
+       behind the pin.
+     - medium
+     - Every signal pin of the Liberty views carries the tightest
+       max_transition of the cells on its net, and every output the
+       max_capacitance that its driver has left. The top's repair lifts the
+       case analysis on test_mode for that step, so the net is buffered.
+     - signoff run cluster, electrical, on the partition views with limits
+   * - R24
+     - No cluster run drove a partition's score sweep against its updates,
+       so at the top mutant 98 (the condition of u_channel3's sweep late flag
+       inverted) survived. On the ninth top 17 of 20 control mutants and 25
+       of 30 in all were caught.
+     - medium
+     - A directed score run in the cluster bench times updates onto sweep
+       writes in four channels and checks the first epoch change after reset.
+       The remaining survivors change no output that a legal input reaches
+       (signoff/pending).
+     - cluster bench, test=score; signoff run cluster, mutants (ninth top with
+       the score run: 18 of 20 control, 25 of 30 in all)
+   * - R25
+     - The cluster bench's wait-bound run counted each miss from its fabric
+       handshake and allowed 512 + 48 cycles, because allocation is not seen
+       at the ports. A partition that served a request 550 cycles after
+       allocation would have passed.
+     - medium
+     - Each miss is offered alone once its bank holds at most three requests,
+       so it is allocated in the cycle after it reaches the partition port,
+       and its wait is counted from that cycle against 512.
+     - cluster bench, test=wait_bound (97 cycles)
+   * - R26
+     - The floorplan check took utilization from the placed database, with
+       repair, tree and hold buffers, and accepted 45% to 56%, bounds of its
+       own. Channel run 6 read 56.0% routed on an outline sized for 50%, and
+       a die one width step (0.432 um) and one height step (0.54 um) smaller
+       than that outline stays inside the window.
+     - medium
+     - The die is judged against the 3:2 outline whose core the synthesized
+       netlist, each flop counted as its scan flop, fills to 50%. The routed
+       utilization is reported only.
+     - floorplan check in CI and check-vt-share, both failing on
+       tests/cases/outline_small_die.tcl

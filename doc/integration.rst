@@ -18,6 +18,25 @@ tree, partitions included. The insertion from the clk port to any sink is
 held under 595 ps so that the block balances with the data path and the PHY
 blocks on the same clock, and the skew across the block is at most 100 ps.
 
+The top's trunk runs along the spine from the clock mux to one tap buffer at each
+partition column. A tap drives the clock pins of the column's two partitions
+and the tree of the top's own registers nearest that column, so the registers
+and partitions of a column share the trunk wire at every corner. The 595 ps
+is shared out between the levels.
+
+=================================  =====
+Insertion                          Limit
+=================================  =====
+clk port to partition clock pin    310 ps
+partition clock pin to any sink    350 ps
+clk port to any sink               595 ps
+=================================  =====
+
+The top's share is 595 ps less the partition's measured insertion, 265.0 ps
+at SS (channel run 9), and 20 ps of margin. A partition rebuilt with a longer
+insertion lowers the top's limit by the difference. Every score macro clock
+pin and clock gate counts as a sink.
+
 The input and output budgets outside the block are these.
 
 ===========================  ==========  ===================================
@@ -28,8 +47,10 @@ cmdN_valid, cmdN_data        out         590 ps
 cmdN_paused                  out         590 ps
 cmdN_pause                   in          590 ps
 notice_valid, notice_tag     out         470 ps
-scan_en, scan_in, scan_out   in and out  50% of the clk period in func,
+scan_in, scan_out            in and out  50% of the clk period in func,
                                          30% of the scan_clk period in shift
+scan_en                      in          30% of the scan_clk period in
+                                         shift, held low in func
 ===========================  ==========  ===================================
 
 Reset
@@ -109,10 +130,14 @@ Scan
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0]. Chain k (0
 to 7) runs through chain k of u_channel0 to u_channel3 and chain 8+k through
 u_channel4 to u_channel7, with the top's own registers shared among them.
-Every partition chain ends in a lockup latch. scan_en and test_mode are static
-in each mode (both low in func, both high in shift) and are not registered.
-Sign-off covers the func and shift modes only. The chains exist in the
-netlist, where the flow stitches them. In the RTL scan_out is 0.
+Every partition chain ends in a lockup latch. test_mode is static in each
+mode (low in func, high in shift) and is not registered. scan_en is not
+registered either and is timed in shift mode against scan_clk: it may change
+up to 3 ns after a scan_clk edge at the port and reaches every scan enable
+and clock-gate test enable, in the top and in the partitions, before the
+next edge. In func it must be held low, and it is not timed there. Sign-off
+covers the func and shift modes only. The chains exist in the netlist, where
+the flow stitches them. In the RTL scan_out is 0.
 
 Power
 -----
@@ -121,16 +146,76 @@ Bumps lie on a 50 um grid over the whole die, alternating VDD and VSS in a
 checkerboard. The bump map is signoff/cluster_bumps.csv (name, net, position
 and pad size of each bump), written by ``make cluster-bumps``. The block takes
 its current from each bump's footprint on M9. The top has vertical M7 straps
-that land on the partitions' M6 supply straps, horizontal M8 and vertical M9
-straps. Signals use M1 to M7, and M8 and M9 carry power only. The peak power
-estimate is about 300 mW, from the bench's row-miss workload on all eight
-channels with both fabric ports accepting every cycle.
+that land on the partitions' M6 supply straps through vias, and horizontal M8
+and vertical M9 straps. Signals use M1 to M7, and M8 and M9 carry power only.
+
+Peak power is that of the benches' peak runs (``+test=peak``). In the cluster
+run both fabric ports accept a random row miss, one write in three, in every
+cycle of a 2,000-cycle window, and the run fails if either port stalls. The
+partition run offers one channel's share of that stream. Sign-off's power
+item reads the window at TT in func, with each score macro at 2 mW in place
+of the placeholder energies of its Liberty view. The partition's abstract
+carries no power, so the block's peak is the top's own cells from the cluster
+run plus eight times the partition's peak.
+
+=========================  ========
+Partition at peak (run 9)  mW
+=========================  ========
+cells                      10.10
+score macros, 8 at 2 mW    16.00
+score macros, leakage      1.03
+total                      27.13
+=========================  ========
+
+The partition figure is sign-off's power item on channel run 9 with the peak
+run. The top's own figure is taken the same way on the final top and is not
+yet measured.
 
 The static IR limit of 3% per rail at 1.25 times peak power is shared between
-the levels: 0.4% for the partition and 2.0% for the top at peak power, which
-is 0.5% and 2.5% at 1.25 times peak. The whole limit is used inside the block,
-measured from the bumps, so the package and anything above the bumps are
-outside it.
+the levels, because their drops add.
+
+=========  =================
+Level      Drop at 1.25 peak
+=========  =================
+partition  0.5%
+top        2.5%
+sum        3.0%
+=========  =================
+
+The whole limit is used inside the block, measured from the bumps, so the
+package and anything above the bumps are outside it. The project's IR check
+(``make check-ir``) takes sign-off's power of every instance at peak, with the
+macros at 2 mW, and scales it by 1.25. Each partition is fed through the top's
+vias onto its supply pins, and the top draws each partition's current at
+those vias in the shares that the partition's own analysis found. The IR
+check on channel run 9 and the ninth top read sums of 1.243% on VDD and
+1.250% on VSS (runs/checks.rst gives the power it read).
+
+Pin order
+---------
+
+doc/pins/channel_pins.csv and doc/pins/cluster_pins.csv give the pin order
+of both levels, one row per pin.
+
+==========  ==================================================================
+Column      Content
+==========  ==================================================================
+block       level (actsched_channel, actsched_cluster) or partition instance
+port        port name, one bit a row
+edge        north, south, east or west
+order       position along the edge, west to east on the north and south
+            edges, south to north on the east and west edges
+layer       pin layer
+x_um, y_um  pin centre in the level's coordinates
+pitch_um    distance from the previous pin on the same edge
+==========  ==================================================================
+
+The cluster file lists the top's 777 ports and the 162 pins of each of the
+eight partitions as placed, and its comment lines give each partition's
+orientation and origin. ``make pin-order`` writes both files from the final
+databases (scripts/pin_order.tcl). ``make check-pin-order`` reads each
+database against its file and fails on a pin that has moved or changed edge,
+order, layer or pitch, and on a pin that is in only one of them.
 
 Hand-off views
 --------------
@@ -159,11 +244,22 @@ constraints/cluster_func.sdc, cluster_shift.sdc, channel_func.sdc and
 channel_shift.sdc. The partition's GDS has no shapes for the score macro,
 whose kit view has no GDS.
 
+The timing model that OpenROAD writes carries no limits at the pins, so each
+Liberty view is given them afterwards (scripts/view_limits.tcl). Every signal
+pin takes the tightest max_transition of the cells on its net inside the
+level, 320 ps on the partition, and every output the max_capacitance that its
+driver has left after the level's own wire and loads. The reserved command
+bits (cmd_data[11:0] of the partition) are driven by tie cells, so they
+carry the tie cell's slew limit and no capacitance limit. The level above is
+judged against these limits at sign-off.
+
 Estimates
 ---------
 
-The score macro fakeregfile_128x64 has a typical view only. Its timing is
-derated by 10% at every corner, and its power is taken as 2 mW at full rate
-in place of the Liberty's placeholder energies. Every timing, power and IR
-figure that rests on the macro, and so every figure of the partition's
-Liberty views, is an estimate.
+The score macro fakeregfile_128x64 has a typical view only. A view for each
+corner is scaled from it at run time (``make macro-views``) by the ratios that
+the kit's DFFHQNx1 shows between that corner and typical, and every level
+still derates the macro by 10%. Its power is taken as 2 mW at full rate, and
+the scaled views carry no switching energy, only the kit's leakage. Every timing, power and IR figure that rests
+on the macro, and so every figure of the partition's Liberty views, is an
+estimate.

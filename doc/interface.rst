@@ -67,9 +67,11 @@ scan_out               out        8      scan chain outputs
 =====================  =========  =====  ==========================================
 
 Every input is registered at the partition boundary except scan_en and
-test_mode, which are static in each mode, and every output comes straight
+test_mode, and every output comes straight
 from a register. scan_in and scan_out are connected to the chains by the
-flow. In the RTL scan_in is unused and scan_out is 0. req_data and
+flow. In the RTL scan_in is unused and scan_out is 0. test_mode is static
+in each mode. scan_en is high while the chains shift and falls for the
+capture cycle, and it is timed against scan_clk in shift mode. req_data and
 cfg_in_data may be unknown while their valid is low.
 
 req_valid and req_ready form the same handshake as a fabric port. The

@@ -49,12 +49,16 @@ The clocks are asynchronous. A clock mux at the root of the top selects
 scan_clk while test_mode is high, so a partition has one clock pin and sees
 scan_clk on it in shift mode.
 
-=====  =========  =======
+=====  =========  ==================================
 Mode   test_mode  scan_en
-=====  =========  =======
+=====  =========  ==================================
 func   0          0
-shift  1          1
-=====  =========  =======
+shift  1          1 while shifting, 0 for the capture
+=====  =========  ==================================
+
+In shift mode scan_en is timed from its port against scan_clk within the
+port budget, so that it settles at every SE pin and clock gate test enable
+before the capture edge.
 
 Setup is signed off at the SS corner (0.63 V, 100 C), hold at SS and FF, and
 power at TT. The setup uncertainty is 35 ps and the hold uncertainty 8 ps in

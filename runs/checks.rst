@@ -351,3 +351,89 @@ latches, 1,044 clock gates and 128 macro clock pins are counted. The sum of
 the worst partition pin and the partition's own insertion (619.1 ps, the
 fourth round's pending row) overstated root to any sink: the latest pin and
 the partition's latest sink do not lie on one path.
+
+Static IR at 1.25 times peak
+----------------------------
+
+``make check-ir`` now takes its power from sign-off's power item instead of
+an estimate. scripts/ir_power.tcl reads the power of every instance from the
+item's table (power/instances.tsv of the level's sign-off run), sets each
+score macro to the specification's 2 mW in place of the table's figure, and
+writes every instance at 1.25 times its power. At the top each partition
+takes the peak of the partition's own run, because the abstract carries no
+power. The script stops when the table is missing, has a line it cannot
+read, or leaves more than 0.5% of its power or of the database's instances
+unmatched. Before, the power was the larger of the specification's estimate
+(35 mW a partition, 15 mW at the top) and a vectorless netlist figure, with
+the difference spread over the cells by area.
+
+scripts/ir_drop.tcl feeds the partition only at the top's vias from its M7
+straps onto the partition's M6 supply pins, taken from the top's database,
+and writes the current through each via. The top's run takes the
+partitions' pins off the supply nets and draws each partition's current at
+those vias in the same shares. Before, the partition was fed wherever a top
+M7 strap lay across one of its pins, and the top set each partition's power
+on the instance as a whole.
+
+The check ran on channel run 9 with its ECOs and the ninth top (build/channel
+and build/cluster), about 10 minutes on two threads. Neither level had a
+sign-off run with the peak window yet, so the tables were those of the
+existing sign-off runs of the two layouts (build/signoff/channel and
+build/signoff/cluster_r8b_eco), taken over the whole workload run. They give
+26.82 mW a partition with the macros at 2 mW (cells 10.83 mW, against 10.10
+mW on the peak run in runs/power_peak.rst) and 6.55 mW for the top's own
+cells (7.00 mW on the peak run). With eight partitions the top drew 221.14
+mW, 276.43 mW at 1.25 times.
+
+::
+
+   IR DROP level=channel net=VDD drop_mv=3.117 drop_pct=0.445 limit_pct=0.500 scale=1.25 power_mw=33.530 sources=261 worst=clkbuf_3_6_0_clk at=60.3180,126.6300
+   IR FEEDS level=channel net=VDD feeds=261 fed_ma=47.9004 drawn_ma=47.9005 min_ma=0.0002 max_ma=0.6466
+   IR DROP level=channel net=VSS drop_mv=2.941 drop_pct=0.420 limit_pct=0.500 scale=1.25 power_mw=33.530 sources=261 worst=u_score.g_macro\[7\].u_pipeline.u_ram.u_macro at=101.6600,30.4320
+   IR DROP NOTE: 8 partitions draw 268.240 mW through 4176 feed points
+   IR DROP level=cluster net=VDD drop_mv=5.589 drop_pct=0.798 limit_pct=2.500 scale=1.25 power_mw=276.425 sources=500 worst=hold5673 at=305.3430,174.1500
+   IR DROP level=cluster net=VSS drop_mv=5.809 drop_pct=0.830 limit_pct=2.500 scale=1.25 power_mw=276.425 sources=500 worst=clkbuf_3_4_0_core_clk at=297.9180,183.6000
+   IR SUM net=VDD channel_pct=0.445 cluster_pct=0.798 sum_pct=1.243 limit_pct=3.000
+   IR SUM net=VSS channel_pct=0.420 cluster_pct=0.830 sum_pct=1.250 limit_pct=3.000
+   IR DROP PASS
+
+The current through the 261 vias of each rail equals the current that the
+partition draws, 47.90 mA, so no feed point was lost.
+
+============================  =================  =================  ========
+Drop at 1.25 times peak       VDD before, after  VSS before, after  limit
+============================  =================  =================  ========
+partition                     0.479%, 0.445%     0.420%, 0.420%     0.5%
+top                           1.663%, 0.798%     1.508%, 0.830%     2.5%
+sum                           2.142%, 1.243%     1.928%, 1.250%     3%
+============================  =================  =================  ========
+
+The before figures are the ninth round's check on the same two layouts
+(runs/signoff_ninth.rst), on the earlier basis: 43.77 mW a partition (27.77
+mW of cells from the vectorless figure and 16 mW of macros) and 365.16 mW at
+the top, 15 mW of it the specification's estimate for the top's own cells.
+The partition's drop moves little although its power fell by 39%, since it
+is now fed only at the top's vias. The top's drop falls with the power and
+with where the partitions draw their current. The top's run was also made
+with the same 276.43 mW and only the partitions' loads changed:
+
+==================================================  ======  ======
+Partitions at the top                               VDD     VSS
+==================================================  ======  ======
+power set on each partition instance (earlier way)  1.018%  0.924%
+drawn evenly at the top's vias onto its pins        0.818%  0.849%
+drawn at those vias in the partition's shares       0.798%  0.830%
+==================================================  ======  ======
+
+``make check-ir-cases`` passed, that is every bad input failed with its
+message (4 minutes): a partition without a grid ('VDD has no power grid'), a
+missing table, a table with an unreadable line 4, a table of another design
+('4 rows ... name no instance'), a top above a failed partition run, missing
+feed points, a feed point where the top has no via ('u_channel0 takes VDD at
+... where the top has no via'), and score macros at 50 mW, 25 times their
+figure ('channel VDD drops ... over 0.500%', which scripts/ir_map.py also
+fails).
+
+Not run: the check on the peak run's tables and on the final layouts. The
+maps in runs/ (ir_channel_VDD.png and the others) are still the seventh
+round's.

@@ -48,9 +48,9 @@ Power by group
 
 The partition's score macros are held at the specification's 2 mW each
 ([power] macro_mw). The derived TT view of the macro adds its leakage, 0.13
-mW a macro. At the top each partition counts with the power of its own
-sign-off run, which is still the earlier full run of channel run 9 on the
-whole workload run, with the kit's placeholder macro energies.
+mW a macro. At the top each partition is counted at the power of its own
+sign-off run, which is still the earlier full sign-off of channel run 9 over
+the whole workload run, with the kit's placeholder macro energies.
 
 =======================================  =========  ==========
 Group, mW                                partition  top's own
@@ -85,8 +85,10 @@ mW at the top and about 300 mW in all.
 Not yet run
 -----------
 
-The IR items and the project's IR report at 1.25 times peak were not run on
-these figures. The top's power item keeps counting 48.47 mW a partition until
+Sign-off's ir item and the project's IR check were not run on these
+figures. The IR check on its new basis ran on the tables of the earlier full
+sign-off runs of the same layouts (runs/checks.rst, Static IR at 1.25 times
+peak). The top's power item keeps counting 48.47 mW a partition until
 a whole partition sign-off with the new [power] table stands under
 build/signoff. The figures rest on the typical-only score macro and are
 estimates.

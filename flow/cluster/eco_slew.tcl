@@ -69,9 +69,8 @@ proc slvt_cell {cell_name} {
   return [lindex $found 0]
 }
 
-# pins over the bound, worst first: sta's own slew check with the bound as the design's limit. The
-# partition's view gives its pins no slew limit, so sign-off does not judge them and they are left
-# out here (its test_mode pins, held constant in both modes, read up to 499 ps on the ninth top).
+# pins over the bound, worst first: sta's own slew check with the bound as the design's limit,
+# partition pins included, since the partition's views limit every boundary pin
 set_max_transition $bound [current_design]
 proc over_bound {} {
   sta::redirect_string_begin
@@ -84,10 +83,6 @@ proc over_bound {} {
     }
     if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
       stop "unparsed slew report line: $line"
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_property [get_cells -of_objects $pin] ref_name] eq "actsched_channel"} {
-      continue
     }
     if {![dict exists $worst $name] || $slew > [dict get $worst $name]} {
       dict set worst $name $slew
