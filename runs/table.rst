@@ -112,6 +112,15 @@ ninth top with its slew    detailed route,    +58.1      0          +2.2 (FF)   
 ECO                        final (sign-off)
 ninth top rebuilt by make  detailed route,    +58.1      0          +2.2 (FF)    --         0       --
 signoff in a clean clone   final (sign-off)
+channel run 10, score      clock tree         -6.2       --         +19.9        --         --      --
+macro corner views
+channel run 10             global route       -17.3      --         --           0          --      --
+channel run 10 with its    final, Vt-swap     +7.5       0          +6.7 (FF)    --         0       8,806
+ECOs                       ECO (sign-off)
+column-group tree on the   clock tree         +76.3      0          +19.9        --         --      --
+ninth top's placement
+trial top, column groups,  detailed route     --         --         --           --         --      --
+on run 9's views           (not finished)
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
@@ -159,3 +168,10 @@ The last line is from the ninth round (runs/signoff_ninth.rst): make signoff
 in a clean clone built the top again from synthesis at commit 1e52fe9, with
 the same final netlist and DEF as the ninth top, and sign-off's figures are
 those of its third invocation.
+
+The tenth round's lines (runs/signoff_tenth.rst): channel run 10 is run 9's
+netlist laid out again with the score macro's corner views in the flow; its
+final line is sign-off's. The column-group tree line is the tree stage run
+again on the ninth top's placement (runs/cluster_column_groups.rst). The
+trial top was stopped before its final stage, and only its routed clock was
+read.
