@@ -500,14 +500,18 @@ The 3% limit applies to the sum, because the drops of the two levels add.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b61e55a, the last change to rtl/. A later change
+The RTL was frozen at commit b61e55a. One change followed, at commit 267a68c,
+for a sign-off report: the top drives the reserved command bits 11:0 as
+constants (runs/cluster_route.rst). rtl/ has not changed since. A later change
 to the RTL needs a reason from a run report, a row of the design review or a
 failing test, named in its commit.
 
 The frozen partition maps to 43,672 cells (5,597 of them scan flops after
 scan replacement) and 5,965 um2 of standard cells beside 2,247 um2 of score
 macros (channel run 4). At 50% utilization and 3:2 that gives the outline of
-108.0 by 162.0 um, so each macro column takes four macros. The clock tree
+108.0 by 162.0 um, so each macro column takes four macros. Routed with its
+ECOs, channel run 10 holds 49,896 cells and 6,558 um2 of standard cells, 54.2%
+of the core with the macros. The clock tree
 and hold repair bring the partition to 53,609 cells and 6,824 um2 (channel
 run 5, global route). On this outline the top's die is 490.8 by 372.6 um
 (cluster global route run).

@@ -70,13 +70,13 @@ routed database with the platform's extraction rules (extract_parasitics,
 before fill and the ECO stage) and read flat as above with run 9's extracted
 parasitics in each copy.
 
-==============================  =========  =========  =================
-Routed, extracted               skew SS    skew FF    partition pins
-                                ps         ps         spread, SS ps
-==============================  =========  =========  =================
-ninth top (sign-off SPEF)       92.3       113.1      18.0
-column groups (trial top)       86.7       74.5       11.9
-==============================  =========  =========  =================
+==============================  =======  =======  =======  =================
+Routed, extracted               skew SS  skew TT  skew FF  partition pins
+                                ps       ps       ps       spread, SS ps
+==============================  =======  =======  =======  =================
+ninth top (sign-off SPEF)       92.3     96.5     113.1    18.0
+column groups (trial top)       86.7     72.5     74.5     11.9
+==============================  =======  =======  =======  =================
 
 The top's sinks lie inside the partitions' window at both corners (SS 423.1
 to 477.2 ps against 411.2 to 497.9, FF 287.5 to 322.2 against 294.3 to
