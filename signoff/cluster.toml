@@ -50,6 +50,15 @@ to = ["u_reset.u_reset_sync.meta"]
 modes = ["func"]
 reason = "the asynchronous reset input, released through the reset synchronizer"
 
+# Shift mode times scan_en free since the tenth round, so the crossing search now reaches the
+# synchronizer in shift mode as well, clocked by scan_clk.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_reset_sync.meta"]
+modes = ["shift"]
+reason = "in shift mode the asynchronous reset input is released through the same reset synchronizer, clocked by scan_clk through the root mux"
+
 [[allow]]
 what = "constant_output"
 names = ["cmd0_data[0]", "cmd0_data[1]", "cmd0_data[2]", "cmd0_data[3]", "cmd0_data[4]", "cmd0_data[5]", "cmd0_data[6]", "cmd0_data[7]", "cmd0_data[8]", "cmd0_data[9]", "cmd0_data[10]", "cmd0_data[11]", "cmd1_data[0]", "cmd1_data[1]", "cmd1_data[2]", "cmd1_data[3]", "cmd1_data[4]", "cmd1_data[5]", "cmd1_data[6]", "cmd1_data[7]", "cmd1_data[8]", "cmd1_data[9]", "cmd1_data[10]", "cmd1_data[11]", "cmd2_data[0]", "cmd2_data[1]", "cmd2_data[2]", "cmd2_data[3]", "cmd2_data[4]", "cmd2_data[5]", "cmd2_data[6]", "cmd2_data[7]", "cmd2_data[8]", "cmd2_data[9]", "cmd2_data[10]", "cmd2_data[11]", "cmd3_data[0]", "cmd3_data[1]", "cmd3_data[2]", "cmd3_data[3]", "cmd3_data[4]", "cmd3_data[5]", "cmd3_data[6]", "cmd3_data[7]", "cmd3_data[8]", "cmd3_data[9]", "cmd3_data[10]", "cmd3_data[11]", "cmd4_data[0]", "cmd4_data[1]", "cmd4_data[2]", "cmd4_data[3]", "cmd4_data[4]", "cmd4_data[5]", "cmd4_data[6]", "cmd4_data[7]", "cmd4_data[8]", "cmd4_data[9]", "cmd4_data[10]", "cmd4_data[11]", "cmd5_data[0]", "cmd5_data[1]", "cmd5_data[2]", "cmd5_data[3]", "cmd5_data[4]", "cmd5_data[5]", "cmd5_data[6]", "cmd5_data[7]", "cmd5_data[8]", "cmd5_data[9]", "cmd5_data[10]", "cmd5_data[11]", "cmd6_data[0]", "cmd6_data[1]", "cmd6_data[2]", "cmd6_data[3]", "cmd6_data[4]", "cmd6_data[5]", "cmd6_data[6]", "cmd6_data[7]", "cmd6_data[8]", "cmd6_data[9]", "cmd6_data[10]", "cmd6_data[11]", "cmd7_data[0]", "cmd7_data[1]", "cmd7_data[2]", "cmd7_data[3]", "cmd7_data[4]", "cmd7_data[5]", "cmd7_data[6]", "cmd7_data[7]", "cmd7_data[8]", "cmd7_data[9]", "cmd7_data[10]", "cmd7_data[11]"]
