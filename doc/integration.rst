@@ -158,18 +158,20 @@ of the placeholder energies of its Liberty view. The partition's abstract
 carries no power, so the block's peak is the top's own cells from the cluster
 run plus eight times the partition's peak.
 
-=========================  ========
-Partition at peak (run 9)  mW
-=========================  ========
-cells                      10.10
-score macros, 8 at 2 mW    16.00
-score macros, leakage      1.03
-total                      27.13
-=========================  ========
+=============================  ========
+Peak power                     mW
+=============================  ========
+partition, cells               10.09
+partition, score macros        17.03
+partition, total               27.12
+cluster, eight partitions      216.98
+cluster, the top's own cells   6.09
+cluster, total                 223.06
+=============================  ========
 
-The partition figure is sign-off's power item on channel run 9 with the peak
-run. The top's own figure is taken the same way on the final top and is not
-yet measured.
+The partition figures are sign-off's power item on channel run 10 with the
+peak run (the macros at 2 mW each plus 1.03 mW of their views' leakage), the
+cluster figures the same item on the tenth top.
 
 The static IR limit of 3% per rail at 1.25 times peak power is shared between
 the levels, because their drops add.
@@ -188,8 +190,9 @@ package and anything above the bumps are outside it. The project's IR check
 macros at 2 mW, and scales it by 1.25. Each partition is fed through the top's
 vias onto its supply pins, and the top draws each partition's current at
 those vias in the shares that the partition's own analysis found. The IR
-check on channel run 9 and the ninth top read sums of 1.243% on VDD and
-1.250% on VSS (runs/checks.rst gives the power it read).
+check on channel run 10 and the tenth top reads 0.429% and 0.420% in the
+partition, 0.859% and 0.711% at the top, and sums of 1.288% on VDD and 1.131%
+on VSS (runs/signoff_tenth.rst).
 
 Pin order
 ---------

@@ -535,10 +535,10 @@ peak with the sum of both levels.
 Results
 -------
 
-The partition figures come from the partition bench at QUEUE_DEPTH = 24, run
-with ``signoff run signoff/channel.toml --only lock,design,bench`` at commit
-7944fe0. The cluster figures come from a run of the cluster bench on the RTL
-of about that commit, which was not recorded exactly.
+The partition figures come from the partition bench at QUEUE_DEPTH = 24 in
+the sign-off of channel run 10 (commit 50ed59f), and the cluster figures from
+the cluster bench in the sign-off of the tenth top (commit 189d568's
+configuration), both recorded in runs/signoff_tenth.rst.
 
 ===============================================  ===========  ========
 Figure                                           Specified    Measured
@@ -549,6 +549,8 @@ partition reset to req_ready, cycles             130          130
 cmd_pause to cmd_paused, cycles                  19           19
 worst wait of a request never over budget        512 at most  278
 cluster issue rate, u_channel3 and u_channel7    1000         1000
-hammer, stall of its own fabric port, cycles                  141
+hammer, stall of its own fabric port, cycles                  184
+worst wait from allocation at the top, cycles    512 at most  97
+peak stream, fabric accept rate, per mille       1000         1000
 hammer, stall of the other fabric port, cycles                0
 ===============================================  ===========  ========

@@ -82,13 +82,12 @@ whole run, with each partition at 48.47 mW (its own run, 37.65 mW of it in
 the macros' Liberty energies). The plan's estimate was 35 mW a partition, 15
 mW at the top and about 300 mW in all.
 
-Not yet run
------------
+Final layouts
+-------------
 
-Sign-off's ir item and the project's IR check were not run on these
-figures. The IR check on its new basis ran on the tables of the earlier full
-sign-off runs of the same layouts (runs/checks.rst, Static IR at 1.25 times
-peak). The top's power item keeps counting 48.47 mW a partition until
-a whole partition sign-off with the new [power] table stands under
-build/signoff. The figures rest on the typical-only score macro and are
-estimates.
+On channel run 10 the partition's power item reads 27.12 mW (17.03 mW of it
+in the macros), and on the tenth top the cluster's reads 223.06 mW, of which
+216.98 mW are the eight partitions at their own run's figure
+(runs/signoff_tenth.rst). The IR check at 1.25 times these figures passes at
+both levels (the same record). The figures rest on the typical-only score
+macro and are estimates.
