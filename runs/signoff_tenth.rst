@@ -107,7 +107,10 @@ IR at 1.25 times peak              partition VDD 0.429%, VSS 0.420% at 32.61 mW
                                    0.711% at 268.52 mW (share 2.5%); sum
                                    1.288% and 1.131% (limit 3%); maps in
                                    runs/ir_*.png
-flat timing                        started last; @FLAT@
+flat timing                        func at slow: setup +12.1 ps, hold +23.4;
+                                   func at fast: setup +361.2, hold +10.1
+                                   (pass); shift mode was still running at
+                                   the round's end and is not reported
 =================================  ============================================
 
 Scan shift through every chain was not run on these layouts this round: it
