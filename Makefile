@@ -25,7 +25,7 @@ ci:
 # project's own checks; a failure of one step does not stop the others, and the log says which
 # failed
 signoff:
-	bash scripts/signoff_all.sh
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh
 
 # hand-off views of both levels, collected under build/views
 views: channel-final channel-views cluster-final cluster-views

@@ -20,11 +20,16 @@ set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # scan_en never changes in functional operation, so its paths are cut here rather than timed
-  # against clk. Shift mode leaves it free and times it against scan_clk (cluster_shift.sdc, and
-  # channel_shift.sdc inside the partitions). Of the flow's steps only the top's ECOs read the
-  # shift SDC, so placement, tree and route repair see only the net's slew, capacitance and fanout.
-  set_false_path -from [get_ports scan_en]
+  # scan_en never changes in functional operation, so its setup is cut here rather than timed
+  # against clk: shift mode times it against scan_clk (cluster_shift.sdc, and channel_shift.sdc
+  # inside the partitions) with 30% of the scan period, which the flow does not need to repair.
+  # Its hold stays timed, against clk, from the same -min 0 at the top registers' mean clock
+  # arrival with the same hold uncertainty as in shift mode, on the same tree behind the root clock
+  # mux, so the flow's hold repair covers the SE pins and clock-gate test enables. With the whole
+  # path cut here, the tenth top missed hold in shift mode at sign-off by 17.6 ps at FF on
+  # gen_port[1].u_ingress.spare_data[55], whose clock arrives 47.7 ps after that mean while scan_en
+  # reached it through two buffers. Sign-off's functional mode holds scan_en at 0 (above).
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # on-chip variation

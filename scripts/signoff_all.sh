@@ -9,7 +9,12 @@
 # both sign-off runs' parasitics), except the IR check, which reads the top sign-off's power table
 # and runs after it. The flat checks take about 23 GB each and run one after another, beside the
 # lighter checks.
+#
+# SIGNOFF_FLAGS goes to both sign-off runs: a release runs make signoff SIGNOFF_FLAGS="--release
+# --record", so that the release bars apply (an open item fails) and the figures go to
+# runs/signoff.csv.
 set -u
+flags=(${SIGNOFF_FLAGS:-})
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_all
 results=build/signoff_all/results
@@ -36,7 +41,7 @@ step channel-final make channel-final
 step channel-views make channel-views
 
 # the top's layout, and the partition's sign-off beside it
-step channel-signoff signoff run signoff/channel.toml &
+step channel-signoff signoff run "${flags[@]}" signoff/channel.toml &
 channel_signoff=$!
 step cluster-final make cluster-final CHANNEL_VIEWS=build/channel/views
 wait $channel_signoff
@@ -44,7 +49,7 @@ wait $channel_signoff
 # the top's sign-off (its levels check reads the partition's run)
 # Its folder is emptied first, so that parasitics from an earlier run are not taken for this one's.
 rm -rf build/signoff/cluster
-step cluster-signoff signoff run signoff/cluster.toml &
+step cluster-signoff signoff run "${flags[@]}" signoff/cluster.toml &
 cluster_signoff=$!
 
 # The checks start once sign-off's log reports its parasitics item (about a minute and a half in
