@@ -144,8 +144,20 @@ Power
 
 Bumps lie on a 50 um grid over the whole die, alternating VDD and VSS in a
 checkerboard. The bump map is signoff/cluster_bumps.csv (name, net, position
-and pad size of each bump), written by ``make cluster-bumps``. The block takes
-its current from each bump's footprint on M9. The top has vertical M7 straps
+and pad size of each bump), written by ``make cluster-bumps``
+(scripts/cluster_bumps.py) from the die of the floorplan, and it is the set
+of supply sources that sign-off's IR item reads. On the die of 490.8 by
+372.6 um it holds 80 bumps of 16 um, 40 on VDD and 40 on VSS, in 10 columns
+(x = 20.376 to 470.376 um) and 8 rows (y = 11.3 to 361.3 um), the array
+centred on the die; a bump's neighbours along a row or a column are on the
+other net. The block takes its current from each bump's footprint on M9.
+
+.. image:: ../runs/cluster_bumps.png
+   :width: 480
+
+The bumps over the placed floorplan of the tenth top (``make
+cluster-bump-picture``): VDD red, VSS blue, the partitions in light blue, the
+spine and front end with the top's registers (blue) and clock gates (orange). The top has vertical M7 straps
 that land on the partitions' M6 supply straps through vias, and horizontal M8
 and vertical M9 straps. Signals use M1 to M7, and M8 and M9 carry power only.
 

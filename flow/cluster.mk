@@ -23,7 +23,7 @@ CHANNEL_VIEW_FILES := $(wildcard $(CHANNEL_VIEWS)/actsched_channel.lef $(CHANNEL
 	$(CHANNEL_VIEWS)/actsched_channel_TT.lib $(CHANNEL_VIEWS)/actsched_channel_FF.lib)
 
 .PHONY: cluster-channel-views cluster-abstract cluster-synth cluster-floorplan cluster-place cluster-bumps cluster-ir-estimate \
-	cluster-early cluster-picture cluster-clean cluster-cts cluster-grt cluster-route cluster-final cluster-eco
+	cluster-early cluster-picture cluster-bump-picture cluster-clean cluster-cts cluster-grt cluster-route cluster-final cluster-eco
 
 cluster-channel-views: $(MACRO_VIEW_FILES)
 	test -n "$(CHANNEL_DB)" || { echo "no channel database with a clock tree under $(CHANNEL_DB_RESULTS)"; exit 1; }
@@ -136,6 +136,11 @@ cluster-early:
 
 cluster-picture:
 	python3 scripts/cluster_picture.py $(CLUSTER_RESULTS)/3_place.odb --out runs/cluster_placed.png
+
+# the bump map over the placed floorplan (doc/integration.rst)
+cluster-bump-picture:
+	python3 scripts/cluster_picture.py $(CLUSTER_RESULTS)/3_place.odb --out runs/cluster_bumps.png --pixels-per-um 1.5 \
+	  --bumps signoff/cluster_bumps.csv
 
 cluster-clean:
 	rm -rf $(CLUSTER_BUILD)

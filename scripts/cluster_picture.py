@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Picture of the placed cluster: partitions, the top's cells by kind, and the ports."""
+"""Picture of the placed cluster: partitions, the top's cells by kind, and the ports; with --bumps,
+the supply bumps of the bump map drawn over it (VDD red, VSS blue, each at its pad size)."""
 
 import argparse
+import csv
 import struct
 import subprocess
 import sys
@@ -54,6 +56,22 @@ COLOURS = {
     "port": (210, 30, 30),
 }
 EDGE = (20, 40, 90)
+BUMPS = {"VDD": (200, 40, 40), "VSS": (40, 60, 200)}
+BUMP_EDGE = (0, 0, 0)
+
+
+def read_bumps(path):
+    """(net, x, y, pad) in um for each row of the bump map; comment lines start with #."""
+    with open(path) as stream:
+        rows = list(csv.DictReader(line for line in stream if not line.startswith("#")))
+    bumps = []
+    for row in rows:
+        if row["net"] not in BUMPS:
+            sys.exit(f"{path}: bump {row['name']} is on net {row['net']}, not VDD or VSS")
+        bumps.append((row["net"], float(row["x_um"]), float(row["y_um"]), float(row["pad_um"])))
+    if not bumps:
+        sys.exit(f"{path}: no bumps")
+    return bumps
 
 
 def write_png(path, width, height, pixels):
@@ -74,7 +92,9 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pixels-per-um", type=float, default=3.0)
+    parser.add_argument("--bumps", help="bump map (signoff/cluster_bumps.csv) to draw over the floorplan")
     arguments = parser.parse_args()
+    bumps = read_bumps(arguments.bumps) if arguments.bumps else []
 
     with tempfile.TemporaryDirectory() as scratch:
         boxes = Path(scratch) / "boxes.txt"
@@ -106,8 +126,16 @@ def main():
             _, left, bottom, right, top = shape
             for edge in ((left, bottom, right, bottom), (left, top, right, top), (left, bottom, left, top), (right, bottom, right, top)):
                 fill(("edge", *edge), EDGE, 1)
+    # the database is in nm, the bump map in um
+    for net, x, y, pad in bumps:
+        half = pad * 500.0
+        square = ("bump", x * 1000.0 - half, y * 1000.0 - half, x * 1000.0 + half, y * 1000.0 + half)
+        fill(square, BUMP_EDGE, 1)
+        fill(square, BUMPS[net])
     write_png(arguments.out, width, height, pixels)
     counts = {kind: sum(shape[0] == kind for shape in shapes) for kind in COLOURS}
+    for net in BUMPS:
+        counts[f"bumps {net}"] = sum(bump[0] == net for bump in bumps)
     print(f"wrote {arguments.out} ({width} x {height}): {counts}")
 
 
