@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Findings R1 to R8 come from the first review of the plan. Findings
 R9 to R13 come from the review of the architecture changes that followed, and
 were found by reading. Findings R14 to R18 are counterexamples of the protocol
-models (see Protocol models). Findings R19 to R26 come from the review of the
+models (see Protocol models). Findings R19 to R27 come from the review of the
 closure work on the layouts, benches and checks, and their failing cases are
 taken from run records and from the kit's views. Each row gives the failing
 case, its severity, the fix now in the specification or the flow and the run
@@ -281,3 +281,19 @@ it. Model runs are those of ``make model``.
        utilization is reported only.
      - floorplan check in CI and check-vt-share, both failing on
        tests/cases/outline_small_die.tcl
+   * - R27
+     - Once shift mode timed scan_en, the tenth top missed hold in shift mode
+       at sign-off by 17.6 ps at FF (-14.3 at SS) on two to three paths from
+       the scan_en port to SE pins of front-end flops, worst
+       gen_port[1].u_ingress.spare_data[55]: that flop's clock, from column
+       0's tap, arrives 47.7 ps after the top registers' mean to which the
+       port budget refers, and scan_en reached it through two buffers. The
+       top's flow cut every path from scan_en in functional mode, so its hold
+       repair never saw these pins.
+     - medium
+     - The flow's functional SDC (SCAN_ENABLE_FREE branch of
+       cluster_func.sdc) cuts only scan_en's setup and keeps its hold, timed
+       against clk from the same budget and uncertainty as in shift mode on
+       the same tree, so the flow's hold repair delays the early branches.
+     - signoff run cluster, timing in shift mode, on a top laid out with the
+       change (see runs/release_1_0.rst)
