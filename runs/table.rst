@@ -121,6 +121,15 @@ column-group tree on the   clock tree         +76.3      0          +19.9       
 ninth top's placement
 trial top, column groups,  detailed route     --         --         --           --         --      --
 on run 9's views           (not finished)
+tenth top, on channel run  final (sign-off    +70.9      0          -17.6 (FF,   --         --      --
+10's views                 --only)                                  shift)
+eleventh top: the tenth    clock tree         +90.4      --         +19.6        --         --      --
+top's placement, scan_en
+hold timed in the flow
+eleventh top               global route       +61.2      --         +20.0        0          --      --
+eleventh top               final, Vt-swap     +70.9      0          +3.4 (FF,    --         --      --
+                           ECO (sign-off                            func and
+                           --only timing)                           shift)
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
@@ -175,3 +184,10 @@ final line is sign-off's. The column-group tree line is the tree stage run
 again on the ninth top's placement (runs/cluster_column_groups.rst). The
 trial top was stopped before its final stage, and only its routed clock was
 read.
+
+The eleventh round's lines (runs/scan_enable_hold.rst): the eleventh top is
+the tenth top's placement laid out again from the tree stage on 4 threads,
+with the flow's SDC timing scan_en's hold; its tree and global-route lines
+are the flow's own (hold after repair against the 20 ps margin), its last
+line sign-off's timing group. Neither the tenth nor the eleventh top has a
+sign-off drc figure (the group was not run).
