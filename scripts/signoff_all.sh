@@ -10,9 +10,11 @@
 # and runs after it. The flat checks take about 23 GB each and run one after another, beside the
 # lighter checks.
 #
-# SIGNOFF_FLAGS goes to both sign-off runs: a release runs make signoff SIGNOFF_FLAGS="--release
-# --record", so that the release bars apply (an open item fails) and the figures go to
-# runs/signoff.csv.
+# SIGNOFF_FLAGS goes to both sign-off runs, for example --record, which writes their figures to
+# runs/signoff.csv. Sign-off does not take --release together with --record ('CI and releases
+# compare figures with the record; write it in a run of your own'), so a release records the
+# figures first (make signoff SIGNOFF_FLAGS=--record) and then runs signoff run --release at each
+# level against them.
 set -u
 flags=(${SIGNOFF_FLAGS:-})
 cd "$(dirname "$0")/.."
