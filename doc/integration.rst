@@ -155,7 +155,7 @@ other net. The block takes its current from each bump's footprint on M9.
 .. image:: ../runs/cluster_bumps.png
    :width: 480
 
-The bumps over the placed floorplan of the tenth top (``make
+The bumps over the placed floorplan of the release top (``make
 cluster-bump-picture``): VDD red, VSS blue, the partitions in light blue, the
 spine and front end with the top's registers (blue) and clock gates (orange). The top has vertical M7 straps
 that land on the partitions' M6 supply straps through vias, and horizontal M8
