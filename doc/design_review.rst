@@ -295,5 +295,6 @@ it. Model runs are those of ``make model``.
        cluster_func.sdc) cuts only scan_en's setup and keeps its hold, timed
        against clk from the same budget and uncertainty as in shift mode on
        the same tree, so the flow's hold repair delays the early branches.
-     - signoff run cluster, timing in shift mode, on a top laid out with the
-       change (see runs/release_1_0.rst)
+     - signoff run cluster, timing in shift mode: the eleventh top and the
+       release top, hold +3.4 ps at FF, no scan_en path among the worst
+       (runs/scan_enable_hold.rst, runs/release_1_0.rst)

@@ -202,9 +202,9 @@ package and anything above the bumps are outside it. The project's IR check
 macros at 2 mW, and scales it by 1.25. Each partition is fed through the top's
 vias onto its supply pins, and the top draws each partition's current at
 those vias in the shares that the partition's own analysis found. The IR
-check on channel run 10 and the tenth top reads 0.429% and 0.420% in the
-partition, 0.859% and 0.711% at the top, and sums of 1.288% on VDD and 1.131%
-on VSS (runs/signoff_tenth.rst).
+check on the release layouts reads 0.429% and 0.420% in the partition,
+0.858% and 0.711% at the top, and sums of 1.287% on VDD and 1.131% on VSS
+(runs/release_1_0.rst; the tenth top read 0.859% and 1.288% on VDD).
 
 Pin order
 ---------

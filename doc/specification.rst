@@ -536,9 +536,10 @@ Results
 -------
 
 The partition figures come from the partition bench at QUEUE_DEPTH = 24 in
-the sign-off of channel run 10 (commit 50ed59f), and the cluster figures from
-the cluster bench in the sign-off of the tenth top (commit 189d568's
-configuration), both recorded in runs/signoff_tenth.rst.
+the release sign-off of the partition, and the cluster figures from the
+cluster bench in the release sign-off of the top, both at commit a5cd8e9
+(release 1.0, runs/release_1_0.rst). Both equal the tenth round's
+(runs/signoff_tenth.rst).
 
 ===============================================  ===========  ========
 Figure                                           Specified    Measured

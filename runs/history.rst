@@ -202,3 +202,14 @@ views`` ran once as one command, in the same clone at commit c3510a7, in 116
 s: both levels' GDS, netlist, SPEF, SDC, LEF and SS, TT and FF Liberty views
 under build/views (the cluster's LEF and Liberty views from
 scripts/cluster_views.tcl, one session a corner).
+
+Release 1.0 (eleventh round): ``make signoff`` ran once from synthesis as one
+command in a clean clone with an empty build folder at commit 40658ca (both
+layouts in 18,410 s: channel-final 10,614 s, channel-views 417 s,
+cluster-final 7,379 s); its two sign-off steps were refused by sign-off,
+which does not take --release with --record, and it was stopped at the top's
+sign-off step. ``make signoff SIGNOFF_FLAGS=--release`` then ran again in the
+same clone at a5cd8e9 with every layout step up to date, and ``make views``
+in 167 s (runs/release_1_0.rst). The CI rehearsal on a clean clone with an
+empty environment passed 14 of 14 steps at 40658ca in 2,779 s, beside the
+release run.
