@@ -94,21 +94,24 @@ cluster-final: cluster-route
 	cp $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_BUILD)/final.v
 	cp $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_BUILD)/final.odb
 
-# hand-off views of the cluster: one Liberty view a corner, each corner in a session of its own,
+# hand-off views of the cluster: one Liberty view a corner and mode, each in a session of its own,
 # and the abstract LEF (scripts/cluster_views.tcl), timed with the flow's parasitics and the
-# partition's views of the same corner
+# partition's views of the same corner. The functional views hold scan_en and test_mode at 0; the
+# shift views (actsched_cluster_shift_*.lib) are timed against scan_clk with test_mode at 1.
 CLUSTER_VIEWS_DIR := $(CLUSTER_BUILD)/views
 .PHONY: cluster-views
-cluster-views: $(CLUSTER_VIEWS_DIR)/actsched_cluster_FF.lib
+cluster-views: $(CLUSTER_VIEWS_DIR)/actsched_cluster_shift_FF.lib
 
-$(CLUSTER_VIEWS_DIR)/actsched_cluster_FF.lib: $(CLUSTER_BUILD)/final.odb scripts/cluster_views.tcl scripts/view_limits.tcl constraints/cluster_func.sdc \
-  $(MACRO_VIEW_FILES)
+$(CLUSTER_VIEWS_DIR)/actsched_cluster_shift_FF.lib: $(CLUSTER_BUILD)/final.odb scripts/cluster_views.tcl scripts/view_limits.tcl \
+  constraints/cluster_func.sdc constraints/cluster_shift.sdc $(MACRO_VIEW_FILES)
 	rm -rf $(CLUSTER_VIEWS_DIR)
-	for corner in SS TT FF; do \
-	  CLUSTER_CORNER=$$corner CLUSTER_ODB=$< CLUSTER_SDC=constraints/cluster_func.sdc \
-	  CLUSTER_SPEF=$(CLUSTER_RESULTS)/6_final.spef CLUSTER_PARTITION_VIEWS=$(CLUSTER_ABSTRACT) \
-	  CLUSTER_VIEWS=$(CLUSTER_VIEWS_DIR) openroad -no_init -threads $(CLUSTER_CORES) -exit scripts/cluster_views.tcl \
-	    > $(CLUSTER_BUILD)/views_$$corner.log || { tail -n 5 $(CLUSTER_BUILD)/views_$$corner.log; exit 1; }; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    CLUSTER_CORNER=$$corner CLUSTER_MODE=$$mode CLUSTER_ODB=$< CLUSTER_SDC=constraints/cluster_$$mode.sdc \
+	    CLUSTER_SPEF=$(CLUSTER_RESULTS)/6_final.spef CLUSTER_PARTITION_VIEWS=$(CLUSTER_ABSTRACT) \
+	    CLUSTER_VIEWS=$(CLUSTER_VIEWS_DIR) openroad -no_init -threads $(CLUSTER_CORES) -exit scripts/cluster_views.tcl \
+	      > $(CLUSTER_BUILD)/views_$${mode}_$$corner.log || { tail -n 5 $(CLUSTER_BUILD)/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 
 # bump map and feed points

@@ -11,5 +11,6 @@ cp build/channel/views/actsched_channel.lef build/channel/views/actsched_channel
 
 cluster=build/cluster/orfs/results/asap7/cluster/base
 cp "$cluster/6_final.gds" "$cluster/6_final.v" "$cluster/6_final.spef" "$cluster/6_final.sdc" "$out/cluster/"
-cp build/cluster/views/actsched_cluster.lef build/cluster/views/actsched_cluster_{SS,TT,FF}.lib "$out/cluster/"
+cp build/cluster/views/actsched_cluster.lef build/cluster/views/actsched_cluster_{SS,TT,FF}.lib \
+  build/cluster/views/actsched_cluster_shift_{SS,TT,FF}.lib "$out/cluster/"
 ls -l "$out"/*

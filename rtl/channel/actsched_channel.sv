@@ -125,6 +125,7 @@ module actsched_channel #(
     .clk           (clk),
     .reset         (reset),
     .clearing      (clearing),
+    .paused        (cmd_paused),
     .precharge     (reset_precharge),
     .precharge_sub (reset_precharge_sub),
     .ready         (ready_allowed)

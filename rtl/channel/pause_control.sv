@@ -22,23 +22,24 @@ module pause_control
 
   pause_state_t state;
   logic         pause_q;
+  logic         keep;
   logic [3:0]   wait_count;
 
-  // boundary register
+  // boundary register, outside the reset so that an acknowledged pause can outlast a reset
   always_ff @(posedge clk) begin
-    if (reset) begin
-      pause_q <= 1'b0;
-    end else begin
-      pause_q <= cmd_pause;
-    end
+    pause_q <= cmd_pause;
   end
+
+  // The refresh logic may be running its own commands under an acknowledged pause, so a reset leaves
+  // the pause, and cmd_paused, in place until cmd_pause falls.
+  assign keep = (state == PAUSED) & pause_q;
 
   assign pick_enable = (state == RUN) & !pause_q;
 
   // Picks stop in the cycle pause_q rises, and DRAIN is entered one cycle later, so the tracker already
   // holds the last pick when the precharge-all is checked.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset && !keep) begin
       state <= RUN;
       precharge <= 1'b0;
       precharge_sub <= 1'b0;

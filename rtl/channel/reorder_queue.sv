@@ -114,13 +114,18 @@ module reorder_queue
   logic [QUEUE_DEPTH-1:0]                  urgent_miss;
   logic [QUEUE_DEPTH-1:0]                  precharge_hold;
   logic [QUEUE_DEPTH-1:0]                  hit_hold;
+  logic [QUEUE_DEPTH-1:0]                  urgent_hit;
+  logic [1:0][1:0][QUEUE_DEPTH-1:0]        urgent_column;
+  logic [QUEUE_DEPTH-1:0]                  column_hold;
 
   logic [QUEUE_DEPTH-1:0]                  result_match;
   logic [QUEUE_DEPTH-1:0]                  result_block;
   logic [QUEUE_DEPTH-1:0]                  slotted;
   logic [QUEUE_DEPTH-1:0]                  slot_free_for;
   logic [QUEUE_DEPTH-1:0]                  candidate;
+  logic [QUEUE_DEPTH-1:0]                  candidate_clear;
   logic [QUEUE_DEPTH-1:0]                  candidate_miss;
+  logic [QUEUE_DEPTH-1:0]                  candidate_class;
   logic [QUEUE_DEPTH-1:0]                  candidate_onehot;
   logic                                    candidate_valid;
   logic [ENTRY_BITS-1:0]                   candidate_index;
@@ -202,7 +207,9 @@ module reorder_queue
   end
 
   // Re-lookup slots, one for each macro, presented from registers until the macro grants them. One
-  // pending entry a cycle moves into the empty slot of its macro, misses before hits.
+  // pending entry a cycle moves into the empty slot of its macro: misses last found under budget, then
+  // the other misses, then hits, and the oldest first in each class. Configuration writes can come
+  // faster than the whole queue is looked up again, so the oldest must not be passed over.
   assign column_freeing = (freeing != '0);
 
   for (genvar m = 0; m < 8; m++) begin : g_slot
@@ -241,18 +248,25 @@ module reorder_queue
 
   assign candidate = valid & ~freeing & pending & ~inflight & ~slotted & slot_free_for;
   assign candidate_miss = candidate & ~hit;
+  assign candidate_clear = candidate_miss & ~blocked;
 
   always_comb begin
-    logic [QUEUE_DEPTH-1:0] source;
-    logic taken;
-    source = (candidate_miss != '0) ? candidate_miss : candidate;
-    taken = 1'b0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      candidate_onehot[i] = source[i] & !taken;
-      taken = taken | source[i];
+    if (candidate_clear != '0) begin
+      candidate_class = candidate_clear;
+    end else if (candidate_miss != '0) begin
+      candidate_class = candidate_miss;
+    end else begin
+      candidate_class = candidate;
     end
-    candidate_valid = taken;
   end
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_candidate
+    localparam logic [QUEUE_DEPTH-1:0] SELF = QUEUE_DEPTH'(1) << i;
+
+    assign candidate_onehot[i] = candidate_class[i] & (&(~candidate_class | older[i] | SELF));
+  end
+
+  assign candidate_valid = (candidate != '0);
 
   always_comb begin
     candidate_index = '0;
@@ -302,16 +316,27 @@ module reorder_queue
     end
   end
 
-  // row-hit rules inside a bank
-  assign urgent = aged & ~blocked & ~pending;
+  // hold rules
+  // A lookup-pending entry stays urgent unless its last result was over budget, because configuration
+  // writes can make every entry pending again faster than the turnaround and row cycles take.
+  assign urgent = aged & ~blocked;
   assign hit_live = valid & hit;
   assign urgent_miss = valid & ~hit & urgent;
+  assign urgent_hit = valid & hit & urgent;
+
+  // urgent column commands by direction and sub-channel
+  for (genvar s = 0; s < 2; s++) begin : g_urgent_sub
+    assign urgent_column[s][0] = urgent_hit & ~write & (s ? entry_sub : ~entry_sub);
+    assign urgent_column[s][1] = urgent_hit & write & (s ? entry_sub : ~entry_sub);
+  end
 
   // off the diagonal, ~older[i][j] means that entry j arrived before entry i
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_hold
     assign precharge_hold[i] = (allocate & head_hit & bank_same[i] & !urgent[i])
                              | (|(same_bank[i] & hit_live & (~older[i] | {QUEUE_DEPTH{!urgent[i]}})));
     assign hit_hold[i] = |(same_bank[i] & urgent_miss & ~older[i]);
+    // an older urgent column command of the other direction would wait out the turnaround forever
+    assign column_hold[i] = |(urgent_column[entry_sub[i]][!write[i]] & ~older[i]);
   end
 
   // entries
@@ -460,7 +485,8 @@ module reorder_queue
     assign group_ok = hit_next ? (payload_write ? write_ok[payload_bank[5:2]] : read_ok[payload_bank[5:2]])
                     : activate_kind ? activate_ok[payload_bank[5:2]] : 1'b1;
     assign budget_ok = !activate_kind | (!blocked_next & !pending_next);
-    assign rule_hold = hit_next ? hit_hold[i] : precharge_kind & precharge_hold[i];
+    assign rule_hold = hit_next ? hit_hold[i] | column_hold[i]
+                     : precharge_kind ? precharge_hold[i] : hit_hold[i];
     assign eligible_next = valid_next && age_next >= AGE_BITS'(FIRST_PICK_AGE) && !depends_next
                          && timer_ok && group_ok && budget_ok && !rule_hold;
 

@@ -23,6 +23,10 @@ module request_input (
   logic        hold_load;
   logic        input_valid_next;
   logic        hold_valid_next;
+  logic        ready_q;
+
+  // the reset register clears the buffer at the end of this cycle, so no transfer may be taken in it
+  assign req_ready = ready_q & !reset;
 
   assign head_valid = hold_valid | input_valid;
   assign head_data = hold_valid ? hold_data : input_data;
@@ -36,11 +40,11 @@ module request_input (
     if (reset) begin
       input_valid <= 1'b0;
       hold_valid <= 1'b0;
-      req_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       input_valid <= input_valid_next;
       hold_valid <= hold_valid_next;
-      req_ready <= ready_allowed & !(input_valid_next & hold_valid_next);
+      ready_q <= ready_allowed & !(input_valid_next & hold_valid_next);
     end
   end
 

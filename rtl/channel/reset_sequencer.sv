@@ -2,6 +2,7 @@ module reset_sequencer (
   input  logic clk,
   input  logic reset,
   input  logic clearing,
+  input  logic paused,
   output logic precharge,
   output logic precharge_sub,
   output logic ready
@@ -12,11 +13,15 @@ module reset_sequencer (
   localparam logic [7:0] READY_COUNT = 8'd128;
 
   logic [7:0] count;
+  logic       stall;
+
+  // the precharge-all pair waits while a pause kept through the reset is still acknowledged
+  assign stall = paused & (count == PRECHARGE_COUNT);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= 8'd0;
-    end else if (count != READY_COUNT) begin
+    end else if (count != READY_COUNT && !stall) begin
       count <= count + 8'd1;
     end
   end
@@ -27,7 +32,7 @@ module reset_sequencer (
       precharge <= 1'b0;
       precharge_sub <= 1'b0;
     end else begin
-      precharge <= (count == PRECHARGE_COUNT) || (count == PRECHARGE_COUNT + 8'd1);
+      precharge <= (count == PRECHARGE_COUNT && !stall) || (count == PRECHARGE_COUNT + 8'd1);
       precharge_sub <= (count == PRECHARGE_COUNT + 8'd1);
     end
   end

@@ -52,6 +52,7 @@ module actsched_cluster (
   localparam int SPINE_STAGES [4] = '{0, 1, 1, 2};
 
   logic         core_clk;
+  logic         reset_n_sync;
   logic         reset_n;
   logic [1:0]   fab_valid;
   logic [55:0]  fab_word [2];
@@ -98,8 +99,9 @@ module actsched_cluster (
 
   reset_distribution u_reset (
     .clk     (core_clk),
-    .rst_n   (rst_n),
-    .reset_n (reset_n)
+    .rst_n        (rst_n),
+    .reset_n_sync (reset_n_sync),
+    .reset_n      (reset_n)
   );
 
   // fabric ingress, reserved bits 77:38 dropped
@@ -115,15 +117,16 @@ module actsched_cluster (
     fabric_ingress #(
       .WIDTH (56)
     ) u_ingress (
-      .clk         (core_clk),
-      .reset_n     (reset_n),
-      .test_enable (scan_en),
-      .fab_valid   (fab_valid[p]),
-      .fab_data    (fab_word[p]),
-      .fab_ready   (fab_ready[p]),
-      .head_valid  (head_valid[p]),
-      .head_data   (head_word[p]),
-      .head_pop    (head_pop[p])
+      .clk          (core_clk),
+      .reset_n      (reset_n),
+      .reset_n_sync (reset_n_sync),
+      .test_enable  (scan_en),
+      .fab_valid    (fab_valid[p]),
+      .fab_data     (fab_word[p]),
+      .fab_ready    (fab_ready[p]),
+      .head_valid   (head_valid[p]),
+      .head_data    (head_word[p]),
+      .head_pop     (head_pop[p])
     );
 
     assign config_valid[p] = head_valid[p] & head_word[p][55];

@@ -3,6 +3,7 @@ module fabric_ingress #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        reset_n_sync,
   input  logic        test_enable,
   input  logic        fab_valid,
   input  logic [WIDTH-1:0] fab_data,
@@ -21,6 +22,11 @@ module fabric_ingress #(
   logic        spare_valid_next;
   logic        head_clk;
   logic        spare_clk;
+  logic        ready_q;
+
+  // the spine register puts the logic here in reset a cycle after the synchronizer, so the port
+  // closes from the synchronizer's output to take no word that the reset would drop
+  assign fab_ready = ready_q & reset_n_sync;
 
   assign accept = fab_valid & fab_ready;
   assign head_free = ~head_valid | head_pop;
@@ -33,11 +39,11 @@ module fabric_ingress #(
     if (!reset_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
-      fab_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       head_valid <= ~head_free | spare_valid | accept;
       spare_valid <= spare_valid_next;
-      fab_ready <= ~spare_valid_next;
+      ready_q <= ~spare_valid_next;
     end
   end
 

@@ -1,10 +1,9 @@
 module reset_distribution (
   input  logic clk,
   input  logic rst_n,
+  output logic reset_n_sync,
   output logic reset_n
 );
-
-  logic reset_n_sync;
 
   synchronizer u_reset_sync (
     .clk (clk),
