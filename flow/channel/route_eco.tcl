@@ -149,8 +149,13 @@ foreach name [split [string trim $::env(ECO_EXTRA_PINS)]] {
   if {![regexp {^(.+)/([^/]+)$} $name -> inst_name term_name]} {
     utl::error FLW 1005 "ECO_EXTRA_PINS entry '$name' is not an instance pin"
   }
+  # the list is kept from earlier layouts, in which the instance may not exist
   set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+  if {$inst eq "NULL"} {
+    puts "route_eco: $inst_name of ECO_EXTRA_PINS is not in this layout; skipped"
+    continue
+  }
+  if {[set iterm [$inst findITerm $term_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 1006 "pin $name of ECO_EXTRA_PINS is not on a net"
   }
   set net [$iterm getNet]
