@@ -19,7 +19,7 @@ package ddr5_timing_pkg;
   localparam int PICK_GAP = 2;
 
   // scheduling
-  localparam int BANK_LIMIT = 4;
-  localparam int URGENT_AGE = 64;
+  localparam int BANK_LIMIT = 3;
+  localparam int URGENT_AGE = 48;
 
 endpackage

@@ -23,8 +23,8 @@ package actsched_ref_pkg;
   localparam int T_RTW = 3;
 
   // scheduling rules
-  localparam int BANK_LIMIT = 4;
-  localparam int URGENT_AGE = 64;
+  localparam int BANK_LIMIT = 3;
+  localparam int URGENT_AGE = 48;
   localparam int WAIT_BOUND = 512;
   localparam int QUEUE_DEPTH_MIN = 24;
   localparam int FIRST_COMMAND_CYCLE = 6;
