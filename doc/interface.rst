@@ -281,8 +281,16 @@ Requests to one address from both fabric ports reach the partition in the
 order of the steering's grant, which the user must treat as free.
 
 No request that is never over budget while queued waits more than 512 cycles
-from allocation to its RD or WR, not counting cycles in which the partition is
-paused.
+from allocation to its RD or WR. A request whose row group falls under budget
+while it is queued, at an epoch step or a configuration write, has its RD or
+WR within 536 cycles of that step or write. Both figures are for
+QUEUE_DEPTH = 24 and allow one threshold or decay-rate write and one pause
+during the wait. The paused cycles are not counted. They run from the cycle in
+which cmd_pause is sampled high to the first cycle in which a command may be
+valid again, or to the cycle in which a dropped or finished sequence returns to
+normal scheduling. The specification derives both figures and names the cases
+that its derivation does not bound, among them writes that follow one another
+at the ring's full rate.
 
 Configuration changes
 ---------------------

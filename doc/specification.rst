@@ -29,7 +29,8 @@ partition     actsched_channel  channel        u_channel0..u_channel7  26,000
 ============  ================  =============  ======================  ===============================
 
 The queue depth (QUEUE_DEPTH) sizes the partition. It may lie between 24 and
-40 entries. Throughput does not depend on it, only the reorder window does.
+32 entries, the range in which the wait bound holds (Bank limit, urgent age
+and the wait bound). Throughput does not depend on it, only the reorder window does.
 The first synthesis mapped 52,785 cells at 32 entries, twice the plan's
 estimate. A generic count gave 49,613, 62,354 and 77,400 cells at 24, 32 and
 40 entries. The depth is therefore set to 24, the value nearest the planned
@@ -375,26 +376,73 @@ command to the next column command to another row of the same bank:
 
 Take a request R that is never over budget, allocated in cycle 0 to bank b.
 Until cycle URGENT_AGE younger hits may be served ahead of it. From then on R
-is urgent, younger hits to bank b wait, and bank b serves at most the
-BANK_LIMIT - 1 older requests and R. The bank needs at most 41 cycles to
-allow a PRE after the last write, one write row cycle for each older request
-and tRP + tRCD for R:
+is urgent, since none of its lookups finds it over budget, and it stays urgent
+while it waits for a re-lookup. Younger requests to bank b then take no ACT and
+no column command while R misses, and bank b serves at most the
+BANK_LIMIT - 1 older requests and R. The bank needs at most 41 cycles to allow
+a PRE after the last write, one write row cycle for each older request and
+tRP + tRCD for R:
 
     41 + 69 (BANK_LIMIT - 1) + 28 cycles.
 
 R and the older requests of bank b lose a pick only to older urgent entries,
 each of which needs at most three commands, so the command port adds at most
 3 (QUEUE_DEPTH - 1) cycles. ACT spacing (tRRD and tFAW) delays each of the
-BANK_LIMIT activates by at most 8 cycles, and one threshold or decay-rate
-write during the wait adds at most QUEUE_DEPTH cycles of re-lookup. The bound is
+BANK_LIMIT activates by at most 8 cycles. Each of the BANK_LIMIT column
+commands of the bank waits for at most one column turnaround, at most
+tWTR_L = 24 cycles, because once it is an urgent hit no younger column command
+of the other direction is picked in its sub-channel.
+
+A threshold or decay-rate write makes R lookup-pending again, and R may not
+activate until its re-lookup has returned. With the write applied at edge T,
+re-lookups are granted from cycle T+9. Pending entries move into the re-lookup
+slots one a cycle, misses under budget oldest first, and an entry of the same
+macro ahead of R holds R's slot for one more cycle. At most QUEUE_DEPTH - 1
+entries are older than R, and at most 8 BANK_LIMIT - 1 of them share its
+macro, so R's re-lookup returns within
+
+    L = 12 + (QUEUE_DEPTH - 1) + min(QUEUE_DEPTH - 1, 8 BANK_LIMIT - 1) cycles.
+
+One write during the wait delays one activate of the bank by at most L. The
+bound is
 
     URGENT_AGE + 41 + 69 (BANK_LIMIT - 1) + 28 + 3 (QUEUE_DEPTH - 1)
-    + 8 BANK_LIMIT + QUEUE_DEPTH <= 512.
+    + 8 BANK_LIMIT + 24 BANK_LIMIT + L <= 512.
 
-With BANK_LIMIT = 4 and QUEUE_DEPTH = 24 this gives URGENT_AGE <= 111, and
-URGENT_AGE = 64 leaves 47 cycles of margin. The same values hold up to
-QUEUE_DEPTH = 35. A BANK_LIMIT of 5 would need URGENT_AGE <= 2, which gives up
-the row-hit ordering. Cycles in which the partition is paused are not counted.
+===========  ==========  ==========  ==  ===
+QUEUE_DEPTH  BANK_LIMIT  URGENT_AGE  L   Sum
+===========  ==========  ==========  ==  ===
+24           3           48          58  478
+32           3           48          66  510
+40           3           48          74  542
+24           4           64          58  595
+===========  ==========  ==========  ==  ===
+
+With BANK_LIMIT = 3 and URGENT_AGE = 48 the bound holds for QUEUE_DEPTH up to
+32. A BANK_LIMIT of 4 leaves no urgent age under which it holds at 24 entries.
+Cycles in which the partition is paused are not counted, and the bound allows
+one pause during the wait. A pause closes every bank, so a second one can add
+a row cycle to each older request of bank b that had already activated.
+
+The derivation does not bound three cases, which the benches exercise but no
+argument above covers:
+
+- Writes closer together than L. The top forwards a threshold packet as soon
+  as the previous one has returned round the ring, about every 20 cycles, so
+  with more than a few older misses pending an activate can wait through
+  several re-lookups. The oldest-first order keeps the oldest misses ahead.
+- Older requests of the other direction in the sub-channel whose ages
+  alternate in direction. Each is served ahead of the younger ones of the
+  other direction, so each can add a turnaround.
+- Re-lookups that lose a macro's read port to updates and new lookups, which
+  have priority. A steady stream of new requests to one macro delays every
+  re-lookup of that macro.
+
+A request that was over budget waits, from the cycle in which its row group
+falls under budget, for the re-lookup that finds it under budget (at most L
+after the epoch step or write that made it pending, since misses over budget
+move after the others), and then as R above from the point at which it
+becomes urgent.
 
 Floorplan
 ---------
