@@ -58,18 +58,22 @@ Reset
 
 rst_n is active low and asynchronous at the port. It must be held low for at
 least 16 cycles with clk running. It passes a two-stage synchronizer and
-spine and partition registers, so the ports go quiet four to five cycles
-after it is sampled low, and no port shows a transfer while the logic behind
-it is in reset. There is one reset for the whole block. scan_clk drives the
-same registers in shift mode and needs no reset of its own.
+spine and partition registers. The fabric ports are not ready from the second
+cycle after rst_n is first sampled low, the notice lanes are low from the
+fourth and the command ports from the fifth, so no port takes a transfer
+while the logic behind it is in reset. Words and requests that are inside the
+block when the reset reaches them are lost, without a command or a notice.
+There is one reset for the whole block. scan_clk drives the same registers
+in shift mode and needs no reset of its own.
 
 After release the fabric ports are ready first, each command port then
 issues PREA to both sub-channels, and the partitions take requests once their
 score memories are cleared, 133 cycles after the block first samples rst_n
 high (the exact times are in the interface chapter, Reset). Requests accepted
 meanwhile wait in the request buffers. A reset must follow every scan shift
-before functional use, because shift leaves the score memories with
-arbitrary contents.
+before functional use, because shift leaves the score memories and the pause
+state with arbitrary contents. Every cmdN_pause must be low during that
+reset and during the reset at power-on.
 
 Refresh and pause
 -----------------
@@ -81,9 +85,16 @@ issues its own commands to the DRAM, and lowers cmdN_pause once their timing
 channel is closed and tRP has elapsed. cmdN_paused rises 19 cycles after
 cmdN_pause at the earliest, and later when a recent WR or ACT delays the
 precharge (WR to PRE is 41 cycles). The refresh logic must allow for that
-delay in its postponement budget. A pause raised during the reset sequence
-starts when the sequence ends. Each channel is paused on its own, and a
+delay in its postponement budget. Each channel is paused on its own, and a
 paused channel still accepts requests while its queue has room.
+
+A reset does not end an acknowledged pause. While cmdN_pause stays high,
+cmdN_paused stays high through the reset and after it, and nothing leaves
+cmdN, so the refresh logic can finish its commands and tRFC. The channel's
+reset PREA pair and the rest of its reset sequence wait until cmdN_pause
+falls. A pause that is not yet acknowledged when the reset comes is dropped.
+A pause raised during the reset sequence is served once the channel takes
+requests again, with its own PREA pair after the reset's.
 
 Commands and notices
 --------------------
@@ -92,8 +103,9 @@ Each command port carries at most one command a cycle, without
 back-pressure, and the command and pause ports have no registers between the
 partition and the block's port. A notice for a RD or WR reaches lane n of
 notice_valid and notice_tag 1, 2, 2 or 3 cycles after the command appears on
-cmdN, for channels in columns 0 to 3 (channel n is in column n mod 4). The
-notice tags are 0 during reset.
+cmdN, for channels in columns 0 to 3 (channel n is in column n mod 4). A RD
+or WR that leaves in the last cycles before a reset takes effect can have no
+notice (interface chapter, Issue notice). The notice tags are 0 during reset.
 
 The DFI adapter of each PHY must take a command in every cycle in which
 cmdN_valid is high and pass it to the DRAM with the same latency for every
@@ -108,11 +120,11 @@ rate 1, window length 1024 cycles) are given in the interface chapter. A
 packet with an illegal value or register code is dropped silently. There is
 no read-back and no acknowledgement. A threshold or decay-rate packet applies
 in every partition before any later word on the same fabric port, which is
-held for the ring's round trip (about 20 cycles). Packets on different ports
-are taken in turn. A window length may be written at any time and applies at
-once. A decay-rate change holds the partitions' epochs until the score
-memories have been rewritten at the old rate, so frequent changes delay
-decay.
+held for the ring's round trip (about 20 cycles). The order in which packets
+on different ports apply is free. A window length may be written at any time
+and applies at once. A decay-rate change holds the partitions' epochs until
+the score memories have been rewritten at the old rate, so frequent changes
+delay decay.
 
 Back-pressure
 -------------
@@ -163,12 +175,14 @@ and vertical M9 straps. Signals use M1 to M7, and M8 and M9 carry power only.
 
 Peak power is that of the benches' peak runs (``+test=peak``). In the cluster
 run both fabric ports accept a random row miss, one write in three, in every
-cycle of a 2,000-cycle window, and the run fails if either port stalls. The
-partition run offers one channel's share of that stream. Sign-off's power
-item reads the window at TT in func, with each score macro at 2 mW in place
-of the placeholder energies of its Liberty view. The partition's abstract
-carries no power, so the block's peak is the top's own cells from the cluster
-run plus eight times the partition's peak.
+cycle of a 2,000-cycle window, and the run fails if either port stalls. A
+channel takes one request a cycle, so this holds only because the run sends
+the two ports' words of each cycle to different channels and offers no bank
+or queue more than it holds. The partition run offers one channel's share of
+that stream. Sign-off's power item reads the window at TT in func, with each
+score macro at 2 mW in place of the placeholder energies of its Liberty view.
+The partition's abstract carries no power, so the block's peak is the top's
+own cells from the cluster run plus eight times the partition's peak.
 
 =============================  ========
 Peak power                     mW
@@ -240,7 +254,9 @@ View        Levels                               Corners or modes
 ==========  ===================================  ===============================
 GDS         cluster, channel                     none
 LEF         cluster, channel (abstract)          none
-Liberty     cluster, channel                     SS, FF and TT, one file each
+Liberty     cluster                              SS, FF and TT, func and shift,
+                                                 one file each
+Liberty     channel                              SS, FF and TT, one file each
 netlist     cluster, channel (Verilog)           none
 SPEF        cluster, channel                     one file for SS, FF and TT
 SDC         cluster, channel                     func and shift
@@ -249,15 +265,32 @@ SDC         cluster, channel                     func and shift
 ``make views`` builds the views from the final databases and collects them
 under build/views/channel and build/views/cluster: the GDS, the Verilog
 netlist, the flow's extracted SPEF (one file: the kit has one set of RC rules
-for every corner), the flow's final functional SDC, the abstract LEF and one
-Liberty view for each of SS, TT and FF. Each Liberty view is written in a
-session of its own, with only its corner loaded, from the SDC without
-set_driving_cell (scripts/channel_views.tcl for the partition,
-scripts/cluster_views.tcl for the cluster, which times the partitions by their
-own view of the same corner). The mode SDC files are
-constraints/cluster_func.sdc, cluster_shift.sdc, channel_func.sdc and
-channel_shift.sdc. The partition's GDS has no shapes for the score macro,
-whose kit view has no GDS.
+for every corner), the flow's final functional SDC, the abstract LEF and the
+Liberty views below. Each Liberty view is written in a session of its own,
+with only its corner loaded, from a mode's SDC without set_driving_cell
+(scripts/channel_views.tcl for the partition, scripts/cluster_views.tcl for
+the cluster, which times the partitions by their own view of the same
+corner). The mode SDC files are constraints/cluster_func.sdc,
+cluster_shift.sdc, channel_func.sdc and channel_shift.sdc. The partition's
+GDS has no shapes for the score macro, whose kit view has no GDS.
+
+=================================  ==================  ==============================
+Liberty views                      Written from        Mode modelled
+=================================  ==================  ==============================
+actsched_channel_SS, _TT, _FF      channel_func.sdc    both, on clk, with scan_en and
+                                                       test_mode free
+actsched_cluster_SS, _TT, _FF      cluster_func.sdc    func, scan_en and test_mode
+                                                       held at 0
+actsched_cluster_shift_SS, _TT,    cluster_shift.sdc   shift, timed against scan_clk
+_FF                                                    with test_mode at 1
+=================================  ==================  ==============================
+
+The partition has one clock pin, which carries scan_clk in shift mode, so
+its views serve both modes. They carry the arcs of scan_en and scan_in by
+which the top times its shift mode, and the top's functional timing holds
+scan_en and test_mode at 0. The cluster's functional views carry no arc on
+scan_clk, scan_en or test_mode, and chip timing of the shift mode uses the
+shift views, which time scan_in, scan_out and scan_en against scan_clk.
 
 The timing model that OpenROAD writes carries no limits at the pins, so each
 Liberty view is given them afterwards (scripts/view_limits.tcl). Every signal

@@ -67,12 +67,13 @@ scan_out               out        8      scan chain outputs
 =====================  =========  =====  ==========================================
 
 Every input is registered at the partition boundary except scan_en and
-test_mode, and every output comes straight
-from a register. scan_in and scan_out are connected to the chains by the
-flow. In the RTL scan_in is unused and scan_out is 0. test_mode is static
-in each mode. scan_en is high while the chains shift and falls for the
-capture cycle, and it is timed against scan_clk in shift mode. req_data and
-cfg_in_data may be unknown while their valid is low.
+test_mode, and every output comes straight from a register, except req_ready,
+which is a register gated by the reset register (see Reset). scan_in and
+scan_out are connected to the chains by the flow. In the RTL scan_in is unused
+and scan_out is 0. test_mode is static in each mode. scan_en is high while the
+chains shift and falls for the capture cycle, and it is timed against scan_clk
+in shift mode. req_data and cfg_in_data may be unknown while their valid is
+low.
 
 req_valid and req_ready form the same handshake as a fabric port. The
 partition input holds two requests. req_ready is high in a cycle when fewer
@@ -177,6 +178,11 @@ cmd_valid for the request's RD or WR. At the top, lane n of notice_valid and
 notice_tag carries channel n, delayed by the spine registers of that channel
 (see the latency table).
 
+Every RD or WR has its notice, except at the top around a reset. With rst_n
+first sampled low at the top in cycle k, commands still leave until cycle k+4
+while the notice lanes are low from cycle k+4, so a RD or WR valid in cycle
+k+4-L or later, L being the notice lag of its column, has no notice.
+
 Configuration ring
 ------------------
 
@@ -190,29 +196,37 @@ first     {1, 00, 0, value[11:8]}         {1, 00, 1, 0000}
 second    value[7:0]                      {0000, rate[3:0]}
 ========  ==============================  ==============================
 
-Bit 7 of the first flit is the start bit, and bit 4 selects the register. The
+Bit 7 of the first flit is the start bit, and bit 4 selects the register. Bits
+3:0 of the first decay-rate flit and bits 7:4 of the second are ignored. The
 ring runs top, u_channel0, u_channel1, u_channel2, u_channel3, u_channel7,
 u_channel6, u_channel5, u_channel4, top. Each partition forwards every flit
 unchanged two cycles after it arrives (input and output registers). A
 partition whose cfg_in_valid carries the second flit in cycle s writes its
 register at edge s+1. The partition drops these packets without effect:
 
-- a start flit with bits 6:5 other than 00, with the flit that follows it
+- a start flit with bits 6:5 other than 00, together with the flit of the
+  next cycle if one is valid there
 - a packet whose second flit does not arrive in the next cycle
 - a packet with a value of 0
 
-A valid flit without the start bit, received when a first flit is expected,
-is forwarded and otherwise ignored.
+In the first two cases a valid flit in a later cycle is taken as a new first
+flit. A valid flit without the start bit, received when a first flit is
+expected, is forwarded and otherwise ignored.
 
 At the top, the decoder takes at most one configuration packet a cycle from
-the fabric ports. When both ports offer one it takes them in turn, port 0
-first after reset. Only one ring packet is in flight at a time. Once a
+the fabric ports, and only one ring packet is in flight at a time. Once a
 threshold or decay-rate packet is taken from a port, every later word on that
 port waits, window-length packets and dropped packets too, until the
 packet's second flit has returned to the top. No request can therefore
-overtake the write in any partition. Words on the other port go on, except a
-second ring packet, which waits for the first to return. The top drops
-returning packets.
+overtake the write in any partition. The port still accepts words until its
+two-entry skid buffer is full, and its ready then stays low until the packet
+has returned. Words on the other port go on, except a second ring packet,
+which waits for the first to return. The top drops returning packets.
+
+Packets on one fabric port apply in that port's order. The order in which
+packets on different ports apply is free, however far apart they are
+offered, because each waits behind the words ahead of it on its own port. A
+register written from both ports may therefore end with either value.
 
 A window-length packet holds nothing and applies at once. A window that has
 already run longer than the new length ends at the next edge. The epoch
@@ -247,7 +261,8 @@ tFAW allows a fifth ACT in a sub-channel only 8 or more cycles after the ACT
 four before it. A RD or WR needs its bank open on its row. An ACT needs its bank
 closed. The two sub-channels are independent apart from sharing the command
 port. While tRRD_S is 2 cycles tFAW cannot bind, but the partition enforces
-it. Refresh is issued outside the partition during a pause.
+it. A PRE is sent only to an open bank, although DDR5 allows one to a closed
+bank. Refresh is issued outside the partition during a pause.
 
 Scheduling
 ----------
@@ -255,25 +270,47 @@ Scheduling
 A request is allocated a queue entry at the edge at which it leaves the
 partition input. A bank holds at most BANK_LIMIT = 4 allocated requests. A
 request to a full bank, or any request while the queue is full, waits at the
-head of the input, and one more request can be accepted behind it.
+head of the input, and one more request can be accepted behind it. A served
+request stops counting against its bank, and frees its entry, at the edge
+after its RD or WR is picked, which is edge U-1 for a command valid in cycle
+U. If a lookup of the request is still in flight then, the entry takes a new
+request only from the first edge after that lookup has ended.
 
 The score of a row group is the decayed count held in the score memory. At
 epoch E a lane with count C and stamp S has the value C >> (rate x ((E - S)
-mod 16)), and 0 once that shift reaches 12. Every ACT adds one to the value of
-its row group (saturating at 4095) and stamps it with E. A row group is over
-budget when its value is at least the threshold. An ACT is never issued to a
-row group that is over budget. RD and WR to an open row are issued whatever
-the budget. A new request may not activate before its own lookup has
-completed.
+mod 16)), and 0 once that shift reaches 12. E is the partition's epoch, which
+follows the epoch port two cycles later, one step a cycle, except while it is
+held (see Configuration changes and Reset). The ACT valid in cycle U decays
+the lane of its row group to the epoch of cycle U+2, adds one (saturating at
+4095) and stamps the lane with that epoch, at the edge that ends cycle U+2. A
+row group is over budget when its value is at least the threshold. An ACT is
+never issued to a row group that is over budget. RD and WR to an open row are
+issued whatever the budget. A new request may not activate before its own
+lookup has completed.
 
 A request allocated at edge a is urgent for every pick at edge a+64 or later
-(URGENT_AGE = 64), while it is neither over budget nor waiting for a lookup.
+(URGENT_AGE = 64), except while it is blocked, that is, while the last result
+for its row group (its own lookup, or the update after an ACT to that row
+group) was over budget. A request waiting for a lookup keeps its urgency.
 Among eligible commands the oldest urgent request is served first, then the
-oldest row hit, then the oldest of the rest. The PRE of a request that is not
-urgent waits while any queued request hits the open row of its bank. While a
-bank has an urgent request that misses the open row, younger row hits to that
-bank wait, and the urgent request's PRE is held only by older hits. These hold
-rules are applied to the queue as it was one cycle before the pick.
+oldest row hit, then the oldest of the rest.
+
+Older and younger below refer to the order of allocation. The hold rules are
+these:
+
+- The PRE of a request that is not urgent waits while any queued request
+  hits the open row of its bank. The PRE of an urgent request waits only for
+  older hits.
+- While a bank has an urgent request that is not a row hit, younger requests
+  to that bank take no ACT, RD or WR.
+- While a sub-channel has an urgent row hit, younger row hits of the other
+  direction in that sub-channel take no column command (no RD behind an
+  urgent WR, no WR behind an urgent RD).
+
+For a pick at edge P the hold rules are computed in cycle P-1, from the queue
+as written at edge P-2 and the request allocated at edge P-1. The PRE of a
+request that is blocked or waiting for a lookup is eligible like any other
+PRE, and only its ACT waits.
 
 Requests to the same address keep their order of arrival at the partition
 port. Requests to one address from one fabric port keep that port's order.
@@ -287,19 +324,26 @@ paused.
 Configuration changes
 ---------------------
 
-A threshold write applies at the edge at which the partition writes it.
+A threshold write applies at the edge T at which the partition writes it.
 Every queued request is then looked up again before it may activate,
 including those whose lookup is in flight and those whose row is open from
 their own ACT, since that row may be closed again before the column command.
+The eligibility mask is registered, so an ACT valid in cycle T+3 or earlier
+may still rest on a lookup made under the old threshold. Every ACT from cycle
+T+4 on rests on a lookup under the new one. The partition's epoch does not
+change from cycle T+1 to cycle T+9, while the partition rebuilds its limit
+table, and epoch changes that arrive meanwhile take effect afterwards, one a
+cycle.
 
 A decay-rate write does not change the value of any row group at the current
 epoch. The partition first rewrites every score word at the old rate,
 decayed to the current epoch and stamped with it, while scheduling, lookups
 and updates go on at the old rate. Its epoch is held from the write until the
 new rate applies, and epoch changes that arrive meanwhile take effect
-afterwards, one a cycle. When the new rate applies, requests are looked up
-again as after a threshold write. A decay-rate write during the clearing after
-reset applies at once.
+afterwards, one a cycle. When the new rate applies, at an edge T, requests
+are looked up again and the epoch is held as after a threshold write, and an
+ACT valid in cycle T+3 or earlier may rest on a lookup under the old rate. A
+decay-rate write during the clearing after reset applies at once.
 
 Pause
 -----
@@ -309,54 +353,91 @@ other maintenance can run outside it. With cmd_pause sampled high in cycle p:
 
 - No ACT, RD or WR is picked after edge p. One picked at edge p is valid in
   cycle p+2.
-- PREA to sub-channel 0 is valid in cycle p+4 if every bank allows a
-  precharge by then, and otherwise as soon as they all do. PREA to
-  sub-channel 1 follows in the next cycle.
-- cmd_paused rises tRP (14 cycles) after the second PREA, in cycle p+19 at
-  the earliest.
+- PREA to sub-channel 0 is valid in cycle f, which is p+4 if every bank of
+  both sub-channels allows a precharge by then, and otherwise as soon as they
+  all do. PREA to sub-channel 1 follows in cycle f+1.
+- cmd_paused rises in cycle f+15, tRP (14 cycles) after the second PREA, so
+  in cycle p+19 at the earliest.
 
 No command is valid while cmd_paused is high. With cmd_pause sampled low in
 cycle q while cmd_paused is high, cmd_paused is low from cycle q+2, and
 commands may be valid again from cycle q+4, with every bank closed.
 
-If cmd_pause falls before the first PREA, the pause is dropped and scheduling
-goes on. If it falls after the PREAs, the sequence runs to its end (both
-PREAs and tRP) without raising cmd_paused, and scheduling then resumes with
-every bank closed. A pause requested during the reset sequence starts when
-that sequence ends. Requests are accepted during a pause while there is room.
-The outside logic must keep cmd_pause high until its own commands are
-finished and their timing (tRFC included) has elapsed.
+If cmd_pause is sampled low in a cycle q from p+1 to f-3, f being the cycle
+that the first PREA would have, the pause is dropped. No PREA is sent, and
+commands may be valid again from cycle q+4.
+Otherwise both PREAs are sent, and only the sample of cmd_pause in cycle f+13
+decides the rest. Sampled high there, it raises cmd_paused in cycle f+15.
+Sampled low, the sequence ends without cmd_paused, and commands may be valid
+again from cycle f+17, with every bank closed.
+
+cmd_pause may rise again in any cycle after it has fallen, the next cycle
+included. Apart from the sample in cycle f+13 of a sequence whose PREAs are
+sent, a rise sampled in cycle p starts a new pause with that p. Requests are
+accepted during a pause while there is room. The outside logic must keep
+cmd_pause high until its own commands are finished and their timing (tRFC
+included) has elapsed. A pause that meets a reset is described under Reset.
 
 Reset
 -----
 
-rst_n must be held low for at least 16 cycles of clk, with clk running. While
-a level's reset is asserted, no ready, command valid, notice valid, ring valid
-or cmd_paused is high at that level's ports, and the notice tags at the top
-are 0.
+rst_n must be held low for at least 16 cycles of clk, with clk running. Each
+ready is low in every cycle in which the logic behind its port is in reset,
+so no port takes a transfer then.
 
-At a partition, with rst_n sampled low in cycle k, every output is low from
-cycle k+2. With r the first cycle in which rst_n is sampled high again:
+At a partition, let k be the first cycle in which rst_n is sampled low. The
+partition's logic is in reset from cycle k+1. req_ready is low from cycle
+k+1, and cmd_valid, notice_valid, cfg_out_valid and cmd_paused are low from
+cycle k+2, except for a pause that is kept (below). Commands still leave
+until cycle k+1, each RD or WR with its notice. A request taken in cycle k is
+lost, and so is every request that is queued or in flight when the reset
+acts, without a command or a notice. With r the first cycle in which rst_n is
+sampled high again:
 
 - PREA to sub-channel 0 is valid in cycle r+48 and PREA to sub-channel 1 in
   cycle r+49, because the DRAM may still have rows open from before the reset.
 - The score memories are cleared to zero, which takes 128 cycles.
 - req_ready is high from cycle r+130.
-- The partition's epoch restarts at 0, and the threshold and the decay rate
-  take their reset values.
+- The partition's epoch restarts at 0 and is held there until the clearing
+  has ended, and the threshold and the decay rate take their reset values.
+
+A pause that is acknowledged (cmd_paused high) in cycle k+1 is kept while
+cmd_pause stays high. cmd_paused then stays high through the reset and after
+it, no command leaves, and the sequence above stops before its PREA pair.
+With cmd_pause sampled low in cycle q, cmd_paused is low from cycle q+2,
+whether or not rst_n is still low, and the sequence goes on. PREA to
+sub-channel 0 is then valid in cycle r+48 or q+[[CYCLE?]], whichever is
+later, PREA to sub-channel 1 in the next cycle, and req_ready is high from
+cycle r+130 or q+[[CYCLE?]], whichever is later.
+
+A pause that is not acknowledged in cycle k+1 is dropped, and cmd_pause is
+not otherwise acted on until the reset sequence ends. With R the first cycle
+in which req_ready is high after the reset, a cmd_pause that is sampled high
+in cycle R-2 starts a pause with p = R-2, so its own PREA pair follows the
+reset's. Without a kept pause, its PREAs are valid in cycles r+132 and r+133
+and cmd_paused rises in cycle r+147.
 
 At the top, rst_n passes through a two-stage synchronizer and one spine
 register, which resets the top's own logic and drives rst_n of every
-partition. With rst_n sampled low at the top port in cycle k, the top's own
-outputs are low from cycle k+4 and the command ports from cycle k+5. With r
-the first cycle in which the top samples rst_n high, fab0_ready and fab1_ready
-rise at the fourth edge after rst_n rises and are high from cycle r+4. Every
-partition then has its own r at r+3, so both PREAs are valid on every command
-port in cycles r+51 and r+52, and the partitions take requests from cycle
-r+133. The synchronizer can add one cycle to each of these times.
+partition. Let k be the first cycle in which the top samples rst_n low.
+fab0_ready and fab1_ready, gated by the synchronizer's output, are low from
+cycle k+2, and the top's logic is in reset from cycle k+3. The notice lanes
+are low and the notice tags 0 from cycle k+4. Every partition has its own k
+at k+3, so the command ports and cmdN_paused are low from cycle k+5, except
+for a kept pause. A word taken on a fabric port in cycle k+1 is lost, and so
+is every word or request that is still in the top when its logic is reset,
+or queued or in flight in a partition when the partition's reset acts. With r
+the first cycle in which the top samples rst_n high, fab0_ready and
+fab1_ready rise at the fourth edge after rst_n rises and are high from cycle
+r+4. Every partition then has its own r at r+3, so both PREAs are valid on
+every command port in cycles r+51 and r+52, and the partitions take requests
+from cycle r+133. The pause ports connect straight to the partitions, so
+times counted from q are the same at both levels. The synchronizer can add
+one cycle to each of these times.
 
-Scan shift leaves the score memories with arbitrary contents, so a reset must
-follow it.
+Scan shift leaves the score memories and the pause state with arbitrary
+contents, so a reset must follow it. During that reset, as during the reset
+at power-on, cmd_pause must be low, which clears the pause state.
 
 Latency
 -------

@@ -149,8 +149,15 @@ Between cycles the environment may send a request with any free tag, let the
 oldest request that is not yet urgent reach URGENT_AGE, let a row group of bank
 0 go over budget at its ACT or decay at any time, raise, hold or release
 cmd_pause, refresh while the partition is paused, and assert or release reset
-at any point. The picker follows the specification: eligibility, urgent
-requests first, then row hits, then the rest, oldest first in each class.
+at any point. The picker follows the specification (eligibility, urgent
+requests first, then row hits, then the rest, oldest first in each class),
+except that a lookup-pending request is not urgent and an urgent miss holds
+the younger row hits of its bank but not their ACTs.
+
+The environment drives cmd_pause more narrowly than the interface allows. It
+keeps cmd_pause high until cmd_paused is high, raises it again only after
+cmd_paused has fallen, and lowers it at every reset. The model therefore
+covers neither a dropped pause nor one that outlasts a reset.
 
 The model checks the following.
 
@@ -174,9 +181,10 @@ The model checks the following.
   refresh interval is far longer than the 512-cycle bound.
 
 The model leaves out the bank-group and sub-channel constraints (tRRD, tFAW,
-tCCD, read-write turnaround), the banks of sub-channel 1, the score values
-(a row group is only over or under budget), the duration of a lookup (a new
-entry is lookup-pending for one cycle) and the fabric and ring. Because the
+tCCD, read-write turnaround, and with it the turnaround hold), the banks of
+sub-channel 1, the score values (a row group is only over or under budget),
+the duration of a lookup (a new entry is lookup-pending for one cycle) and the
+fabric and ring. Because the
 picker here has no turnaround timing, its oldest-first rule alone keeps
 same-address order, and fault 6 serves the youngest row hit first to show
 the order and data checks fail. The wait in cycles is measured by the bench,
@@ -199,11 +207,11 @@ An operation granted the read port at edge t has its lane selected, forwarded
 and decayed at edge t+1, and writes the memory, broadcasts or writes the
 entry's blocked bit at edge t+2. The read port serves, in order of priority,
 the update of an ACT, an overdue or decay-rate sweep, a new lookup, a
-re-lookup (lowest entry first) and a plain sweep. The macro's X for a word
-that is read and written at one edge is an undefined value in the model, so
-any use of it is an error. A ghost count per row group takes one at each
-update and decays at each epoch change at the rate in force, which gives the
-true value whatever the sweep has done.
+re-lookup (lowest entry first, where the design goes by class and age) and a
+plain sweep. The macro's X for a word that is read and written at one edge is
+an undefined value in the model, so any use of it is an error. A ghost count
+per row group takes one at each update and decays at each epoch change at the
+rate in force, which gives the true value whatever the sweep has done.
 
 Each edge takes as inputs a request, an ACT pick of an eligible entry, an
 epoch change and a ring write. A request's column command, and a row closed
@@ -256,10 +264,8 @@ Writing the models required these rules, which the specification takes up.
   decay-rate write during the sweep replaces the rate to be applied without
   restarting the sweep. An epoch change held during the sweep is applied at
   its end at the new rate.
-- A pause requested during the clearing after reset is served after the reset
-  PREA. cmd_pause stays high until cmd_paused is high and rises again only
-  after cmd_paused has fallen. The logic that drives cmd_pause is reset with
-  the partition.
+- A pause requested during the reset sequence is served once the sequence
+  ends, with its own PREA pair after the reset's.
 - The wait bound allows one pause during a request's wait.
 
 Counterexamples

@@ -69,9 +69,9 @@ an estimate.
 
 There is one reset, rst_n, active low and asynchronous at the top port. A
 two-stage synchronizer brings it into the clk domain. It is then registered
-once in the spine and once more inside each partition, and every register uses
-it as a synchronous reset, because the kit's scan flops have no asynchronous
-reset.
+once in the spine and once more inside each partition, and every register that
+is reset uses it as a synchronous reset, because the kit's scan flops have no
+asynchronous reset.
 
 Reset length
 ~~~~~~~~~~~~
@@ -98,7 +98,10 @@ leave before the reset, because that command leaves within two cycles of the
 reset reaching the partition and the reset lasts at least 16 cycles.
 req_ready rises once the clearing is done and tRP has elapsed since the second
 PREA. The fabric ports are ready long before that, and requests for a
-partition that is still clearing wait in its request buffer.
+partition that is still clearing wait in its request buffer. An acknowledged
+pause that outlasts the reset holds the sequence before its PREA pair, so
+that nothing reaches a DRAM that the refresh logic may still be using
+(interface chapter, Reset).
 
 Top level
 ---------
@@ -321,9 +324,12 @@ rebuilt.
 
 Each macro has one re-lookup slot, a register that presents one pending entry
 until the macro grants its read. In each cycle one pending entry moves into
-the empty slot of its macro, misses before hits and then the lowest entry
-number first. Pending row hits are looked up too. A slot is emptied when its
-entry takes its column command.
+the empty slot of its macro, chosen by class and then by age: misses under
+budget first (blocked bit clear), then misses over budget, then row hits, and
+the oldest first within a class. Pending row hits are looked up too. A slot
+is emptied when its entry takes its column command. Taking the oldest first
+keeps an old request from being passed over when configuration writes make
+the whole queue pending again faster than it is looked up.
 
 Epoch, sweep and decay-rate change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +343,9 @@ at most 256 cycles. This assumes a window of at least 256 cycles and at most
 four ACTs in eight cycles to one memory, which the ACT spacing of its two bank
 groups guarantees (tRRD_S is 2 cycles). Every lane's age therefore stays at or
 below 7, which is why the shift and limit tables use stamp[2:0]. An age
-misread from three bits could only be too small, which over-counts.
+misread from three bits could only be too small, which over-counts. Reset
+sets the epoch used to 0 and starts no pass, because the clearing writes
+every word.
 
 A decay-rate write is applied only after a pass of all words at the old rate
 with the epoch used held, so that every lane carries the epoch used as its
@@ -357,13 +365,19 @@ Pick
 ~~~~
 
 The eligibility rules and the priority order are given in the interface
-chapter (Scheduling). An entry is not urgent while it is blocked or
-lookup-pending, so an over-budget request never closes a row that a younger
-request could use. The eligibility mask is registered, so in the pick cycle
-it is qualified by the previous pick's bank, bank group and sub-channel. The
-row-hit hold rules are computed from the registered queue state, which is one
-cycle old at the pick. The pick and its age-matrix update take one cycle, so
-picks go back to back.
+chapter (Scheduling). An entry is not urgent while it is blocked, so an
+over-budget request never closes a row that a younger request could use. A
+lookup-pending entry stays urgent, because configuration writes at the
+ring's pace can keep entries pending for most of their wait. Its ACT still
+waits for the lookup, and younger requests to its bank take no ACT
+meanwhile. While an urgent row hit waits out the read-write turnaround,
+younger column commands of the other direction in its sub-channel would
+restart the turnaround for the whole sub-channel, which is why they are
+held. The eligibility mask is registered, so in the pick cycle it is
+qualified by the previous pick's bank, bank group and sub-channel. The hold
+rules are part of the mask and therefore see the queue one cycle before the
+pick. The pick and its age-matrix update take one cycle, so picks go back to
+back.
 
 Bank limit, urgent age and the wait bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
