@@ -268,7 +268,7 @@ Scheduling
 ----------
 
 A request is allocated a queue entry at the edge at which it leaves the
-partition input. A bank holds at most BANK_LIMIT = 4 allocated requests. A
+partition input. A bank holds at most BANK_LIMIT = 3 allocated requests. A
 request to a full bank, or any request while the queue is full, waits at the
 head of the input, and one more request can be accepted behind it. A served
 request stops counting against its bank, and frees its entry, at the edge
@@ -288,8 +288,8 @@ never issued to a row group that is over budget. RD and WR to an open row are
 issued whatever the budget. A new request may not activate before its own
 lookup has completed.
 
-A request allocated at edge a is urgent for every pick at edge a+64 or later
-(URGENT_AGE = 64), except while it is blocked, that is, while the last result
+A request allocated at edge a is urgent for every pick at edge a+48 or later
+(URGENT_AGE = 48), except while it is blocked, that is, while the last result
 for its row group (its own lookup, or the update after an ACT to that row
 group) was over budget. A request waiting for a lookup keeps its urgency.
 Among eligible commands the oldest urgent request is served first, then the
@@ -414,9 +414,9 @@ cmd_pause stays high. cmd_paused then stays high through the reset and after
 it, no command leaves, and the sequence above stops before its PREA pair.
 With cmd_pause sampled low in cycle q, cmd_paused is low from cycle q+2,
 whether or not rst_n is still low, and the sequence goes on. PREA to
-sub-channel 0 is then valid in cycle r+48 or q+[[CYCLE?]], whichever is
+sub-channel 0 is then valid in cycle r+48 or q+4, whichever is
 later, PREA to sub-channel 1 in the next cycle, and req_ready is high from
-cycle r+130 or q+[[CYCLE?]], whichever is later.
+cycle r+130 or q+86, whichever is later.
 
 A pause that is not acknowledged in cycle k+1 is dropped, and cmd_pause is
 not otherwise acted on until the reset sequence ends. With R the first cycle
