@@ -7,7 +7,9 @@ R9 to R13 come from the review of the architecture changes that followed, and
 were found by reading. Findings R14 to R18 are counterexamples of the protocol
 models (see Protocol models). Findings R19 to R27 come from the review of the
 closure work on the layouts, benches and checks, and their failing cases are
-taken from run records and from the kit's views. Each row gives the failing
+taken from run records and from the kit's views. Findings R28 to R35 come from
+the review of release 1.0 at its ports, with failing cases from bench runs,
+and from the reasoning that followed the repairs. Each row gives the failing
 case, its severity, the fix now in the specification or the flow and the run
 that covers it. Where a row quotes a figure, it names the run that measured
 it. Model runs are those of ``make model``.
@@ -94,7 +96,10 @@ it. Model runs are those of ``make model``.
        repeats every tRC until U decays, so H waits past 512 cycles and its
        own count rises.
      - high
-     - A request that is over budget or lookup-pending is not urgent.
+     - A request whose last lookup or update found it over budget is not
+       urgent. A lookup-pending request stays urgent (R30), and while an
+       urgent request misses, younger requests to its bank take no ACT, so H
+       cannot activate ahead of it.
      - channel bench, test=wait_bound; model run command_fault1
    * - R10
      - Refresh is issued outside the partition, but nothing can stop the
@@ -120,10 +125,10 @@ it. Model runs are those of ``make model``.
        69 cycles, so eight writes to different rows of one bank take 552
        cycles, past the 512-cycle bound.
      - high
-     - BANK_LIMIT = 4 and URGENT_AGE = 64. A request is urgent after 64
-       cycles and then waits for at most three older requests of its bank and
-       its own row, 64 + 4 x 69 = 340 cycles, which leaves 172 cycles for bus
-       turnaround and one pause.
+     - BANK_LIMIT = 3 and URGENT_AGE = 48, from the derivation in the
+       specification (Bank limit, urgent age and the wait bound), which counts
+       the bank's chain, the command port, ACT spacing, one turnaround for
+       each column command of the bank and one re-lookup.
      - channel bench, test=wait_bound
    * - R13
      - A new decay rate was applied to every stamp, past epochs included, so
@@ -298,3 +303,82 @@ it. Model runs are those of ``make model``.
      - signoff run cluster, timing in shift mode: the eleventh top and the
        release top, hold +3.4 ps at FF, no scan_en path among the worst
        (runs/scan_enable_hold.rst, runs/release_1_0.rst)
+   * - R28
+     - A RD row hit to bank 17 behind a stream of WR row hits to the other bank
+       groups of sub-channel 0, one every tCCD_S: every WR starts the WR to RD
+       turnaround again, so the RD never becomes eligible, and urgency orders
+       only eligible commands. It left 2,422 cycles after its allocation.
+     - high
+     - While a sub-channel has an urgent row hit, younger row hits of the
+       other direction in that sub-channel take no column command.
+     - channel bench, test=turnaround (both directions)
+   * - R29
+     - Threshold writes every 20 to 31 cycles, at the ring's pace. Each makes
+       every entry pending and pauses lookups for eight cycles, and re-lookups
+       went to the lowest entry number first, so an old request in a high
+       entry was passed over after every write (574 cycles, up to 4,624 with
+       a write every 48 cycles).
+     - high
+     - Re-lookups go by class (misses under budget, misses over budget, hits)
+       and then oldest first.
+     - channel bench, test=config_storm; cluster bench, test=config_storm
+   * - R30
+     - Writes at the ring's pace leave an entry lookup-pending for part of
+       every window. A pending request was not urgent, so in those cycles the
+       hold rules did not protect it, and younger hits or column commands of
+       the other direction could start its bank's write recovery or the
+       turnaround again.
+     - high
+     - A pending request keeps its urgency unless its last result was over
+       budget, and younger requests to the bank of an urgent miss take no
+       ACT.
+     - channel bench, test=config_storm
+   * - R31
+     - rst_n low at the partition port in cycle k: req_ready, cleared only by
+       the registered reset, was still high in cycle k+1, and the request
+       taken then was cleared with the input buffer. At the top, fab0_ready
+       and fab1_ready were high in cycle k+3, in which the spine register
+       already holds the top's logic in reset.
+     - medium
+     - req_ready is gated by the partition's reset register, and the fabric
+       readies by the reset synchronizer's output.
+     - channel bench, test=reset_ready; cluster bench, test=reset_ready
+   * - R32
+     - A reset 30 cycles into a refresh under an acknowledged pause, with
+       cmd_pause still high: cmd_paused fell and the reset's PREA pair left
+       64 cycles into the reset, inside tRFC of the refresh logic's REF.
+     - high
+     - The pause state is outside the reset while cmd_pause stays high:
+       cmd_paused stays high, nothing leaves the command port, and the reset
+       sequence waits before its PREA pair until cmd_pause falls.
+     - channel bench, test=pause_reset
+   * - R33
+     - The cluster's Liberty views were written from the functional SDC only,
+       so chip timing of the shift mode had no arc on scan_clk, scan_en or
+       test_mode.
+     - medium
+     - make views writes a shift-mode view for each corner from
+       constraints/cluster_shift.sdc beside the functional ones.
+     - make views
+   * - R34
+     - The wait-bound derivation left out the column turnaround and held
+       only up to QUEUE_DEPTH = 35 of the allowed 24 to 40. With a
+       turnaround for each column command of the bank it passes 512 cycles
+       at every depth with BANK_LIMIT = 4.
+     - high
+     - BANK_LIMIT = 3, URGENT_AGE = 48 and an allowed depth of 24 to 32, the
+       range in which the derivation holds with one write and one
+       turnaround a column command.
+     - specification, Bank limit, urgent age and the wait bound; channel
+       bench, test=wait_bound
+   * - R35
+     - Three cases that the derivation does not bound: writes closer together
+       than one re-lookup of the queue (the ring allows one about every 20
+       cycles), older column commands whose direction alternates with their
+       age (each can add a turnaround), and re-lookups that lose a macro's
+       port to new lookups and updates.
+     - medium
+     - None in the design. The benches run the first case at the ring's
+       pace and report the longest wait; the other two have no directed
+       test.
+     - channel bench, test=config_storm; cluster bench, test=config_storm
