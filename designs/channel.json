@@ -53,11 +53,11 @@
       "+test=throughput",
       "+test=latency",
       "+test=order",
-      "+test=wait_bound",
+      "+test=wait_bound,turnaround",
       "+test=hammer",
-      "+test=config",
-      "+test=reset",
-      "+test=pause",
+      "+test=config,config_storm",
+      "+test=reset,reset_ready",
+      "+test=pause,pause_reset",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2 +rounds=2"
     ]

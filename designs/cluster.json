@@ -69,12 +69,12 @@
       "+test=peak",
       "+test=throughput",
       "+test=hammer",
-      "+test=config",
-      "+test=reset",
+      "+test=config,config_storm",
+      "+test=reset,reset_ready",
       "+test=order",
       "+test=wait_bound",
       "+test=latency",
-      "+test=pause",
+      "+test=pause,pause_reset",
       "+test=shift",
       "+test=score"
     ]

@@ -122,6 +122,18 @@ module channel_tb;
   int     pause_to_paused;
   int     pauses_checked;
 
+  // pause kept across a reset
+  bit     held_pause;
+  bit     held_paused_fell;
+  longint held_release;
+  int     held_prea_cycles;
+  int     held_ready_cycles;
+  int     held_resets_checked;
+
+  // req_ready in the first cycle of reset
+  bit     ready_reset_check;
+  int     ready_reset_checked;
+
   // figures
   bit     latency_mode;
   bit     latency_pending;
@@ -176,7 +188,7 @@ module channel_tb;
 
     cycle++;
     if (cycle > cycle_limit) begin
-      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+      fail($sformatf("watchdog: test %s still running in cycle %0d", test_name, cycle));
       $finish;
     end
     command = decode_command(cmd_data);
@@ -189,6 +201,11 @@ module channel_tb;
       reset_prea[0] = NEVER;
       reset_prea[1] = NEVER;
       ring_second_due = 0;
+      if (armed && cmd_pause && (pause_phase == 2 || held_pause)) begin
+        held_pause = 1;
+        held_paused_fell = 0;
+        held_release = NEVER;
+      end
       if (armed)
         board.design_reset(cycle, 1);
       else
@@ -203,9 +220,35 @@ module channel_tb;
       armed = 1;
 
     if (armed && reset_phase == 1 && cycle >= reset_start + 2) begin
-      if (req_ready || cmd_valid || notice_valid || cfg_out_valid || cmd_paused)
+      if (req_ready || cmd_valid || notice_valid || cfg_out_valid || (cmd_paused && !held_pause))
         fail($sformatf("output high during reset: req_ready %0b cmd_valid %0b notice_valid %0b cfg_out_valid %0b cmd_paused %0b",
                        req_ready, cmd_valid, notice_valid, cfg_out_valid, cmd_paused));
+    end
+
+    // the reset register at the boundary puts the logic behind req_ready in reset from cycle k+1
+    if (armed && ready_reset_check && reset_phase == 1 && cycle == reset_start + 1) begin
+      ready_reset_checked++;
+      if (req_ready)
+        fail("req_ready high in cycle k+1 of a reset, with the partition's logic in reset");
+    end
+
+    // once cmd_paused has risen, nothing leaves until cmd_pause falls, whatever a reset does meanwhile
+    if (armed && held_pause) begin
+      if (held_release == NEVER && !cmd_pause)
+        held_release = cycle;
+      if (cmd_valid && (held_release == NEVER || cycle < held_release + PAUSE_RESUME_CYCLES))
+        fail($sformatf("%s while cmd_pause is held across a reset (%s)", command_text(cmd_data),
+                       held_release == NEVER ? "cmd_pause high"
+                                             : $sformatf("%0d cycles after cmd_pause was sampled low", cycle - held_release)));
+      if (held_release == NEVER && !cmd_paused && !held_paused_fell) begin
+        fail($sformatf("cmd_paused fell while cmd_pause is held across a reset, %0d cycles after rst_n was sampled low",
+                       cycle - reset_start));
+        held_paused_fell = 1;
+      end
+      if (held_release != NEVER && cycle >= held_release + 2 && cmd_paused && !held_paused_fell) begin
+        fail($sformatf("cmd_paused still high %0d cycles after cmd_pause was sampled low", cycle - held_release));
+        held_paused_fell = 1;
+      end
     end
 
     if (armed && reset_phase == 2) begin
@@ -217,7 +260,10 @@ module channel_tb;
           fail($sformatf("%s out of order after reset", command_text(cmd_data)));
         else begin
           reset_prea[subchannel] = cycle;
-          if (subchannel == 0 && (cycle - reset_end < RESET_PREA_CYCLE || cycle - reset_end > RESET_PREA_CYCLE + 1))
+          if (held_pause && subchannel == 0 && held_release != NEVER)
+            held_prea_cycles = int'(cycle - held_release);
+          if (!held_pause && subchannel == 0
+              && (cycle - reset_end < RESET_PREA_CYCLE || cycle - reset_end > RESET_PREA_CYCLE + 1))
             fail($sformatf("PREA to sub-channel 0 %0d cycles after reset ended, expected %0d",
                            cycle - reset_end, RESET_PREA_CYCLE));
           if (subchannel == 1 && cycle - reset_prea[0] > 2)
@@ -225,18 +271,32 @@ module channel_tb;
                            cycle - reset_prea[0]));
         end
       end
-      if (notice_valid || cmd_paused)
+      if (notice_valid || (cmd_paused && !held_pause))
         fail("notice or cmd_paused before req_ready rose after reset");
       if (req_ready) begin
         reset_to_ready = int'(cycle - reset_end);
         if (reset_prea[1] == NEVER)
           fail("req_ready rose before PREA reached both sub-channels");
-        if (reset_to_ready < RESET_READY_CYCLE || reset_to_ready > RESET_READY_CYCLE + 1)
+        if (held_pause) begin
+          held_pause = 0;
+          held_resets_checked++;
+          if (held_release == NEVER) begin
+            fail("req_ready rose while cmd_pause is held across a reset");
+            pause_phase = 1;
+            pause_start = cycle;
+            pause_prea[0] = NEVER;
+            pause_prea[1] = NEVER;
+          end else begin
+            held_ready_cycles = int'(cycle - held_release);
+            pause_phase = 0;
+          end
+        end else if (reset_to_ready < RESET_READY_CYCLE || reset_to_ready > RESET_READY_CYCLE + 1)
           fail($sformatf("req_ready rose %0d cycles after reset ended, expected %0d",
                          reset_to_ready, RESET_READY_CYCLE));
         resets_checked++;
         reset_phase = 0;
-      end else if (cycle - reset_end > RESET_READY_CYCLE + 64) begin
+      end else if (!(held_pause && held_release == NEVER)
+                   && cycle - (held_pause && held_release > reset_end ? held_release : reset_end) > RESET_READY_CYCLE + 64) begin
         fail("req_ready did not rise after reset");
         reset_phase = 0;
       end
@@ -1106,6 +1166,224 @@ module channel_tb;
     $display("FIGURE mixed_wait_max %0d", board.max_wait_group[0]);
   endtask
 
+  // A row hit waits behind a stream of row hits of the other direction to the other bank groups of its
+  // sub-channel. The stream leaves a column command every second cycle, and each one restarts the
+  // turnaround (WR to RD 18 or 24 cycles, RD to WR 3) for the whole sub-channel. The read stream starts
+  // lead requests ahead of the write, because a RD to WR turnaround is over before a new write's first
+  // pick.
+  task automatic turnaround_stream(bit write_stream, int lead, output int waited);
+    int groups[$];
+    int probe_bank = 17;
+    bit probe_write = !write_stream;
+    longint taken;
+    longint issued = NEVER;
+
+    // the stream to bank group 4 itself only for writes, so that reads go to the other bank groups
+    for (int g = 0; g < 8; g++)
+      if (write_stream || g != probe_bank >> 2)
+        groups.push_back(g);
+
+    // open the rows
+    offer(probe_write, probe_bank, 16'h0010, 0);
+    foreach (groups[i])
+      offer(write_stream, groups[i] << 2, 16'h0020, 0);
+    wait_served(400);
+
+    for (int i = 0; i < 1200 + lead; i++) begin
+      if (i == lead)
+        offer(probe_write, probe_bank, 16'h0010, 16'h040, 1);
+      offer(write_stream, groups[i % groups.size()] << 2, 16'h0020, ((i % 64) + 1) << 4);
+    end
+    while (offers.size() > 1200)
+      tick(1);
+    taken = last_handshake;
+    while (issued == NEVER && cycle < taken + 4000) begin
+      tick(1);
+      if ((probe_write ? last_write : last_read) > taken)
+        issued = probe_write ? last_write : last_read;
+    end
+    waited = issued == NEVER ? 4000 : int'(issued - taken - 1);
+    $display("turnaround: %s to bank %0d taken in cycle %0d, its column command %0d cycles after allocation",
+             probe_write ? "WR" : "RD", probe_bank, taken, waited);
+    if (waited > WAIT_BOUND)
+      fail($sformatf("%s row hit to bank %0d waited %0d cycles from allocation behind %s row hits, over the bound of %0d",
+                     probe_write ? "WR" : "RD", probe_bank, waited, write_stream ? "WR" : "RD", WAIT_BOUND));
+    wait_served(4000);
+  endtask
+
+  task automatic test_turnaround();
+    int read_wait;
+    int write_wait;
+    start(1 << 30);
+    turnaround_stream(1, 0, read_wait);
+    turnaround_stream(0, 16, write_wait);
+    drain();
+    $display("FIGURE turnaround_read_wait %0d", read_wait);
+    $display("FIGURE turnaround_write_wait %0d", write_wait);
+  endtask
+
+  // threshold packets every pace to pace + spread - 1 cycles, beside random requests at the full rate
+  task automatic storm_phase(int cycles, int pace, int spread, inout int packets);
+    longint next_packet = cycle + pace;
+    repeat (cycles) begin
+      if (offers.size() < 2)
+        offer_random();
+      if (cycle >= next_packet && ring_flits.size() == 0) begin
+        int value = 2048 + random_below(2048);
+        ring_flits.push_back(ring_first(REGISTER_THRESHOLD, value));
+        ring_flits.push_back(ring_second(value));
+        ring_in_flight = 2;
+        packets++;
+        next_packet = cycle + pace + random_below(spread);
+      end
+      tick(1);
+    end
+  endtask
+
+  // Thresholds of 2048 and more keep every row group under budget. The top forwards a packet once the
+  // one before has returned, about every 20 cycles, and the fixed paces after the random one cover the
+  // slower rates, at which a write can fall in every re-lookup.
+  task automatic test_config_storm();
+    int packets = 0;
+    int over_before;
+    start(1024);
+    over_before = board.over_budget_requests;
+    foreach (board.max_wait_group[g])
+      board.max_wait_group[g] = 0;
+    storm_phase(4000, 20, 12, packets);
+    for (int pace = 20; pace <= 64; pace += 4)
+      storm_phase(1500, pace, 1, packets);
+    drain();
+    if (board.over_budget_requests != over_before)
+      fail($sformatf("%0d requests went over budget, so the run does not test the bound", board.over_budget_requests - over_before));
+    $display("config_storm: %0d threshold packets, %0d requests served, longest wait from allocation %0d cycles",
+             packets, board.served, board.max_wait_group[0]);
+    $display("FIGURE config_storm_wait_max %0d", board.max_wait_group[0]);
+    if (board.max_wait_group[0] > WAIT_BOUND)
+      fail($sformatf("a request waited %0d cycles from allocation among threshold writes, over the bound of %0d",
+                     board.max_wait_group[0], WAIT_BOUND));
+  endtask
+
+  // a request is offered in every cycle of each reset; the first round resets an idle partition, so
+  // that req_ready is high when rst_n falls
+  task automatic test_reset_ready();
+    start(1024);
+    ready_reset_check = 1;
+    for (int round = 0; round < 4; round++) begin
+      if (round == 0) begin
+        drain();
+        offer_random();
+        tick(2);
+      end else begin
+        for (int i = 0; i < 200 + random_below(300); i++) begin
+          if (offers.size() < 2)
+            offer_random();
+          tick(1);
+        end
+        while (!req_ready) begin
+          if (offers.size() < 2)
+            offer_random();
+          tick(1);
+        end
+      end
+      if (offers.size() < 2)
+        offer_random();
+      rst_n = 0;
+      epoch_running = 0;
+      epoch = 0;
+      window_count = 0;
+      for (int i = 0; i < RESET_MIN_CYCLES; i++) begin
+        if (offers.size() < 2)
+          offer_random();
+        tick(1);
+      end
+      rst_n = 1;
+      epoch_running = 1;
+      wait_ready();
+      if (last_handshake != cycle)
+        fail($sformatf("the request offered through the reset was not taken in the first ready cycle %0d", cycle));
+    end
+    ready_reset_check = 0;
+    keep_loaded(300);
+    drain();
+    if (ready_reset_checked < 4)
+      fail($sformatf("req_ready checked in cycle k+1 of %0d resets", ready_reset_checked));
+  endtask
+
+  // Refresh inside an acknowledged pause: the bench issues nothing itself and holds cmd_pause for tRFC
+  // from the cycle in which cmd_paused rose, with a reset of the partition inside that time. The resets
+  // end before, between and after the reset sequence's PREA and ready counts.
+  task automatic test_pause_reset();
+    int reset_after [3] = '{30, 120, 200};
+    start(1024);
+    for (int round = 0; round < 3; round++) begin
+      longint paused;
+      int served_before;
+      keep_loaded(600);
+      while (offers.size() > 0 || board.queue.size() > 8)
+        tick(1);
+      if (board.dram.any_open(0) == 0 && board.dram.any_open(1) == 0)
+        fail("no row open before the pause");
+      cmd_pause = 1;
+      wait_pause_phase(2);
+      paused = cycle;
+      while (cycle < paused + reset_after[round])
+        tick(1);
+      held_prea_cycles = -1;
+      held_ready_cycles = -1;
+      apply_reset();
+      served_before = board.served_group[1];
+      offer(random_below(2), random_below(64), random_below(65536), random_column(), 1);
+      while (cycle < paused + T_RFC)
+        tick(1);
+      cmd_pause = 0;
+      latency_mode = 1;
+      latency_pending = 0;
+      for (int limit = 0; reset_phase != 0 && limit < RESET_READY_CYCLE + 100; limit++)
+        tick(1);
+      $display("pause_reset: rst_n low %0d cycles after cmd_paused rose, cmd_pause low after %0d; PREA %0d and req_ready %0d cycles after that",
+               reset_after[round], T_RFC, held_prea_cycles, held_ready_cycles);
+      if (last_handshake != cycle)
+        fail($sformatf("the request offered through the reset was not taken in the first ready cycle %0d", cycle));
+      wait_served(200);
+      latency_mode = 0;
+      if (board.served_group[1] != served_before + 1)
+        fail("the first request after the reset and the pause was not served");
+    end
+    keep_loaded(500);
+    drain();
+    if (held_resets_checked < 3)
+      fail($sformatf("%0d resets checked inside a pause", held_resets_checked));
+    $display("FIGURE pause_reset_prea_cycles %0d", held_prea_cycles);
+    $display("FIGURE pause_reset_ready_cycles %0d", held_ready_cycles);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "peak": test_peak();
+      "throughput": test_throughput();
+      "latency": test_latency();
+      "order": test_order();
+      "wait_bound": test_wait_bound();
+      "turnaround": test_turnaround();
+      "hammer": test_hammer();
+      "config": test_config();
+      "config_storm": test_config_storm();
+      "reset": test_reset();
+      "reset_ready": test_reset_ready();
+      "pause": test_pause();
+      "pause_reset": test_pause_reset();
+      "mixed":
+        // each round is the run of the next seed, from its own reset
+        for (int round = 0; round < rounds; round++) begin
+          reseed(seed + round);
+          test_mixed();
+        end
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     rst_n = 1;
     req_valid = 0;
@@ -1138,6 +1416,14 @@ module channel_tb;
     resets_checked = 0;
     pause_phase = 0;
     pauses_checked = 0;
+    held_pause = 0;
+    held_paused_fell = 0;
+    held_release = NEVER;
+    held_prea_cycles = 0;
+    held_ready_cycles = 0;
+    held_resets_checked = 0;
+    ready_reset_check = 0;
+    ready_reset_checked = 0;
     latency_mode = 0;
     latency_pending = 0;
     latency_exact = 0;
@@ -1165,25 +1451,14 @@ module channel_tb;
     reseed(seed);
 
     tick(3);
-    case (test_name)
-      "workload": test_workload();
-      "peak": test_peak();
-      "throughput": test_throughput();
-      "latency": test_latency();
-      "order": test_order();
-      "wait_bound": test_wait_bound();
-      "hammer": test_hammer();
-      "config": test_config();
-      "reset": test_reset();
-      "pause": test_pause();
-      "mixed":
-        // each round is the run of the next seed, from its own reset
-        for (int round = 0; round < rounds; round++) begin
-          reseed(seed + round);
-          test_mixed();
-        end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // a run may name several tests, separated by commas, each from its own reset
+    for (int from = 0, i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        cycle_limit = cycle + 60000;
+        run_test(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
 
     board.final_check();
     $display("run %s seed %0d: %0d cycles, %0d requests, %0d served, commands ACT %0d PRE %0d PREA %0d RD %0d WR %0d",

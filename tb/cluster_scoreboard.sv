@@ -96,6 +96,7 @@ package cluster_scoreboard_pkg;
     longint grace_end;
     int prea_expected[CHANNELS];
     longint prea_cycle[CHANNELS];
+    bit prea_deferred[CHANNELS];
     int prea_offset_min;
     int prea_offset_max;
 
@@ -120,6 +121,7 @@ package cluster_scoreboard_pkg;
         column_commands[c] = 0;
         prea_expected[c] = 0;
         prea_cycle[c] = -1;
+        prea_deferred[c] = 0;
         for (int b = 0; b < 64; b++) begin
           bank_open[c][b] = 0;
           bank_row[c][b] = 0;
@@ -243,7 +245,11 @@ package cluster_scoreboard_pkg;
         if (decoded.opcode != OP_PREA || (bank >> 5) != subchannel)
           fail(cycle, $sformatf("channel %0d: %s after reset, PREA of sub-channel %0d expected first",
                                 channel, command_text(data), subchannel));
-        else if (subchannel == 0) begin
+        else if (subchannel == 0 && prea_deferred[channel]) begin
+          // a pause held across the reset delays the PREA pair until cmd_pause falls, which the run checks
+          prea_cycle[channel] = cycle;
+          prea_deferred[channel] = 0;
+        end else if (subchannel == 0) begin
           int offset = int'(cycle - reset_rise);
           prea_cycle[channel] = cycle;
           if (offset < prea_offset_min)

@@ -22,6 +22,11 @@ module cluster_tb;
   localparam int UNPAUSE_EARLIEST = PAUSE_RELEASE_CYCLES;
   localparam int UNPAUSE_LATEST = PAUSE_RELEASE_CYCLES + 3;
 
+  // rst_n sampled low in cycle k: the synchronizer's output is low from k+2 and the spine register's,
+  // which resets the top's logic, from k+3
+  localparam int SYNC_RESET_CYCLES = 2;
+  localparam int TOP_RESET_CYCLES = 3;
+
   // a request after a ring packet waits for both flits to pass all eight partitions
   localparam int RING_HOLD_CYCLES = RING_FORWARD_CYCLES * CHANNELS + 1 + FIRST_COMMAND_CYCLE;
   localparam int LATENCY_LIMIT = 32;
@@ -61,6 +66,7 @@ module cluster_tb;
   real period_ns = 1.176;
   string test = "workload";
   bit clock_running = 0;
+  bit reset_at_edge = 0;
   logic clk = 0;
   logic check_clk = 0;
   logic scan_clk = 0;
@@ -158,6 +164,10 @@ module cluster_tb;
       #(period_ns / 4) check_clk = 1'b1;
       #(period_ns / 4) begin
         check_clk = 1'b0;
+        if (reset_at_edge) begin
+          rst_n = 1'b0;
+          reset_at_edge = 1'b0;
+        end
         clk = 1'b1;
       end
       #(period_ns / 2) clk = 1'b0;
@@ -193,6 +203,16 @@ module cluster_tb;
   longint paused_at [CHANNELS];
   int pauses_done [CHANNELS] = '{default: 0};
   bit pause_late_reported [CHANNELS] = '{default: 1'b0};
+  bit pause_fell_reported [CHANNELS] = '{default: 1'b0};
+
+  // pause acknowledged before a reset and held across it
+  bit pause_held [CHANNELS] = '{default: 1'b0};
+  bit held_fell_reported [CHANNELS] = '{default: 1'b0};
+  longint held_prea [CHANNELS];
+
+  longint watchdog_end = WATCHDOG_CYCLES;
+  bit ready_watch = 0;
+  int ready_resets = 0;
 
   function automatic void bench_fail(string text);
     bench_errors++;
@@ -207,7 +227,7 @@ module cluster_tb;
     observe();
     offer();
     board.end_cycle(cycle);
-    if (cycle > WATCHDOG_CYCLES) begin
+    if (cycle > watchdog_end) begin
       $display("ERROR watchdog: test %s still running after %0d cycles, %0d requests waiting", test, cycle, board.outstanding);
       $display("BENCH FAIL");
       $finish;
@@ -245,7 +265,7 @@ module cluster_tb;
             bench_fail($sformatf("notice_tag of lane %0d is 0x%04h while rst_n holds the top in reset", c,
                                  notice_tag[16 * c +: 16]));
       for (int c = 0; c < CHANNELS; c++)
-        if (cmd_paused[c])
+        if (cmd_paused[c] && !pause_held[c])
           bench_fail($sformatf("cmd%0d_paused high while rst_n holds the top in reset", c));
     end else if (!board.in_reset) begin
       for (int p = 0; p < PORTS; p++)
@@ -254,6 +274,46 @@ module cluster_tb;
       for (int c = 0; c < CHANNELS; c++)
         watch_pause(c);
     end
+    if (ready_watch && board.started)
+      watch_reset_ready();
+    for (int c = 0; c < CHANNELS; c++)
+      if (pause_held[c])
+        watch_held_pause(c);
+  endfunction
+
+  // The top's logic is in reset from cycle k+3 until r+3, and the registered readies may rise in r+4.
+  // The readies are taken low from the synchronizer's output, so the second check holds them low from
+  // k+2 as well.
+  function automatic void watch_reset_ready();
+    longint offset = cycle - board.reset_fall;
+    if (offset < SYNC_RESET_CYCLES || !(board.in_reset || cycle <= board.reset_rise + TOP_RESET_CYCLES))
+      return;
+    for (int p = 0; p < PORTS; p++)
+      if (fab_ready[p] && offset >= TOP_RESET_CYCLES)
+        bench_fail($sformatf("fab%0d_ready high in cycle k+%0d of a reset, with the top's logic in reset from cycle k+%0d",
+                             p, offset, TOP_RESET_CYCLES));
+      else if (fab_ready[p])
+        bench_fail($sformatf("fab%0d_ready high in cycle k+%0d of a reset, with the synchronizer's output low from cycle k+%0d",
+                             p, offset, SYNC_RESET_CYCLES));
+  endfunction
+
+  // once cmdN_paused has risen, nothing leaves the channel until cmdN_pause falls, whatever a reset
+  // does meanwhile; the reset's PREA pair follows the fall
+  function automatic void watch_held_pause(int c);
+    bit holding = pause_stage[c] == 2 || cycle < pause_dropped[c] + PAUSE_RESUME_CYCLES;
+    command_t command = decode_command(cmd_data[c]);
+    if (cmd_valid[c] && holding)
+      bench_fail($sformatf("channel %0d: %s while cmd%0d_pause is held across a reset%s", c, command_text(cmd_data[c]), c,
+                           pause_stage[c] == 2 ? "" : $sformatf(", %0d cycles after it fell", cycle - pause_dropped[c])));
+    if (pause_stage[c] == 2 && !cmd_paused[c] && !held_fell_reported[c]) begin
+      held_fell_reported[c] = 1;
+      bench_fail($sformatf("cmd%0d_paused fell while cmd%0d_pause is held across a reset, %0d cycles after rst_n fell", c, c,
+                           cycle - board.reset_fall));
+    end
+    if (cmd_valid[c] && !holding && command.opcode == OP_PREA && (command.bank >> 5) == 0 && held_prea[c] < 0)
+      held_prea[c] = cycle - pause_dropped[c];
+    if (!holding && pause_stage[c] == 0 && !board.in_reset && board.prea_expected[c] == 0)
+      pause_held[c] = 0;
   endfunction
 
   function automatic void watch_pause_command(int c);
@@ -297,8 +357,10 @@ module cluster_tb;
           bench_fail($sformatf("channel %0d: not paused %0d cycles after cmd%0d_pause rose", c, PAUSE_LIMIT_CYCLES, c));
         end
       2:
-        if (!cmd_paused[c])
+        if (!cmd_paused[c] && !pause_fell_reported[c]) begin
+          pause_fell_reported[c] = 1;
           bench_fail($sformatf("cmd%0d_paused fell while cmd%0d_pause is high", c, c));
+        end
       3:
         if (!cmd_paused[c]) begin
           if (cycle < pause_dropped[c] + UNPAUSE_EARLIEST)
@@ -402,9 +464,26 @@ module cluster_tb;
     return $urandom_range(2) == 0;
   endfunction
 
+  function automatic void note_reset();
+    for (int c = 0; c < CHANNELS; c++)
+      if (pause_stage[c] == 2 && cmd_pause[c]) begin
+        pause_held[c] = 1;
+        held_fell_reported[c] = 0;
+        held_prea[c] = -1;
+        board.prea_deferred[c] = 1;
+      end
+    board.reset_low(cycle);
+  endfunction
+
   task automatic reset_low();
     rst_n = 1'b0;
-    board.reset_low(cycle);
+    note_reset();
+  endtask
+
+  // rst_n falls with the next rising edge of clk, at which the synchronizer samples it low
+  task automatic reset_low_at_edge();
+    reset_at_edge = 1'b1;
+    note_reset();
   endtask
 
   task automatic reset_high();
@@ -415,6 +494,14 @@ module cluster_tb;
   endtask
 
   task automatic power_up();
+
+    // a later test of the same run starts from a reset of the minimum length
+    if (clock_running) begin
+      reset_low();
+      step(RESET_MIN_CYCLES);
+      reset_high();
+      return;
+    end
     rst_n = 1'b0;
     clock_running = 1;
     step(POWER_UP_RESET_CYCLES);
@@ -457,6 +544,8 @@ module cluster_tb;
     pause_raised[c] = cycle;
     pause_prea[c] = '{-1, -1};
     pause_last_column[c] = -1;
+    pause_late_reported[c] = 0;
+    pause_fell_reported[c] = 0;
   endtask
 
   task automatic drop_pause(int c);
@@ -1425,24 +1514,202 @@ module cluster_tb;
     drain();
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test));
-    clear_holds();
-    case (test)
+  // both ports offer a word in every cycle, to channels and banks with room, so neither port stalls
+  function automatic void feed_peak();
+    for (int p = 0; p < PORTS; p++)
+      if (waiting_words[p].size() == 0) begin
+        int other = -1;
+        if (waiting_words[1 - p].size() > 0)
+          other = address_channel(waiting_words[1 - p][0].word[37:0]);
+        void'(push_request(p, random_write(), peak_address(other)));
+      end
+  endfunction
+
+  // Both readies are high when rst_n falls, and the ports go on offering through the reset. The odd
+  // rounds take rst_n low together with a rising edge of clk, the even ones a quarter cycle before it.
+  // The synchronizer samples it low first at that edge either way, in cycle k.
+  task automatic run_reset_ready();
+    power_up();
+    ready_watch = 1;
+    for (int round = 0; round < 4; round++) begin
+      longint fall = board.reset_rise + READY_CYCLES + 150 + $urandom_range(40);
+      while (cycle < fall) begin
+        feed_peak();
+        step();
+      end
+      if (!fab_ready[0] || !fab_ready[1])
+        bench_fail($sformatf("fab0_ready %0b and fab1_ready %0b before the reset, so the run tests nothing",
+                             fab_ready[0], fab_ready[1]));
+      if (round % 2 == 1)
+        reset_low_at_edge();
+      else
+        reset_low();
+      repeat (RESET_MIN_CYCLES) begin
+        feed_peak();
+        step();
+      end
+      reset_high();
+      ready_resets++;
+    end
+    while (cycle < board.reset_rise + READY_CYCLES + 100) begin
+      feed_peak();
+      step();
+    end
+    ready_watch = 0;
+    drain();
+    for (int p = 0; p < PORTS; p++)
+      if (first_ready[p] < 0 || first_accept[p] != first_ready[p])
+        bench_fail($sformatf("port %0d: the word offered in the first ready cycle %0d was accepted in cycle %0d",
+                             p, first_ready[p], first_accept[p]));
+    $display("reset_ready: %0d resets with both ports offering, half of them at a rising edge of clk", ready_resets);
+  endtask
+
+  // Threshold packets on port 0, first back to back, each forwarded once the one before has returned
+  // round the ring, then one every pace cycles for a few slower paces, with row misses to u_channel3 at
+  // the full rate on port 1. The misses go to the even banks, so that a bank often holds two of them.
+  // The ports do not show allocation, so port 1 offers a request only while the channel holds fewer
+  // than QUEUE_DEPTH_MIN requests and its bank fewer than BANK_LIMIT, those still in the spine
+  // included. Every request is then allocated in the cycle after it reaches the partition port,
+  // FABRIC_TO_PARTITION plus the spine registers after its fabric handshake, and the bound of 512
+  // cycles runs from there.
+  task automatic run_config_storm();
+    int channel = 3;
+    int paces [5] = '{0, 28, 44, 48, 52};
+    int tags[$];
+    longint start;
+    longint worst = 0;
+    int over = 0;
+    power_up();
+    step(READY_CYCLES);
+    start = cycle;
+    while (cycle < start + 4300) begin
+      int pace = paces[cycle - start < 1500 ? 0 : 1 + (cycle - start - 1500) / 700];
+      if (pace == 0)
+        while (waiting_words[0].size() < 2)
+          push_config(0, REGISTER_THRESHOLD, 2048 + $urandom_range(2047));
+      else if ((cycle - start) % pace == 0)
+        push_config(0, REGISTER_THRESHOLD, 2048 + $urandom_range(2047));
+      if (waiting_words[1].size() == 0 && channel_waiting(channel) < QUEUE_DEPTH_MIN) begin
+        int bank;
+        do
+          bank = 2 * $urandom_range(31);
+        while (board.bank_waiting[channel][bank] >= BANK_LIMIT);
+        tags.push_back(push_request(1, random_write(), make_address(channel, bank, $urandom_range(16'hffff), random_column())));
+      end
+      step();
+    end
+    drain();
+    foreach (tags[i])
+      if (served(tags[i])) begin
+        longint allocated = board.requests[tags[i]].accepted + FABRIC_TO_PARTITION + SPINE_REGISTERS[channel % 4] + 1;
+        longint waited = board.requests[tags[i]].served - allocated;
+        if (waited > worst)
+          worst = waited;
+        if (waited > WAIT_BOUND) begin
+          over++;
+          if (over <= 10)
+            bench_fail($sformatf("channel %0d: tag 0x%04h allocated in cycle %0d waited %0d cycles for its column command among threshold writes",
+                                 channel, tags[i], allocated, waited));
+        end
+      end
+    $display("config_storm: %0d threshold packets, %0d requests to u_channel%0d, %0d over the bound, longest wait from allocation %0d cycles",
+             board.thresholds.size(), tags.size(), channel, over, worst);
+    $display("FIGURE config_storm_wait_cycles %0d", worst);
+  endtask
+
+  // Refresh inside an acknowledged pause on two channels: the bench issues nothing itself and holds
+  // cmdN_pause for tRFC from the cycle in which cmdN_paused rose. The top is reset inside that time,
+  // 30 cycles after u_channel6 paused and about 100 cycles after u_channel1 did.
+  task automatic run_pause_reset();
+    int paused_channels [2] = '{1, 6};
+    int pauses_before [2];
+    longint fall = -1;
+    longint start;
+    int probes[$];
+    power_up();
+    foreach (paused_channels[i])
+      pauses_before[i] = pauses_done[paused_channels[i]];
+    offer_percent = '{60, 60};
+    start = cycle;
+    while (cycle < start + 1300) begin
+      longint now = cycle - start;
+      if (now == 350)
+        raise_pause(1);
+      if (pause_stage[1] == 2 && cycle == paused_at[1] + 60)
+        raise_pause(6);
+      if (pause_stage[6] == 2 && cycle == paused_at[6] + 30 && fall < 0) begin
+        fall = cycle;
+        reset_low();
+      end
+      if (fall >= 0 && cycle == fall + RESET_MIN_CYCLES)
+        reset_high();
+      foreach (paused_channels[i]) begin
+        int c = paused_channels[i];
+        if (pause_stage[c] == 2 && cycle == paused_at[c] + T_RFC) begin
+          drop_pause(c);
+          probes.push_back(push_request(c / 4, 1'b0, random_address(c)));
+        end
+      end
+      for (int p = 0; p < PORTS; p++)
+        while (waiting_words[p].size() < 2) begin
+          logic [37:0] address = random_address();
+          if ($urandom_range(9) < 3)
+            address = random_address(paused_channels[$urandom_range(1)]);
+          void'(push_request(p, random_write(), address));
+        end
+      step();
+    end
+    drain();
+    if (fall < 0)
+      bench_fail("the reset inside the pause never came");
+    foreach (paused_channels[i]) begin
+      int c = paused_channels[i];
+      $display("pause_reset: channel %0d paused %0d cycles before rst_n fell, reset PREA %0d cycles after cmd%0d_pause fell",
+               c, fall - paused_at[c], held_prea[c], c);
+      if (held_prea[c] < 0)
+        bench_fail($sformatf("channel %0d: no reset PREA after cmd%0d_pause fell", c, c));
+      if (pauses_done[c] != pauses_before[i] + 1)
+        bench_fail($sformatf("channel %0d went through %0d pauses, expected one", c, pauses_done[c] - pauses_before[i]));
+    end
+    foreach (probes[i])
+      if (!served(probes[i]))
+        bench_fail($sformatf("tag 0x%04h after the pause was not served", probes[i]));
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "peak": run_peak();
       "score": run_score();
       "throughput": run_throughput();
       "hammer": run_hammer();
       "config": run_config();
+      "config_storm": run_config_storm();
       "reset": run_reset();
+      "reset_ready": run_reset_ready();
       "order": run_order();
       "wait_bound": run_wait_bound();
       "latency": run_latency();
       "pause": run_pause();
+      "pause_reset": run_pause_reset();
       "shift": run_shift();
-      default: $fatal(1, "unknown test %s", test);
+      default: $fatal(1, "unknown test %s", name);
     endcase
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    clear_holds();
+
+    // a run may name several tests, separated by commas, each from its own reset
+    for (int from = 0, i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        watchdog_end = cycle + WATCHDOG_CYCLES;
+        offer_percent = '{100, 100};
+        offer_junk = '{0, 0};
+        run_test(test.substr(from, i - 1));
+        from = i + 1;
+      end
     conclude();
   end
 

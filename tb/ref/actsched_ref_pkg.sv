@@ -22,6 +22,9 @@ package actsched_ref_pkg;
   localparam int T_WTR_S = 18;
   localparam int T_RTW = 3;
 
+  // refresh of a 16 Gb device (295 ns), run outside the partition during a pause
+  localparam int T_RFC = 251;
+
   // scheduling rules
   localparam int BANK_LIMIT = 4;
   localparam int URGENT_AGE = 64;
@@ -36,6 +39,7 @@ package actsched_ref_pkg;
   localparam int RESET_READY_CYCLE = 130;
   localparam int RING_FORWARD_CYCLES = 2;
   localparam int PAUSE_RELEASE_CYCLES = 2;
+  localparam int PAUSE_RESUME_CYCLES = 4;
 
   // configuration registers
   localparam int REGISTER_THRESHOLD = 0;
