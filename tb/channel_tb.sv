@@ -260,8 +260,16 @@ module channel_tb;
           fail($sformatf("%s out of order after reset", command_text(cmd_data)));
         else begin
           reset_prea[subchannel] = cycle;
-          if (held_pause && subchannel == 0 && held_release != NEVER)
+          // a kept pause sends the reset's PREA in cycle r+48 or q+4, whichever is later
+          if (held_pause && subchannel == 0 && held_release != NEVER) begin
+            automatic longint due = reset_end + RESET_PREA_CYCLE;
+            if (held_release + PAUSE_RESUME_CYCLES > due)
+              due = held_release + PAUSE_RESUME_CYCLES;
             held_prea_cycles = int'(cycle - held_release);
+            if (cycle < due || cycle > due + 1)
+              fail($sformatf("PREA to sub-channel 0 %0d cycles after reset ended and %0d after cmd_pause was sampled low, expected in cycle %0d",
+                             cycle - reset_end, cycle - held_release, due));
+          end
           if (!held_pause && subchannel == 0
               && (cycle - reset_end < RESET_PREA_CYCLE || cycle - reset_end > RESET_PREA_CYCLE + 1))
             fail($sformatf("PREA to sub-channel 0 %0d cycles after reset ended, expected %0d",
@@ -287,8 +295,14 @@ module channel_tb;
             pause_prea[0] = NEVER;
             pause_prea[1] = NEVER;
           end else begin
+            automatic longint due = reset_end + RESET_READY_CYCLE;
+            if (held_release + KEPT_PAUSE_READY_CYCLE > due)
+              due = held_release + KEPT_PAUSE_READY_CYCLE;
             held_ready_cycles = int'(cycle - held_release);
             pause_phase = 0;
+            if (cycle < due || cycle > due + 1)
+              fail($sformatf("req_ready rose %0d cycles after reset ended and %0d after cmd_pause was sampled low, expected in cycle %0d",
+                             reset_to_ready, held_ready_cycles, due));
           end
         end else if (reset_to_ready < RESET_READY_CYCLE || reset_to_ready > RESET_READY_CYCLE + 1)
           fail($sformatf("req_ready rose %0d cycles after reset ended, expected %0d",

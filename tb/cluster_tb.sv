@@ -310,8 +310,16 @@ module cluster_tb;
       bench_fail($sformatf("cmd%0d_paused fell while cmd%0d_pause is held across a reset, %0d cycles after rst_n fell", c, c,
                            cycle - board.reset_fall));
     end
-    if (cmd_valid[c] && !holding && command.opcode == OP_PREA && (command.bank >> 5) == 0 && held_prea[c] < 0)
+    // the partition's r is the top's r+3, and the PREA comes in its r+48 or in q+4, whichever is later
+    if (cmd_valid[c] && !holding && command.opcode == OP_PREA && (command.bank >> 5) == 0 && held_prea[c] < 0) begin
+      longint due = board.reset_rise + TOP_RESET_CYCLES + RESET_PREA_CYCLE;
+      if (pause_dropped[c] + PAUSE_RESUME_CYCLES > due)
+        due = pause_dropped[c] + PAUSE_RESUME_CYCLES;
       held_prea[c] = cycle - pause_dropped[c];
+      if (cycle < due || cycle > due + 1)
+        bench_fail($sformatf("channel %0d: reset PREA in cycle %0d, %0d cycles after cmd%0d_pause fell, expected in cycle %0d",
+                             c, cycle, held_prea[c], c, due));
+    end
     if (!holding && pause_stage[c] == 0 && !board.in_reset && board.prea_expected[c] == 0)
       pause_held[c] = 0;
   endfunction

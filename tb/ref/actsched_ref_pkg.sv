@@ -40,6 +40,7 @@ package actsched_ref_pkg;
   localparam int RING_FORWARD_CYCLES = 2;
   localparam int PAUSE_RELEASE_CYCLES = 2;
   localparam int PAUSE_RESUME_CYCLES = 4;
+  localparam int KEPT_PAUSE_READY_CYCLE = 86;
 
   // configuration registers
   localparam int REGISTER_THRESHOLD = 0;
