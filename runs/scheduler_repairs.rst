@@ -1,0 +1,95 @@
+Scheduler and reset repairs
+===========================
+
+Release 1.0 broke the wait bound under two legal streams, took transfers in
+the cycle in which its reset cleared them, and let the reset's PREA pair leave
+inside the refresh logic's tRFC. Each was reproduced by a new bench test on the
+release RTL (commit bce65bf) before the repair, and the same tests pass on the
+repaired RTL (commits 1053ddf and 6787629).
+
+Causes and fixes
+----------------
+
+Turnaround. The hold rules stopped younger row hits only for an urgent miss of
+the same bank, and the picker ranks urgent requests only among eligible ones.
+A RD row hit behind a stream of WR row hits to the other bank groups of its
+sub-channel never became eligible, since each WR started the WR to RD
+turnaround again. While a sub-channel has an urgent row hit, younger row hits
+of the other direction there now take no column command.
+
+Re-lookup order and urgency. Every threshold write makes every entry
+lookup-pending and pauses lookups for eight cycles, and re-lookups went to the
+lowest entry number first. With writes at the ring's pace an old request in a
+high entry was passed over after every write. Re-lookups now go by class
+(misses under budget, misses over budget, hits) and oldest first. A pending
+request also lost its urgency in every window, so the hold rules did not
+protect it while it waited for its re-lookup. It now stays urgent unless its
+last result was over budget, and younger requests to the bank of an urgent miss
+take no ACT.
+
+Readies in reset. The partition registers rst_n, and req_ready was cleared only
+by that register, so it was still high in the first cycle of the reset. At the
+top, fab0_ready and fab1_ready were high in the first cycle in which the spine
+register held the top's logic in reset. req_ready is now gated by the
+partition's reset register and the fabric readies by the reset synchronizer's
+output.
+
+Pause kept across a reset. The pause state was cleared by the reset and the
+reset sequencer sent its PREA pair at a fixed count. The cmd_pause boundary
+register is now outside the reset, an acknowledged pause survives a reset
+while cmd_pause stays high, and the sequence waits before its PREA pair.
+
+Wait bound. With a turnaround counted for each column command of the bank,
+BANK_LIMIT = 4 passes 512 cycles at every depth. BANK_LIMIT is now 3,
+URGENT_AGE 48, and the allowed depth 24 to 32 (specification, Bank limit,
+urgent age and the wait bound).
+
+Bench results
+-------------
+
+Before: the release RTL with the new tests (tb-side commit 0e1b36a). After:
+the repaired RTL, ``signoff run --only lock,design,bench`` at both levels
+(partition 15 of 15 items, cluster 16 of 16).
+
+===========================  ===================================  ==========================
+Test (run)                   Release RTL                          Repaired RTL
+===========================  ===================================  ==========================
+channel turnaround           RD served 2,422 cycles after         RD 70 cycles, WR 52
+(wait_bound,turnaround)      allocation, the mirror WR also
+                             2,422; fails at 513
+channel config_storm         longest wait 2,999 cycles; fails     longest wait 231 cycles
+(config,config_storm)        at 516
+channel reset_ready          req_ready high in cycle k+1 of 2     pass
+(reset,reset_ready)          of 4 resets
+channel pause_reset          cmd_paused fell 2 cycles after       pass; PREA at q+4 (q+13
+(pause,pause_reset)          rst_n was sampled low; PREA pair     when the reset ends
+                             at r+48 and r+49 with cmd_pause      later), req_ready at q+86
+                             high                                 (q+95)
+cluster config_storm         19 to 26 requests over 512, longest  longest wait 214 cycles
+(config,config_storm)        1,329 to 1,393 cycles
+cluster reset_ready          fab0_ready and fab1_ready high in    pass, low from k+2
+(reset,reset_ready)          k+3 in all 4 resets
+cluster pause_reset          cmd1_paused and cmd6_paused fell 5   pass; PREA at q+4
+(pause,pause_reset)          cycles after rst_n; PREA pair with
+                             cmdN_pause high
+===========================  ===================================  ==========================
+
+The partition's other figures moved with BANK_LIMIT = 3: the workload's
+command rate fell from 846 to 811 per mille and the peak run's requests from
+500 to 482, as a fourth request to a bank now waits at the input.
+
+What the tests leave open
+-------------------------
+
+- A run names two tests, each from its own reset, because sign-off takes at
+  most 12 runs a level. The partition bench stops at the first error, so a
+  failure in the first test of a run hides the second.
+- The cluster config_storm offers a request on port 1 only while its channel
+  and bank have room, so it measures from allocation but does not reproduce
+  the fully loaded case (906 cycles from the fabric handshake on the release
+  RTL). Robust failures on the release RTL needed write paces of 44 to 52
+  cycles and misses to even banks.
+- The partition config_storm runs at the bench's QUEUE_DEPTH of 24; the bench
+  cannot override the parameter.
+- No test covers older column commands whose direction alternates with their
+  age, or a pause that was not yet acknowledged when the reset came.
