@@ -74,7 +74,7 @@
       "+test=order",
       "+test=wait_bound",
       "+test=latency",
-      "+test=pause,pause_reset",
+      "+test=pause,pause_reset,bank_limit",
       "+test=shift",
       "+test=score"
     ]

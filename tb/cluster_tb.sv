@@ -47,6 +47,19 @@ module cluster_tb;
   localparam int RATE_BANK = 44;
   localparam int RATE_GROUP = 9;
   localparam int RELEASE_SLACK = 32;
+  localparam int LIMIT_BANK = 36;
+  localparam int LIMIT_ROW = 16'h3a00;
+  localparam int LIMIT_TAIL = 16;
+  localparam int LIMIT_STALL_CYCLES = 32;
+  localparam int LIMIT_ROUNDS = 3;
+  localparam int INPUT_ENTRIES = 2;
+  localparam int REQUEST_BUFFER_ENTRIES = 8;
+  localparam int SKID_ENTRIES = 2;
+
+  // entries of the requests to LIMIT_BANK in the rounds of the bank_limit test: two in entries 0 to 7
+  // and one beyond, all three in entries 8 to 11, then one in each group of eight entries, so that
+  // the bank tally has to add partial counts from different subtrees
+  localparam int LIMIT_PATTERNS [LIMIT_ROUNDS][3] = '{'{0, 1, 8}, '{8, 9, 10}, '{0, 12, 16}};
 
   // cycles from the top's window end to the first read of a sweep pass in a column-0 partition with an
   // idle read port, as simulated; the timed updates cover 32 cycles around it
@@ -209,6 +222,8 @@ module cluster_tb;
   bit pause_held [CHANNELS] = '{default: 1'b0};
   bit held_fell_reported [CHANNELS] = '{default: 1'b0};
   longint held_prea [CHANNELS];
+
+  int limit_tags [CHANNELS][$];
 
   longint watchdog_end = WATCHDOG_CYCLES;
   bit ready_watch = 0;
@@ -1684,6 +1699,104 @@ module cluster_tb;
         bench_fail($sformatf("tag 0x%04h after the pause was not served", probes[i]));
   endtask
 
+  // A channel paused with an empty queue fills without serving anything, and entries are taken lowest
+  // first. Each round places the first BANK_LIMIT requests to LIMIT_BANK in the entries of its
+  // pattern, with fillers to other banks in the entries between, and offers a fourth to LIMIT_BANK
+  // and a tail to other banks behind them. The fourth waits at the head of the input with one tail
+  // request behind it, the request buffer and the port's skid buffer take the next, and the port
+  // must then stall with exactly that many words taken.
+  task automatic limit_round(int port, int c, int round);
+    int tags[$];
+    int last_entry = LIMIT_PATTERNS[round][BANK_LIMIT - 1];
+    int expected = last_entry + 1 + INPUT_ENTRIES + REQUEST_BUFFER_ENTRIES + SKID_ENTRIES;
+    int row = LIMIT_ROW + 16 * round + c;
+    int first;
+    int seen;
+    int taken;
+    int fillers = 0;
+    longint offered;
+    longint last = -1;
+
+    // the previous round is served first, so that the queue is empty again
+    foreach (limit_tags[c][i])
+      wait_served(limit_tags[c][i], 600);
+    limit_tags[c].delete();
+    raise_pause(c);
+    while (pause_stage[c] == 1)
+      step();
+
+    first = accepted_words[port];
+    seen = first;
+    for (int e = 0; e <= last_entry; e++)
+      if (e == LIMIT_PATTERNS[round][0] || e == LIMIT_PATTERNS[round][1] || e == LIMIT_PATTERNS[round][2])
+        tags.push_back(push_request(port, random_write(), make_address(c, LIMIT_BANK, row, random_column())));
+      else
+        tags.push_back(push_request(port, random_write(), make_address(c, (LIMIT_BANK + 1 + fillers++) % 64,
+                                                                        $urandom_range(16'hffff), random_column())));
+    tags.push_back(push_request(port, random_write(), make_address(c, LIMIT_BANK, row, random_column())));
+    for (int k = 0; k < LIMIT_TAIL; k++)
+      tags.push_back(push_request(port, random_write(), make_address(c, (LIMIT_BANK + 25 + k) % 64,
+                                                                      $urandom_range(16'hffff), random_column())));
+
+    // the port may still hold words of its previous channel, so the stall is timed from the first
+    // word of this round
+    offered = cycle;
+    while (last < 0 || cycle < last + LIMIT_STALL_CYCLES) begin
+      step();
+      if (accepted_words[port] != seen) begin
+        seen = accepted_words[port];
+        last = cycle;
+      end
+      if (last < 0 && cycle > offered + 400) begin
+        bench_fail($sformatf("channel %0d: port %0d took no request in 400 cycles", c, port));
+        break;
+      end
+    end
+    taken = accepted_words[port] - first;
+
+    // the words still offered are withdrawn, which a port allows while its ready is low
+    waiting_words[port].delete();
+    foreach (tags[i])
+      if (board.requests.exists(tags[i]))
+        limit_tags[c].push_back(tags[i]);
+    $display("bank_limit: u_channel%0d took %0d requests while paused, bank %0d in entries %0d %0d %0d, expected %0d",
+             c, taken, LIMIT_BANK, LIMIT_PATTERNS[round][0], LIMIT_PATTERNS[round][1], LIMIT_PATTERNS[round][2], expected);
+    if (taken > expected)
+      bench_fail($sformatf("channel %0d: %0d requests taken while paused, more than %0d, so bank %0d in entries %0d %0d %0d was allocated more than BANK_LIMIT = %0d",
+                           c, taken, expected, LIMIT_BANK, LIMIT_PATTERNS[round][0], LIMIT_PATTERNS[round][1],
+                           LIMIT_PATTERNS[round][2], BANK_LIMIT));
+    else if (taken < expected)
+      bench_fail($sformatf("channel %0d: only %0d requests taken while paused with bank %0d in entries %0d %0d %0d, expected %0d",
+                           c, taken, LIMIT_BANK, LIMIT_PATTERNS[round][0], LIMIT_PATTERNS[round][1],
+                           LIMIT_PATTERNS[round][2], expected));
+    drop_pause(c);
+  endtask
+
+  task automatic limit_port(int port);
+    for (int round = 0; round < LIMIT_ROUNDS; round++)
+      for (int c = 4 * port; c < 4 * port + 4; c++)
+        limit_round(port, c, round);
+  endtask
+
+  task automatic run_bank_limit();
+    int opened [CHANNELS];
+    power_up();
+    step(READY_CYCLES);
+
+    // a row open in every channel, for the pause to close
+    for (int c = 0; c < CHANNELS; c++)
+      opened[c] = push_request(c / 4, 1'b0, make_address(c, LIMIT_BANK, LIMIT_ROW + c, random_column()));
+    foreach (opened[c])
+      wait_served(opened[c], 400);
+
+    // each port fills its channels in turn, since a stalled port holds words for one channel only
+    fork
+      limit_port(0);
+      limit_port(1);
+    join
+    drain();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": run_workload();
@@ -1700,6 +1813,7 @@ module cluster_tb;
       "latency": run_latency();
       "pause": run_pause();
       "pause_reset": run_pause_reset();
+      "bank_limit": run_bank_limit();
       "shift": run_shift();
       default: $fatal(1, "unknown test %s", name);
     endcase
