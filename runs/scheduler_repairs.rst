@@ -93,3 +93,41 @@ What the tests leave open
   cannot override the parameter.
 - No test covers older column commands whose direction alternates with their
   age, or a pause that was not yet acknowledged when the reset came.
+
+Mutants
+-------
+
+``signoff run --only mutants`` on the repaired RTL with the new tests. The
+top's draw changed with the RTL. Its survivor 20 was bit 1 of the tally node
+of entries 0 to 7 in u_channel6 (count[4][1], the "at least two" bit, written
+count[10] in sign-off's note), which a legal input reaches. The cluster
+scoreboard never checked how many requests a bank holds, so the new run
+``+test=pause,pause_reset,bank_limit`` pauses each channel, places three
+requests to one bank in set entries ({0,1,8}, {8,9,10}, {0,12,16}), offers a
+fourth and counts the words the fabric port takes. It catches survivor 20 (by
+hand: "channel 6: 26 requests taken while paused, more than 21").
+
+=========  ========================  ========================
+Level      Caught, all (bar 85%)     Caught, control logic
+=========  ========================  ========================
+partition  pass (2 of 2 items)       pass
+top        26 of 30 (86.7%)          15 of 20 (bar 70%)
+=========  ========================  ========================
+
+The top's mutant item passes, so its pending row (tool: the proof of
+survivors that change no output does not run at the top) is removed. The
+remaining survivors of the top's draw change no output that a legal input
+reaches, by the reasoning that row gave:
+
+- 4, the update writes the whole word: it rewrites the other lanes decayed
+  and restamped, which gives the same decayed value at every later epoch.
+- 6, the sweep's late flag at an epoch wrap: it differs only when a wrap
+  arrives during an active pass, which needs five epoch steps in a burst.
+- 16, the '!allocate' term of hold_valid_next in u_channel2's input: implied
+  by hold_load, proved at module scope by ``make check-mutant-proofs``
+  (tests/cases/mutants/request_input_allocate.case).
+- 27, the reset value of the spine's epoch stage into u_channel5: masked,
+  because the partition's reset register forces epoch_q to 0 in the one cycle
+  in which that value is visible.
+
+Only survivor 16 has a proof. The other three rest on the reasoning above.

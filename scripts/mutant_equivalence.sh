@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Proves that one mutant of one module changes none of that module's outputs, for the survivors
-# that the sign-off command's own proof cannot settle at the top (signoff/pending, cluster:mutants).
+# that the sign-off command's own proof cannot settle at the top.
 #
 # usage: scripts/mutant_equivalence.sh CASE
 #
