@@ -131,3 +131,12 @@ reaches, by the reasoning that row gave:
   in which that value is visible.
 
 Only survivor 16 has a proof. The other three rest on the reasoning above.
+
+Survivors that no new test was written for in this round: the top's control
+draw 96 (dependency match of u_channel6's entry 14), 101 and 105 (the loading
+condition of entry 9's dependency register in u_channel4 and u_channel0), 107
+(bit 1 of entry 20's age increment in u_channel5) and 108 (the absorbed-update
+term of a lane write in u_channel6), and the partition's 2 (a bank timer's
+decrement constant), 3 (the lane-write term), 16 (a score memory's read gate
+under test_mode), 94 (a bank timer's reset value) and 96 (entry 22's slotted
+flag on its column command).
