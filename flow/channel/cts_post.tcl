@@ -1,4 +1,19 @@
 # after the clock tree
+# every clock gate's and register's clock pin must be on a net after the tree
+set unclocked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(ICG|SDF|DFF|ASYNC)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] eq "NULL"} {
+      lappend unclocked "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unclocked] > 0} {
+  error "cts_post: [llength $unclocked] clock pins left unconnected by the tree: [lrange $unclocked 0 4]"
+}
 # Each macro's clock pins get a clock buffer of their own at the level of the nearest ungated
 # leaf buffer, so that the macro is clocked with the registers around it. Then timing is
 # repaired with the SDC read again under propagated clocks (post_cts.tcl).

@@ -61,6 +61,18 @@ foreach inst [$block getInsts] {
 if {[llength $gates] == 0} {
   utl::error FLW 992 "icg_clone: no clock gate found"
 }
+# Two groups of interleaved registers can have the same centre. The tree builder keeps only one
+# of two sinks at one location and leaves the other clock pin unconnected (channel run 11: the
+# copies of g_bank[48]'s and g_bank[50]'s row gates), so each copy takes a free location.
+set ::icg_clone_taken {}
+proc icg_clone_free {x y step} {
+  while {[dict exists $::icg_clone_taken "$x,$y"]} {
+    incr x $step
+  }
+  dict set ::icg_clone_taken "$x,$y" 1
+  list $x $y
+}
+
 set copies 0
 set split 0
 foreach gate $gates {
@@ -116,7 +128,9 @@ foreach gate $gates {
       }
       incr copies
     }
-    $inst setLocation [expr {int($cx - [$clone_master getWidth] / 2)}] [expr {int($cy - [$clone_master getHeight] / 2)}]
+    lassign [icg_clone_free [expr {int($cx - [$clone_master getWidth] / 2)}] \
+      [expr {int($cy - [$clone_master getHeight] / 2)}] [$clone_master getWidth]] x y
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr index
   }
