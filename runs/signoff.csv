@@ -1,49 +1,54 @@
 name,figure,value
 channel,bench_budget_queue_depth,24
-channel,bench_config_over_budget_requests,13
-channel,bench_config_release_wait_max,26
-channel,bench_config_wait_max,231
-channel,bench_cycles,2737
+channel,bench_config_over_budget_requests,7
+channel,bench_config_release_wait_max,24
+channel,bench_config_storm_wait_max,231
+channel,bench_config_wait_max,223
+channel,bench_cycles,2721
 channel,bench_first_command_cycles,6
 channel,bench_first_command_exact,424
-channel,bench_hammer_ordinary_wait_max,144
-channel,bench_hammer_over_budget_requests,190
-channel,bench_hammer_port_stall_max,235
-channel,bench_hammer_release_wait_max,218
-channel,bench_hammer_served,197
+channel,bench_hammer_ordinary_wait_max,158
+channel,bench_hammer_over_budget_requests,172
+channel,bench_hammer_port_stall_max,217
+channel,bench_hammer_release_wait_max,131
+channel,bench_hammer_served,201
 channel,bench_issue_rate_permille,1000
-channel,bench_mixed_requests,4819
-channel,bench_mixed_wait_max,266
-channel,bench_order_requests,1126
-channel,bench_order_same_address_pairs,369
+channel,bench_mixed_requests,4046
+channel,bench_mixed_wait_max,185
+channel,bench_order_requests,1142
+channel,bench_order_same_address_pairs,338
+channel,bench_pause_reset_prea_cycles,13
+channel,bench_pause_reset_ready_cycles,95
 channel,bench_pause_to_paused_cycles,19
-channel,bench_pause_wait_max,235
-channel,bench_peak_command_permille,740
+channel,bench_pause_wait_max,228
+channel,bench_peak_command_permille,717
 channel,bench_peak_from_ns,647
-channel,bench_peak_requests,500
+channel,bench_peak_requests,482
 channel,bench_peak_stall_cycles,0
 channel,bench_peak_to_ns,2999
 channel,bench_reset_first_command_cycles,6
 channel,bench_reset_to_ready_cycles,130
-channel,bench_wait_bound_all_max,227
-channel,bench_wait_bound_beside_blocked_max,154
-channel,bench_wait_bound_urgent_miss_max,123
-channel,bench_wait_bound_write_bank_max,276
-channel,bench_workload_command_permille,954
-channel,bench_workload_requests,4474
-channel,bench_workload_wait_max,278
-channel,cell_area_um2,6558.46
-channel,core_area_um2,16348.3
-channel,die_area_um2,17496
+channel,bench_turnaround_read_wait,70
+channel,bench_turnaround_write_wait,52
+channel,bench_wait_bound_all_max,156
+channel,bench_wait_bound_beside_blocked_max,153
+channel,bench_wait_bound_urgent_miss_max,92
+channel,bench_wait_bound_write_bank_max,207
+channel,bench_workload_command_permille,811
+channel,bench_workload_requests,3792
+channel,bench_workload_wait_max,240
+channel,cell_area_um2,6994.96
+channel,core_area_um2,17216.1
+channel,die_area_um2,18393.7
 channel,excepted_endpoints,0
 channel,exceptions,3
-channel,hold_slack_ns,0.00667
+channel,hold_slack_ns,-0.003068
 channel,period_ns,1.176
-channel,power_mw,27.1221
-channel,setup_slack_ns,0.007506
-channel,synth_cells,43664
-channel,timed_endpoints,31605
-channel,wire_length_um,387277
+channel,power_mw,27.1763
+channel,setup_slack_ns,0.005116
+channel,synth_cells,46492
+channel,timed_endpoints,31426
+channel,wire_length_um,450612
 cluster,bench_first_command_cycles,11
 cluster,bench_hammer_hold_cycles,184
 cluster,bench_hammer_other_port_hold_cycles,0

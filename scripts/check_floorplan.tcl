@@ -110,11 +110,14 @@ if {[catch {synthesized_area $synth_odb} synthesized]} {
 } else {
   set margin [ord::dbu_to_microns [expr {[$core xMin] - [$die xMin]}]]
   set area [expr {[dict get $synthesized cells] + [dict get $synthesized macros]}]
-  lassign [rule_outline $area $margin] width height
+  lassign [required_outline $area $margin] width height outline_note
+  if {$outline_note ne ""} {
+    puts "NOTE $outline_note"
+  }
   puts [format "synthesized netlist: cells %.1f um2, macros %.1f um2, outline at 50%% and 3:2 %.3f x %.3f um" \
     [dict get $synthesized cells] [dict get $synthesized macros] $width $height]
   if {$die_width < $width - 0.0005 || $die_height < $height - 0.0005} {
-    fail [format "die is %.3f x %.3f um, smaller than the outline of %.3f x %.3f um for 50%% of the synthesized netlist" \
+    fail [format "die is %.3f x %.3f um, smaller than the outline of %.3f x %.3f um that the synthesized netlist needs" \
       $die_width $die_height $width $height]
   }
 }

@@ -79,12 +79,15 @@ if {[info exists ::env(VT_SYNTH_ODB)]} {
     set die_height [expr {double([$die dy]) / $dbu}]
     set margin [expr {double([$core xMin] - [$die xMin]) / $dbu}]
     set area [expr {[dict get $synthesized cells] + [dict get $synthesized macros]}]
-    lassign [rule_outline $area $margin] width height
+    lassign [required_outline $area $margin] width height outline_note
+    if {$outline_note ne ""} {
+      puts "NOTE $outline_note"
+    }
     puts [format "%s: synthesized cells %.1f um2, macros %.1f um2, %.1f%% of the core; outline at 50%% and 3:2 %.3f x %.3f um,\
       die %.3f x %.3f um" [$block getName] [dict get $synthesized cells] [dict get $synthesized macros] \
       [expr {100.0 * $area / $core_area}] $width $height $die_width $die_height]
     if {$die_width < $width - 0.0005 || $die_height < $height - 0.0005} {
-      fail [format "die %.3f x %.3f um is smaller than the outline of %.3f x %.3f um for 50%% of the synthesized netlist" \
+      fail [format "die %.3f x %.3f um is smaller than the outline of %.3f x %.3f um that the synthesized netlist needs" \
         $die_width $die_height $width $height]
     }
   }
