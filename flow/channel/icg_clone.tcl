@@ -16,6 +16,9 @@ foreach name {ICG_CLONE_GROUP ICG_CLONE_MASTER} {
   }
 }
 set group_bound $::env(ICG_CLONE_GROUP)
+# A gate's group of twelve could still span 67 um of the queue (channel run 11, u_input's hold
+# gate, 67.2 ps of clock slew at TT against 60), so a group is also split beyond 24 um.
+set group_span [expr {round([ord::microns_to_dbu 24.0])}]
 set clone_master [$db findMaster $::env(ICG_CLONE_MASTER)]
 if {$clone_master eq "NULL"} {
   utl::error FLW 991 "icg_clone: no master $::env(ICG_CLONE_MASTER)"
@@ -26,9 +29,10 @@ proc icg_clone_xy {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# groups of at most $bound sinks, by halving at the median of the longer side
-proc icg_clone_split {sinks bound} {
-  if {[llength $sinks] <= $bound} {
+# groups of at most $bound sinks within $span on their longer side, by halving at the median of
+# the longer side
+proc icg_clone_split {sinks bound span} {
+  if {[llength $sinks] < 2} {
     return [list $sinks]
   }
   set xs {}
@@ -40,6 +44,9 @@ proc icg_clone_split {sinks bound} {
   }
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $bound && max($dx, $dy) <= $span} {
+    return [list $sinks]
+  }
   set axis [expr {$dx >= $dy ? 0 : 1}]
   set keyed {}
   foreach iterm $sinks {
@@ -49,7 +56,7 @@ proc icg_clone_split {sinks bound} {
   set half [expr {[llength $keyed] / 2}]
   set first [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
   set second [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
-  concat [icg_clone_split $first $bound] [icg_clone_split $second $bound]
+  concat [icg_clone_split $first $bound $span] [icg_clone_split $second $bound $span]
 }
 
 set gates {}
@@ -89,7 +96,7 @@ foreach gate $gates {
     }
   }
   $gate swapMaster $clone_master
-  set groups [icg_clone_split $registers $group_bound]
+  set groups [icg_clone_split $registers $group_bound $group_span]
   if {[llength $groups] < 2} {
     continue
   }
@@ -136,6 +143,81 @@ foreach gate $gates {
   }
 }
 utl::info FLW 995 "icg_clone: [llength $gates] clock gates to $::env(ICG_CLONE_MASTER), $split split, $copies copies, at most $group_bound registers each"
+
+# scan-enable leaf nets
+# Placement's repair buffers scan_en for its estimated wires. A leaf buffer of channel run 11
+# drove 80 SE pins spread over the queue, and read 553 ps of slew at SS once routed (320 ps
+# allowed). Each buffer that drives only SE pins is split like the gates above, into copies of the
+# same buffer on the same input net, at most 24 pins within 24 um each.
+set leaf_copies 0
+set leaf_split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set pins {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+      lappend pins $iterm
+    } else {
+      incr other
+    }
+  }
+  if {$driver eq "" || $other > 0 || [llength $pins] == 0 || ![string match {BUF*} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set groups [icg_clone_split $pins 24 $group_span]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  incr leaf_split
+  set master [$driver getMaster]
+  set input ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+      set input_pin [[$iterm getMTerm] getName]
+    } elseif {[$iterm isOutputSignal]} {
+      set output_pin [[$iterm getMTerm] getName]
+    }
+  }
+  if {$input eq "" || $input eq "NULL"} {
+    utl::error FLW 996 "icg_clone: scan-enable buffer [$driver getName] has no input net"
+  }
+  set index 0
+  foreach group $groups {
+    set cx 0.0
+    set cy 0.0
+    foreach iterm $group {
+      lassign [icg_clone_xy $iterm] x y
+      set cx [expr {$cx + double($x) / [llength $group]}]
+      set cy [expr {$cy + double($y) / [llength $group]}]
+    }
+    if {$index == 0} {
+      set inst $driver
+    } else {
+      set inst [odb::dbInst_create $block $master "[$driver getName]_split_$index"]
+      [$inst findITerm $input_pin] connect $input
+      set copy_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+      [$inst findITerm $output_pin] connect $copy_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr leaf_copies
+    }
+    lassign [icg_clone_free [expr {int($cx - [$master getWidth] / 2)}] \
+      [expr {int($cy - [$master getHeight] / 2)}] [$master getWidth]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+}
+utl::info FLW 997 "icg_clone: $leaf_split scan-enable leaf nets split, $leaf_copies buffer copies"
 
 # The copies share their gate's enable and test-enable nets, which the placement's repair had
 # buffered for one gate: channel run 8, routed, read up to 357.8 ps of slew at SS on copies' SE
