@@ -114,7 +114,7 @@ if {[catch {synthesized_area $synth_odb} synthesized]} {
   if {$outline_note ne ""} {
     puts "NOTE $outline_note"
   }
-  puts [format "synthesized netlist: cells %.1f um2, macros %.1f um2, outline at 50%% and 3:2 %.3f x %.3f um" \
+  puts [format "synthesized netlist: cells %.1f um2, macros %.1f um2, required outline %.3f x %.3f um" \
     [dict get $synthesized cells] [dict get $synthesized macros] $width $height]
   if {$die_width < $width - 0.0005 || $die_height < $height - 0.0005} {
     fail [format "die is %.3f x %.3f um, smaller than the outline of %.3f x %.3f um that the synthesized netlist needs" \

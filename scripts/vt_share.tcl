@@ -83,7 +83,7 @@ if {[info exists ::env(VT_SYNTH_ODB)]} {
     if {$outline_note ne ""} {
       puts "NOTE $outline_note"
     }
-    puts [format "%s: synthesized cells %.1f um2, macros %.1f um2, %.1f%% of the core; outline at 50%% and 3:2 %.3f x %.3f um,\
+    puts [format "%s: synthesized cells %.1f um2, macros %.1f um2, %.1f%% of the core; required outline %.3f x %.3f um,\
       die %.3f x %.3f um" [$block getName] [dict get $synthesized cells] [dict get $synthesized macros] \
       [expr {100.0 * $area / $core_area}] $width $height $die_width $die_height]
     if {$die_width < $width - 0.0005 || $die_height < $height - 0.0005} {
