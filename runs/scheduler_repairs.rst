@@ -140,3 +140,53 @@ term of a lane write in u_channel6), and the partition's 2 (a bank timer's
 decrement constant), 3 (the lane-write term), 16 (a score memory's read gate
 under test_mode), 94 (a bank timer's reset value) and 96 (entry 22's slotted
 flag on its column command).
+
+Layouts
+-------
+
+Channel run 11 (commit 6787629's RTL, the flow as at release) sized its die
+from the netlist at 50%, 110.592 by 166.320 um, since the repaired netlist
+needs 8,525.2 um2 of cells and macros at synthesis against 8,212 at RTL
+freeze. Its sign-off (``signoff run --record``) failed on five counts:
+
+- The die, 18,394 um2 against the 17,500 um2 goal.
+- Eight registers of u_tracker.g_bank[50] without a clock. The copies of
+  g_bank[48]'s and g_bank[50]'s row gates had the same centre, and the tree
+  builder left u_row_gate.u_icg_clone_1/CLK unconnected (CTS-0179 on its
+  registers; equivalence, crossings, constraints and the gate-level runs
+  failed with it).
+- 56 SE pins at 553 ps of slew at SS (320 allowed), all on one BUFx10 of
+  placement's repair that drove 80 SE pins across the queue.
+- 17 register clock pins over the 60 ps clock slew bound at TT (67.2 ps): a
+  copy of u_input's hold gate drove twelve registers spread over 67 um.
+- Hold at FF, -3.1 ps on three scan hops into gated registers.
+
+Channel run 12 fixes the outline at the frozen 108.0 by 162.0 um (52.1% of
+its core at synthesis), moves each gate copy to a free location, splits a
+gate's group beyond 24 um, splits each buffer that drives only SE pins into
+copies of at most 24 pins within 24 um (107 nets, 204 copies), and stops the
+tree step on any clock pin left without a net. Its build inputs are those of
+commit e4f0e7b. Routing ended with 0 violations after the route ECO, whose
+second attempt routed u_input.hold_data[46]'s SE net again after DRT-1231.
+
+=====================================  ==============  ==============
+Sign-off figure (``--record``)         channel run 11  channel run 12
+=====================================  ==============  ==============
+die                                    18,394 um2      17,496 um2
+setup, SS                              +5.1 ps         +1.0 ps
+hold, FF                               -3.1 ps         +10.9 ps
+SE and signal slew over 320 ps, SS     56 pins         3 pins (323 ps)
+clock slew over 60 ps, TT              17 pins         0
+unclocked registers                    8               0
+static IR, VSS                         0.351%          0.409% (0.4%)
+power                                  27.18 mW        27.61 mW
+placed cells                           53,439          54,425
+verdict                                FAIL            FAIL (electrical,
+                                                       ir)
+=====================================  ==============  ==============
+
+Run 12's two misses are one net and one buffer. An INVx1 drives four pins at
+323 ps of slew at SS, under the route ECO's bound of 290 ps at TT. The worst
+supply point is clkbuf_3_7_0_clk, a BUFx12f of the clock port's tree that
+drives eleven gate copies, 1.7 um from the nearest strap pair (VSS 2.86 mV,
+VDD 2.44 mV). The top was laid out on run 12's views.

@@ -37,18 +37,18 @@ channel,bench_wait_bound_write_bank_max,207
 channel,bench_workload_command_permille,811
 channel,bench_workload_requests,3792
 channel,bench_workload_wait_max,240
-channel,cell_area_um2,6994.96
-channel,core_area_um2,17216.1
-channel,die_area_um2,18393.7
+channel,cell_area_um2,7119.03
+channel,core_area_um2,16348.3
+channel,die_area_um2,17496
 channel,excepted_endpoints,0
 channel,exceptions,3
-channel,hold_slack_ns,-0.003068
+channel,hold_slack_ns,0.010925
 channel,period_ns,1.176
-channel,power_mw,27.1763
-channel,setup_slack_ns,0.005116
+channel,power_mw,27.6092
+channel,setup_slack_ns,0.001043
 channel,synth_cells,46492
-channel,timed_endpoints,31426
-channel,wire_length_um,450612
+channel,timed_endpoints,31641
+channel,wire_length_um,471641
 cluster,bench_first_command_cycles,11
 cluster,bench_hammer_hold_cycles,184
 cluster,bench_hammer_other_port_hold_cycles,0
