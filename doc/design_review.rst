@@ -9,7 +9,8 @@ models (see Protocol models). Findings R19 to R27 come from the review of the
 closure work on the layouts, benches and checks, and their failing cases are
 taken from run records and from the kit's views. Findings R28 to R35 come from
 the review of release 1.0 at its ports, with failing cases from bench runs,
-and from the reasoning that followed the repairs. Each row gives the failing
+and from the reasoning that followed the repairs, and R36 and R37 from the
+first layout of the repaired RTL (runs/scheduler_repairs.rst). Each row gives the failing
 case, its severity, the fix now in the specification or the flow and the run
 that covers it. Where a row quotes a figure, it names the run that measured
 it. Model runs are those of ``make model``.
@@ -382,3 +383,22 @@ it. Model runs are those of ``make model``.
        pace and report the longest wait; the other two have no directed
        test.
      - channel bench, test=config_storm; cluster bench, test=config_storm
+   * - R36
+     - Two clock-gate copies (of g_bank[48]'s and g_bank[50]'s row gates)
+       were placed at the same centre before the tree. The tree builder kept
+       one of the two sinks and left the other copy's clock pin unconnected,
+       so eight registers had no clock (channel run 11).
+     - high
+     - Each copy takes a free location, and the tree step stops on any
+       clock pin without a net (flow/channel/icg_clone.tcl, cts_post.tcl).
+     - channel run 12, sign-off structure, constrained and equiv
+   * - R37
+     - Placement's repair drove 80 SE pins spread over the queue from one
+       BUFx10 (553 ps of slew at SS once routed), and a clock-gate copy drove
+       twelve registers spread over 67 um (67.2 ps of clock slew at TT).
+     - medium
+     - Before the tree, buffers that drive only SE pins are split into
+       copies of at most 24 pins within 24 um, and a gate's group is split
+       beyond 24 um.
+     - channel run 12, sign-off electrical and clocks (one net of 323 ps at
+       SS is left)

@@ -190,3 +190,14 @@ Run 12's two misses are one net and one buffer. An INVx1 drives four pins at
 supply point is clkbuf_3_7_0_clk, a BUFx12f of the clock port's tree that
 drives eleven gate copies, 1.7 um from the nearest strap pair (VSS 2.86 mV,
 VDD 2.44 mV). The top was laid out on run 12's views.
+
+An ECO for run 12's two misses was tried on a copy of its build folder and
+not adopted. The route ECO also moved the clock port's tree buffers below
+its root onto the nearest strap pair, taking a free row up to twenty rows
+away and removing the decaps there (four of ten buffers found one,
+clkbuf_3_7_0_clk among them, 4.9 um down), and the setup ECO gave the drivers
+of pins over 300 ps at SS their SLVT flavour. The route ECO ended with 0
+violations, but the final setup ECO left -4.7 ps at SS with no cell left to
+swap, and its slew step swapped no driver. Sign-off of the copy was stopped
+before it ended, to leave memory to the top's sign-off, so its IR was not
+measured. The flow is unchanged.
