@@ -598,10 +598,10 @@ Results
 -------
 
 The partition figures come from the partition bench at QUEUE_DEPTH = 24 in
-the release sign-off of the partition, and the cluster figures from the
-cluster bench in the release sign-off of the top, both at commit a5cd8e9
-(release 1.0, runs/release_1_0.rst). Both equal the tenth round's
-(runs/signoff_tenth.rst).
+the sign-off of channel run 12, and the cluster figures from the cluster bench
+in the sign-off of the twelfth top, both run with ``--record`` on the repaired
+RTL (runs/scheduler_repairs.rst). The worst waits are the largest of the
+benches' wait figures (partition: the workload run; top: config_storm).
 
 ===============================================  ===========  ========
 Figure                                           Specified    Measured
@@ -610,10 +610,10 @@ partition issue rate, per mille                  1000         1000
 first command after partition handshake, cycle   7 at most    6
 partition reset to req_ready, cycles             130          130
 cmd_pause to cmd_paused, cycles                  19           19
-worst wait of a request never over budget        512 at most  278
+worst wait of a request never over budget        512 at most  240
 cluster issue rate, u_channel3 and u_channel7    1000         1000
-hammer, stall of its own fabric port, cycles                  184
-worst wait from allocation at the top, cycles    512 at most  97
+hammer, stall of its own fabric port, cycles                  142
+worst wait from allocation at the top, cycles    512 at most  214
 peak stream, fabric accept rate, per mille       1000         1000
 hammer, stall of the other fabric port, cycles                0
 ===============================================  ===========  ========

@@ -201,3 +201,33 @@ violations, but the final setup ECO left -4.7 ps at SS with no cell left to
 swap, and its slew step swapped no driver. Sign-off of the copy was stopped
 before it ended, to leave memory to the top's sign-off, so its IR was not
 measured. The flow is unchanged.
+
+The twelfth top
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record`` built the top from synthesis on run
+12's views in 66 min (detailed route 24 min, 0 violations) and signed it off
+with drc in 42 min: SIGNOFF FAIL, 26 passed.
+
+- slack: hold at FF misses by up to 8.3 ps on seven endpoints, and by 0.8 ps
+  at TT on one, in both modes. All are scan hops from a request buffer's
+  count register to an entry register of the neighbouring column's buffer
+  (gen_spine[2].u_request_buffer.count[2] QN to
+  gen_spine[1].u_request_buffer.gen_entry[5].entry_q[43] SI). Read flat with
+  sign-off's parasitics the same hops give -8.0 ps in shift at fast
+  (check-flat-timing), and the top's ECO stage read -8.0 ps in its flat shift
+  session before any swap.
+- clocks: 61 register clock pins of the notice lanes read up to 88.4 ps of
+  clock slew at TT (u_notice.gen_lane[6].tag_q[1]), against 60.
+- levels: follows the partition's FAIL.
+
+Setup is +46.0 ps at SS, power 227.50 mW, static IR 0.942%, and drc, lvs,
+routing, crossings, equivalence, mutants (26 of 30) and coverage pass. The
+own checks that ended: flat timing in functional mode at slow (setup +5.9 ps,
+hold +21.7) and fast (hold +11.7), in shift mode at slow (hold +5.9) and fast
+(hold -8.0, fail); the partition's clock insertion and skew (skew 94.0 ps at
+SS, 84.8 at TT and 81.0 at FF against 80, fail, with the clock-gate copies'
+pins counted as sinks; insertion 300.2 ps at SS against 350); the four-state
+reset checks, the SLVT share and outline, and the partition's scan shift
+(pass). The cluster's scan shift, the flat clock check and IR at 1.25 times
+peak were still running when the round stopped.

@@ -49,24 +49,29 @@ channel,setup_slack_ns,0.001043
 channel,synth_cells,46492
 channel,timed_endpoints,31641
 channel,wire_length_um,471641
+cluster,bench_config_storm_wait_cycles,214
 cluster,bench_first_command_cycles,11
-cluster,bench_hammer_hold_cycles,184
+cluster,bench_hammer_hold_cycles,142
 cluster,bench_hammer_other_port_hold_cycles,0
 cluster,bench_issue_rate_permille,1000
-cluster,bench_wait_bound_cycles,109
+cluster,bench_peak_accept_permille,1000
+cluster,bench_peak_from_ns,728
+cluster,bench_peak_requests,4000
+cluster,bench_peak_to_ns,3080
+cluster,bench_wait_bound_cycles,82
 cluster,bench_workload_from_ns,258
-cluster,bench_workload_requests,4493
+cluster,bench_workload_requests,4491
 cluster,bench_workload_to_ns,2962
-cluster,cell_area_um2,3261.93
+cluster,cell_area_um2,3172.51
 cluster,core_area_um2,180994
 cluster,die_area_um2,182854
 cluster,excepted_endpoints,4
-cluster,exceptions,8
-cluster,hold_slack_ns,0.002218
+cluster,exceptions,7
+cluster,hold_slack_ns,-0.008307
 cluster,max_delays_ns,1.176
 cluster,period_ns,1.176
-cluster,power_mw,394.34
-cluster,setup_slack_ns,0.058068
-cluster,synth_cells,14109
-cluster,timed_endpoints,20328
-cluster,wire_length_um,172824
+cluster,power_mw,227.497
+cluster,setup_slack_ns,0.045967
+cluster,synth_cells,14175
+cluster,timed_endpoints,25103
+cluster,wire_length_um,169131

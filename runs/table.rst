@@ -130,6 +130,19 @@ eleventh top               global route       +61.2      --         +20.0       
 eleventh top               final, Vt-swap     +70.9      0          +3.4 (FF,    --         --      --
                            ECO (sign-off                            func and
                            --only timing)                           shift)
+channel run 11, repaired   global route       -21.8      --         --           0          --      --
+RTL, die from the netlist
+channel run 11             final, Vt-swap     +5.1       0          -3.1 (FF)    --         0       9,242
+                           ECO (sign-off)
+channel run 12, frozen     global route       -31.4      --         --           0          --      --
+outline, split SE nets
+channel run 12             final, Vt-swap     +1.0       0          +10.9 (FF)   --         0       9,366
+                           ECO (sign-off)
+twelfth top, on channel    global route       +15.8      --         --           0          --      --
+run 12's views
+twelfth top                final, Vt-swap     +46.0      0          -8.3 (FF,    --         0       --
+                           ECO (sign-off)                           func and
+                                                                    shift)
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
@@ -191,3 +204,11 @@ with the flow's SDC timing scan_en's hold; its tree and global-route lines
 are the flow's own (hold after repair against the 20 ps margin), its last
 line sign-off's timing group. Neither the tenth nor the eleventh top has a
 sign-off drc figure (the group was not run).
+
+The repair round's lines (runs/scheduler_repairs.rst): channel runs 11 and 12
+carry the repaired RTL; run 11's die was sized from its netlist (18,394 um2)
+and run 12's is the frozen outline. Their global-route lines are the flow's
+own after repair (scan_en timed against clk in the flow's SDC), their final
+lines sign-off's with ``--record``. The area of these runs is cells and
+macros at sign-off. The twelfth top's final line is sign-off's with
+``--record``, drc included.
