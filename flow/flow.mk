@@ -115,15 +115,18 @@ $(CHANNEL_WORK)/routed.odb: $(CHANNEL_WORK)/route.inputs
 
 # density fill, the final report with the extracted parasitics, the setup ECO by Vt swap on those
 # parasitics (flow/channel/eco_vt.tcl: SLVT flavours share footprint and pins, so no wire
-# changes), and the GDS streamed from the ECO's DEF (the macro's cell stays empty: it has no
-# layout). 6_final_pre_eco.odb keeps the database before the swaps.
+# changes; the drivers of pins over the slew bound as well), and the GDS streamed from the ECO's
+# DEF (the macro's cell stays empty: it has no layout). 6_final_pre_eco.odb keeps the database before the swaps.
 CHANNEL_ECO_MARGIN := 5
+# drivers of pins over this slew at SS take their SLVT flavour too: 20 ps under sign-off's 320 ps
+CHANNEL_ECO_SLEW_BOUND := 300
+CHANNEL_ARGS_final := ECO_MARGIN=$(CHANNEL_ECO_MARGIN) ECO_SLEW_BOUND=$(CHANNEL_ECO_SLEW_BOUND)
 $(CHANNEL_WORK)/final.odb: $(CHANNEL_WORK)/final.inputs
 	cp $(CHANNEL_WORK)/routed_eco.odb $(CHANNEL_RESULTS)/5_route.odb
 	$(CHANNEL_ORFS) do-finish
 	cp $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final_pre_eco.odb
 	ECO_ODB=$(CHANNEL_RESULTS)/6_final.odb ECO_SPEF=$(CHANNEL_RESULTS)/6_final.spef ECO_SDC=constraints/channel_func.sdc \
-	  ECO_VERILOG=$(CHANNEL_RESULTS)/6_final.v ECO_DEF=$(CHANNEL_RESULTS)/6_final.def ECO_MARGIN=$(CHANNEL_ECO_MARGIN) \
+	  ECO_VERILOG=$(CHANNEL_RESULTS)/6_final.v ECO_DEF=$(CHANNEL_RESULTS)/6_final.def $(CHANNEL_ARGS_final) \
 	  openroad -no_init -threads $(CHANNEL_THREADS) -exit flow/channel/eco_vt.tcl > $(CHANNEL_WORK)/eco_vt.log
 	grep '^eco_vt:' $(CHANNEL_WORK)/eco_vt.log
 	$(CHANNEL_ORFS) do-gds
@@ -135,8 +138,9 @@ $(CHANNEL_WORK)/final.odb: $(CHANNEL_WORK)/final.inputs
 # ECO on the routed database ahead of the final stage (flow/channel/route_eco.tcl): the macro
 # clock buffers move onto the core grid's VDD straps, leaf clock buffers whose registers see more
 # than CHANNEL_ECO_CLOCK_SLEW at the typical corner move to their registers, buffers of signal nets
-# over CHANNEL_ECO_SIGNAL_SLEW move to their loads, and the nets of the
-# router's leftover markers are routed again. Its detailed route takes about 18 GB.
+# over CHANNEL_ECO_SIGNAL_SLEW move to their loads, the clock port's tree buffers between root and
+# leaves move along their rows onto a strap, and the nets of the router's leftover markers are
+# routed again. Its detailed route takes about 18 GB.
 CHANNEL_REPORTS := $(CHANNEL_WORK)/reports/asap7/channel/base
 CHANNEL_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHANNEL_TT_LIBS := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\

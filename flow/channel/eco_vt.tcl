@@ -8,6 +8,7 @@
 # ECO_VERILOG  netlist written after the swaps
 # ECO_DEF      DEF written after the swaps, from which the GDS is streamed
 # ECO_MARGIN   slack in ps below which a path's cells are swapped
+# ECO_SLEW_BOUND  slew in ps at this corner over which a pin's driver is swapped
 #
 # Barred cells are never taken. The run ends when no path is under the margin, when no cell is left
 # to swap on the failing paths, or after 20 rounds; the final timing is judged by sign-off, not here.
@@ -82,6 +83,56 @@ for {set round 1} {$round <= 20} {incr round} {
 }
 puts [format "eco_vt: %d cells swapped, worst setup slack %.1f ps" $swapped \
   [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# slew
+# Channel run 12 left one INVx1 (_62237_, four loads) at 323 ps of slew at SS against sign-off's
+# 320, under the route ECO's bound at the typical corner. The driver of each pin over
+# ECO_SLEW_BOUND at this corner takes its SLVT flavour, which has the same footprint and pins.
+proc eco_slew_violators {} {
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -violators -digits 1
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin_name]} {
+      utl::error FLW 1011 "eco_vt: unparsed line '$line' in the slew report"
+    }
+    lappend pins $pin_name
+  }
+  return $pins
+}
+set_max_transition $::env(ECO_SLEW_BOUND) [current_design]
+set slew_swaps 0
+set violators [eco_slew_violators]
+foreach pin_name $violators {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {[llength $pin] != 1} {
+    utl::error FLW 1010 "eco_vt: slew violator $pin_name has no single pin"
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$driver instance]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set swap [slvt_master [$inst getMaster]]
+    if {$swap ne ""} {
+      puts "eco_vt: [$inst getName] drives $pin_name over $::env(ECO_SLEW_BOUND) ps;\
+        [[$inst getMaster] getName] to [$swap getName]"
+      $inst swapMaster $swap
+      incr slew_swaps
+    }
+  }
+}
+set left [eco_slew_violators]
+puts [format "eco_vt: %d pins over %s ps of slew, %d drivers swapped, %d pins over after; worst setup slack %.1f ps" \
+  [llength $violators] $::env(ECO_SLEW_BOUND) $slew_swaps [llength $left] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+foreach pin_name $left {
+  puts "eco_vt: still over $::env(ECO_SLEW_BOUND) ps: $pin_name"
+}
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
 write_db $::env(ECO_ODB)

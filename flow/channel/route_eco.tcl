@@ -10,6 +10,13 @@
 #    extraction changes the database's wires, so the routing session must not extract), lists the
 #    leaf buffers to move, with the tree's dummy loads on their nets (ECO_MOVES).
 # 3. The router's leftover markers: their signal nets lose their wires and are routed again.
+# 4. The clock port's tree buffers between its root and its leaves (clkbuf_<level>_<index>_0_clk),
+#    which drive the clock-gate copies: channel run 12's worst supply point was one of them
+#    (clkbuf_3_7_0_clk, VSS 0.409% against 0.4%, 1.8 um along the rail from its via stack, with
+#    35 uA through that stack). Each moves along its own row onto the nearest VDD strap, unless a
+#    tap, a macro, a clock cell (register, gate, buffer) or a cell on a port's net stands on that
+#    span; decaps on it go, and logic cells there are moved aside by the legaliser (their nets are
+#    routed again). The move is under half the strap pitch, so the tree's wires change little.
 #
 # The fill comes out, moved cells are legalised with every other cell locked, and the fill goes back
 # after the detailed route, as in the flow: with the fill in place, the router's third pass stopped
@@ -101,6 +108,120 @@ if {$macro_buffers == 0} {
   utl::error FLW 1000 "no macro clock buffer (clkbuf_macro_*) found"
 }
 
+# --- 4. the clock port's tree buffers onto a strap in their own row ---
+set moved_names {}
+foreach move $moves {
+  dict set moved_names [[lindex $move 0] getName] 1
+}
+set row_cells {}
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_[1-9][0-9]*_[0-9]+_0_clk$} [$inst getName]]} {
+    lappend tree_buffers $inst
+  }
+}
+if {[llength $tree_buffers] == 0} {
+  utl::error FLW 1007 "no buffer of the clock port's tree (clkbuf_<level>_<index>_0_clk) found"
+}
+set tree_rows {}
+foreach inst $tree_buffers {
+  dict set tree_rows [[$inst getBBox] yMin] 1
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict for {row_y one} $tree_rows {
+    if {[$box yMin] <= $row_y && [$box yMax] > $row_y} {
+      dict lappend row_cells $row_y $inst
+    }
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ::eco_locked_moves {}
+set ::eco_displaced {}
+set removed_decaps 0
+foreach inst $tree_buffers {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  lassign [$inst getLocation] old_x old_y
+  lassign [eco_center $inst] cx cy
+  set candidates [lsort -real -index 1 [lmap strap $straps {list $strap [expr {abs($strap - $cx)}]}]]
+  set placed 0
+  # only the nearest strap, so that the tree's wires change by less than half the strap pitch
+  foreach candidate [lrange $candidates 0 0] {
+    set strap [lindex $candidate 0]
+    set x [expr {$strap - $width / 2}]
+    set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+    if {$x < [$core xMin] || $x + $width > [$core xMax]} {
+      continue
+    }
+    set blocked 0
+    set decaps {}
+    set cells {}
+    foreach other [dict get $row_cells [[$inst getBBox] yMin]] {
+      if {$other eq $inst} {
+        continue
+      }
+      set box [$other getBBox]
+      if {[$box xMax] <= $x || [$box xMin] >= $x + $width} {
+        continue
+      }
+      set other_master [[$other getMaster] getName]
+      if {[string match {FILLER*} [$other getName]]} {
+        continue
+      }
+      if {[$other getPlacementStatus] ne "PLACED" || [[$other getMaster] isBlock]
+          || [dict exists $moved_names [$other getName]] || [regexp {^clkbuf_[1-9][0-9]*_[0-9]+_0_clk$} [$other getName]]} {
+        set blocked 1
+        break
+      }
+      if {[string match {DECAP*} $other_master]} {
+        lappend decaps $other
+        continue
+      }
+      # cells on the clock or on a port's net stay; the strap is then not taken
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
+            && ([$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0)} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        break
+      }
+      lappend cells $other
+    }
+    if {$blocked} {
+      continue
+    }
+    foreach decap $decaps {
+      set row_y [[$inst getBBox] yMin]
+      dict set row_cells $row_y [lsearch -all -inline -not -exact [dict get $row_cells $row_y] $decap]
+      odb::dbInst_destroy $decap
+      incr removed_decaps
+    }
+    foreach cell $cells {
+      lappend ::eco_displaced $cell
+      lappend moves [list $cell {*}[$cell getLocation]]
+      dict set moved_names [$cell getName] 1
+      puts "route_eco: [$cell getName] ([[$cell getMaster] getName]) is moved aside for [$inst getName]"
+    }
+    puts "route_eco: [$inst getName] moves along its row from x = [eco_um $old_x] to [eco_um $x] um, onto the\
+      strap at [eco_um $strap] um ([llength $decaps] decaps removed, [llength $cells] cells moved aside)"
+    lappend moves [list $inst $x $old_y]
+    lappend ::eco_locked_moves $inst
+    dict set moved_names [$inst getName] 1
+    set placed 1
+    break
+  }
+  if {!$placed} {
+    puts "route_eco: [$inst getName] stays at x = [eco_um $old_x] um: a tap, a macro, a clock or port cell or a moved cell\
+      stands on the span of its nearest strap"
+  }
+}
+puts "route_eco: [llength $::eco_locked_moves] of [llength $tree_buffers] clock tree buffers onto straps,\
+  [llength $::eco_displaced] cells moved aside, $removed_decaps decaps removed"
+
 # --- 3. nets of the router's leftover markers ---
 set report $::env(ECO_DRC_REPORT)
 if {![file exists $report]} {
@@ -190,8 +311,12 @@ foreach move $moves {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
 }
+# the tree buffers on their straps stay where they are put; the cells under them move aside
+foreach inst $::eco_locked_moves {
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement
-foreach inst $locked {
+foreach inst [concat $locked $::eco_locked_moves] {
   $inst setPlacementStatus PLACED
 }
 foreach move $moves {

@@ -26,7 +26,11 @@ export SYNTH_ARGS = -noabc
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CLUSTER_ABSTRACT)/actsched_channel_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CLUSTER_ABSTRACT)/actsched_channel_FF.lib
-export HOLD_SLACK_MARGIN = 20
+# The twelfth top kept 20 ps at global route on the scan hops between neighbouring request
+# buffers, whose registers hang on different partition columns' trees, and -8.3 ps in sign-off
+# (FF), a loss of 28 ps from global route to the routed layout: the capture register, behind the
+# west half of the spine trunk, was clocked 65 ps after the launch register behind the east half.
+export HOLD_SLACK_MARGIN = 40
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan
@@ -79,6 +83,8 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 # change, with 7,031 hold buffers against 8,122 (runs/clock_gate_split.rst).
 export ICG_CLONE_GROUP = 16
 export ICG_CLONE_MASTER = ICGx3_ASAP7_75t_SL
+# gates left whole move to their registers' centre when it is further than this (um, cts_pre.tcl)
+export CLUSTER_GATE_CENTRE_DISTANCE = 5
 # Each partition column's top registers and clock gates form a group with a tree of its own,
 # rooted at that column's trunk tap (cts_pre.tcl, cts_post.tcl).
 export CLUSTER_GROUP_BUFFER = BUFx12f_ASAP7_75t_SL

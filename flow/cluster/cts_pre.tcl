@@ -33,6 +33,50 @@ utl::info FLW 973 "8 partition clock pins taken off [$::clock_root_net getName]"
 # the column groups below (CTS_ARGS: -clk_nets), so that each copy drives its registers itself.
 source [file join [file dirname [info script]] .. channel icg_clone.tcl]
 
+# clock gates left whole
+# icg_clone.tcl moves a gate only when it splits it. A gate of 16 registers or fewer stays where
+# placement put it: on the twelfth top the notice lanes' tag gates stood up to 76 um from their
+# sixteen registers, which read up to 88.4 ps of clock slew at TT in sign-off (60 allowed). Each
+# gate whose registers' centre lies more than CLUSTER_GATE_CENTRE_DISTANCE um away moves to a free
+# location there, as the copies do.
+set centre_bound [expr {round([ord::microns_to_dbu $::env(CLUSTER_GATE_CENTRE_DISTANCE)])}]
+set centred 0
+foreach gate [$block getInsts] {
+  if {![string match {ICG*} [[$gate getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"
+        && [regexp {^(SDF|DFF|ASYNC)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set cx 0.0
+  set cy 0.0
+  foreach iterm $registers {
+    lassign [icg_clone_xy $iterm] x y
+    set cx [expr {$cx + double($x) / [llength $registers]}]
+    set cy [expr {$cy + double($y) / [llength $registers]}]
+  }
+  lassign [icg_clone_xy [$gate findITerm GCLK]] gx gy
+  if {abs($gx - $cx) + abs($gy - $cy) <= $centre_bound} {
+    continue
+  }
+  set master [$gate getMaster]
+  lassign [icg_clone_free [expr {int($cx - [$master getWidth] / 2)}] \
+    [expr {int($cy - [$master getHeight] / 2)}] [$master getWidth]] x y
+  utl::info FLW 967 "[$gate getName] ([llength $registers] registers) moves\
+    [format %.1f [ord::dbu_to_microns [expr {round(abs($gx - $cx) + abs($gy - $cy))}]]] um to their centre"
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  incr centred
+}
+utl::info FLW 966 "$centred whole clock gates moved to their registers' centre"
+
 # column groups
 # The top's registers and clock gates are grouped by the nearest partition column, and each
 # group gets a tree of its own from a root buffer at that column's trunk tap (CTS_ARGS lists the
