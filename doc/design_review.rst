@@ -9,8 +9,8 @@ models (see Protocol models). Findings R19 to R27 come from the review of the
 closure work on the layouts, benches and checks, and their failing cases are
 taken from run records and from the kit's views. Findings R28 to R35 come from
 the review of release 1.0 at its ports, with failing cases from bench runs,
-and from the reasoning that followed the repairs, and R36 and R37 from the
-first layout of the repaired RTL (runs/scheduler_repairs.rst). Each row gives the failing
+and from the reasoning that followed the repairs, and R36 to R39 from the
+layouts of the repaired RTL (runs/scheduler_repairs.rst). Each row gives the failing
 case, its severity, the fix now in the specification or the flow and the run
 that covers it. Where a row quotes a figure, it names the run that measured
 it. Model runs are those of ``make model``.
@@ -402,3 +402,18 @@ it. Model runs are those of ``make model``.
        beyond 24 um.
      - channel run 12, sign-off electrical and clocks (one net of 323 ps at
        SS is left)
+   * - R38
+     - The clock port's tree buffers between root and leaves draw up to
+       38 uW each, and where one stands between two straps its current runs
+       along the M1 and M2 rails: clkbuf_3_7_0_clk, 1.8 um from its via
+       stack, read 0.409% of VSS drop against 0.4% (channel run 12). One
+       INVx1 driving four pins read 323 ps of slew at SS, under the route
+       ECO's bound at TT.
+     - medium
+     - The route ECO moves each of these buffers along its row onto its
+       nearest strap where no tap, clock or port cell stands on the span
+       (flow/channel/route_eco.tcl), and the final setup ECO gives the
+       driver of each pin over 300 ps at SS its SLVT flavour
+       (flow/channel/eco_vt.tcl).
+     - channel run 12 with the strap ECO, sign-off ir (0.312%) and
+       electrical

@@ -200,7 +200,44 @@ of pins over 300 ps at SS their SLVT flavour. The route ECO ended with 0
 violations, but the final setup ECO left -4.7 ps at SS with no cell left to
 swap, and its slew step swapped no driver. Sign-off of the copy was stopped
 before it ended, to leave memory to the top's sign-off, so its IR was not
-measured. The flow is unchanged.
+measured. That version of the flow was not kept.
+
+Channel run 12 with the strap ECO
+---------------------------------
+
+The worst VSS point, read from sign-off's drop map of run 12, is the rail
+between clkbuf_3_7_0_clk and its nearest via stacks: the buffer (36.7 uW, the
+largest of the tree's buffers) stood 1.8 um along the M1 and M2 rails from the
+M5 strap at 37.26 um, and 35 uA went up that stack. The ECO stage of the flow
+(flow/channel/route_eco.tcl) now moves each buffer of the clock port's tree
+between its root and its leaves (clkbuf_<level>_<index>_0_clk) along its own
+row onto the nearest VDD strap, so that the strap pair's stacks feed it
+directly. Decaps on the strap's span are removed and logic cells there are
+moved aside by the legaliser, and their nets are routed again; a tap, a macro,
+a clock cell or a cell on a port's net keeps the buffer where it is. A first
+version that also took the second and third nearest straps moved buffers by
+up to 10 um and was stopped before its final stage; the kept version moves
+by under half the strap pitch. The setup ECO of the final stage
+(flow/channel/eco_vt.tcl) gains a slew step: the driver of each pin over
+300 ps at SS takes its SLVT flavour. Its report is read through
+with_output_to_variable, since report_check_types prints and returns nothing,
+which is why the try's step swapped nothing.
+
+``make channel-views`` ran the ECO stage, the final stage and the views from
+run 12's routed database (the stages before it unchanged). Five of the ten
+buffers moved (clkbuf_3_1_0, 3_2_0, 3_5_0, 3_6_0 and 3_7_0, by 1.0 to
+1.7 um; nine logic cells moved aside), five stayed, since a tap or a clock or port
+cell stood on their strap's span. The route ECO's first attempt stopped on DRT-1231 at
+u_input.hold_data[46]'s SE pin, as in run 12, and the second ended with 0
+violations. The setup ECO swapped 754 cells (3.4 ps left at SS in its own
+session) and the slew step swapped _62237_ (INVx1 to SLVT), leaving no pin
+over 300 ps.
+
+``signoff run signoff/channel.toml`` on the result: **SIGNOFF PASS, 29
+passed**. Static IR 0.271% on VDD and 0.312% on VSS (at clkbuf_3_4_0_clk,
+which stayed), worst slew at SS 295.8 ps, setup +3.4 ps at SS, hold +2.2 ps
+at FF (scan_in[2] into u_input.input_data[5]), clock slew at TT 40.3 ps,
+power 27.60 mW.
 
 The twelfth top
 ---------------
