@@ -417,3 +417,16 @@ it. Model runs are those of ``make model``.
        (flow/channel/eco_vt.tcl).
      - channel run 12 with the strap ECO, sign-off ir (0.312%) and
        electrical
+   * - R39
+     - At the top, a clock gate of 16 registers or fewer is not split, and
+       the split step moved only the gates it split: the notice lanes' tag
+       gates stood up to 76 um from their registers, which read up to
+       88.4 ps of clock slew at TT against 60. Scan hops between neighbouring
+       request buffers, whose registers hang on different partition columns'
+       trees, kept 20 ps of hold at global route and lost 28 ps by sign-off
+       (-8.3 ps at FF, twelfth top).
+     - medium
+     - Every gate whose registers' centre lies over 5 um away moves there
+       before the tree (flow/cluster/cts_pre.tcl), and the top's hold margin
+       is 40 ps (flow/cluster/config.mk).
+     - thirteenth top, sign-off clocks and slack

@@ -598,9 +598,9 @@ Results
 -------
 
 The partition figures come from the partition bench at QUEUE_DEPTH = 24 in
-the sign-off of channel run 12, and the cluster figures from the cluster bench
-in the sign-off of the twelfth top, both run with ``--record`` on the repaired
-RTL (runs/scheduler_repairs.rst). The worst waits are the largest of the
+the sign-off of channel run 12 with the strap ECO, and the cluster figures from
+the cluster bench in the sign-off of the thirteenth top, both run with
+``--record`` on the repaired RTL (runs/scheduler_repairs.rst). The worst waits are the largest of the
 benches' wait figures (partition: the workload run; top: config_storm).
 
 ===============================================  ===========  ========

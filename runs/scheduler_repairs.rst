@@ -268,3 +268,88 @@ pins counted as sinks; insertion 300.2 ps at SS against 350); the four-state
 reset checks, the SLVT share and outline, and the partition's scan shift
 (pass). The cluster's scan shift, the flat clock check and IR at 1.25 times
 peak were still running when the round stopped.
+
+The thirteenth top
+------------------
+
+Two causes were read from the twelfth top's databases and reports:
+
+- Clock slew of the notice lanes: flow/channel/icg_clone.tcl moves a gate
+  only when it splits it. At the top a gate of 16 registers or fewer stays
+  whole, and stayed where placement had put it: the tag gates of notice lanes
+  2, 3, 6 and 7 stood 43 to 76 um from the centre of their sixteen registers
+  (lane 5's, which was split, had moved). flow/cluster/cts_pre.tcl now moves
+  every gate whose registers' centre lies more than 5 um away to a free
+  location there (CLUSTER_GATE_CENTRE_DISTANCE).
+- Hold on the scan hops between neighbouring request buffers: the hop from
+  gen_spine[2]'s count register to gen_spine[1]'s entry register is a bare
+  wire, and its registers hang on different partition columns' trees. Global
+  route left it 20.0 ps, the flow's hold margin; in sign-off the capture
+  register, behind the west half of the spine trunk, was clocked 65 ps after
+  the launch register behind the east half (FF), and the hop missed by
+  8.3 ps. The top's HOLD_SLACK_MARGIN goes from 20 to 40 ps.
+
+A trial on run 12's views, in a build folder of its own and stopped at
+global route, moved 14 gates (the four tag gates by 46 to 76 um), left every
+gate within 10 um of its registers, and gave hold +39.5 ps and setup +6.3 ps
+at global route with no overflow; the tree step inserted 13,140 hold buffers,
+against 5,580 on the twelfth top.
+
+``make cluster-final CHANNEL_VIEWS=build/channel/views`` then built the
+thirteenth top from synthesis on the views of channel run 12 with the strap
+ECO, in 65 min: 13,157 hold buffers at the tree and 188 at global route
+(setup +11.3 ps, hold +39.4 ps there), detailed route with 0 violations. Its
+ECO stage found no setup swap (flat, slow: +5.2 ps), no hold miss (flat,
+fast: +11.7 ps in functional mode, +4.9 ps in shift mode) and swapped one
+driver for slew.
+
+``make signoff SIGNOFF_FLAGS=--record`` found both layouts up to date and
+ran both sign-offs with ``--record``:
+
+- Partition (channel run 12 with the strap ECO): **SIGNOFF PASS**, 28
+  passed (record not applicable in a recording run).
+- Top: **SIGNOFF PASS**, 29 passed. Setup +21.5 ps at SS
+  (gen_port[0]'s head register to a clock-gate copy's enable of gen_port[1]),
+  hold +7.7 ps at FF and +24.5 ps at TT on the same scan hop as before, in
+  both modes; clock slew at most 35.9 ps at TT; electrical, drc (0 markers
+  judged, 2,498 s), lvs, routing, ir (0.942% VDD, 0.859% VSS), power
+  (227.37 mW), mutants (26 of 30), coverage, levels and the other checks
+  pass.
+
+The hold margin costs area at the top: 29,806 placed cells against 22,083 and
+3,735.8 um2 of cells against 3,172.5 (sign-off figures of the thirteenth and
+twelfth tops). Setup at sign-off is +21.5 ps against the twelfth top's
++46.0 ps; the share of the hold buffers in that difference was not traced.
+
+In that run the flat checks started before the top's sign-off had written its
+parasitics: scripts/signoff_all.sh waited for the parasitics line in the
+sign-off's log, and read the previous run's log before the new step had
+emptied it. check-flat-timing and check-clock-insertion-flat failed on the
+missing files, and were run again by hand (``make -k check-flat-timing``,
+``make -k check-clock-insertion-flat``) once the parasitics existed. The
+script now removes that log before the step starts.
+
+The own checks of that run, with the flat ones run again as above: the
+four-state reset checks of both levels on RTL and netlists, the SLVT share,
+the pin order, and the scan shift of the partition (8 chains, 5,573 flops)
+and of the cluster (16 chains, 48,981 flops) pass. Flat timing passes in both
+modes at both corners: functional setup +5.2 ps at slow, hold +21.7 ps at
+slow and +11.7 ps at fast; shift hold +21.7 ps at slow and +4.9 ps at fast.
+IR at 1.25 times peak passes: partition 0.429% VDD and 0.420% VSS against
+0.5%, top 0.822% and 0.765% against 2.5%, their sum 1.251% against 3.0%.
+Three clock checks fail:
+
+- The partition's skew (clock-gate copies' pins counted): 90.5 ps at SS and
+  81.6 ps at TT against 80, 79.6 ps at FF; insertion 297.1 ps at SS against
+  350.
+- The top's own check at SS: the root to u_channel4's clock pin reads
+  310.3 ps against 310 (skew 72.6 ps, insertion 516.9 ps); it passes at TT
+  (skew 56.6 ps) and FF (48.0 ps). At SS and TT this part was run by hand
+  from the recipe's second command, since make stops a recipe at its first
+  failing command (the partition's part).
+- The cluster read flat: skew 115.4 ps at slow, 116.1 at fast and 112.5 at
+  typical against 100 (insertion at most 551.4 ps against 595).
+
+``make views`` then wrote both levels' views into build/views, among them
+actsched_cluster_shift_SS.lib, _TT.lib and _FF.lib (737 timing arcs on
+scan_clk in the SS view, none in the functional one).

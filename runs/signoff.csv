@@ -42,13 +42,13 @@ channel,core_area_um2,16348.3
 channel,die_area_um2,17496
 channel,excepted_endpoints,0
 channel,exceptions,3
-channel,hold_slack_ns,0.010925
+channel,hold_slack_ns,0.002186
 channel,period_ns,1.176
-channel,power_mw,27.6092
-channel,setup_slack_ns,0.001043
+channel,power_mw,27.6014
+channel,setup_slack_ns,0.00336
 channel,synth_cells,46492
 channel,timed_endpoints,31641
-channel,wire_length_um,471641
+channel,wire_length_um,471565
 cluster,bench_config_storm_wait_cycles,214
 cluster,bench_first_command_cycles,11
 cluster,bench_hammer_hold_cycles,142
@@ -62,16 +62,16 @@ cluster,bench_wait_bound_cycles,82
 cluster,bench_workload_from_ns,258
 cluster,bench_workload_requests,4491
 cluster,bench_workload_to_ns,2962
-cluster,cell_area_um2,3172.51
+cluster,cell_area_um2,3735.83
 cluster,core_area_um2,180994
 cluster,die_area_um2,182854
 cluster,excepted_endpoints,4
 cluster,exceptions,7
-cluster,hold_slack_ns,-0.008307
+cluster,hold_slack_ns,0.007734
 cluster,max_delays_ns,1.176
 cluster,period_ns,1.176
-cluster,power_mw,227.497
-cluster,setup_slack_ns,0.045967
+cluster,power_mw,227.373
+cluster,setup_slack_ns,0.021505
 cluster,synth_cells,14175
-cluster,timed_endpoints,25103
-cluster,wire_length_um,169131
+cluster,timed_endpoints,25112
+cluster,wire_length_um,182833

@@ -143,6 +143,13 @@ run 12's views
 twelfth top                final, Vt-swap     +46.0      0          -8.3 (FF,    --         0       --
                            ECO (sign-off)                           func and
                                                                     shift)
+channel run 12 with the    final, Vt-swap     +3.4       0          +2.2 (FF)    --         0       9,366
+strap ECO                  ECO (sign-off)
+thirteenth top, on the     global route       +11.3      --         +39.4        0          --      --
+strap ECO's views
+thirteenth top             final, Vt-swap     +21.5      0          +7.7 (FF,    --         0       --
+                           ECO (sign-off)                           func and
+                                                                    shift)
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
@@ -211,4 +218,8 @@ and run 12's is the frozen outline. Their global-route lines are the flow's
 own after repair (scan_en timed against clk in the flow's SDC), their final
 lines sign-off's with ``--record``. The area of these runs is cells and
 macros at sign-off. The twelfth top's final line is sign-off's with
-``--record``, drc included.
+``--record``, drc included. Channel run 12 with the strap ECO is run 12's
+routed database through the new ECO and final stages; its line and the
+thirteenth top's final line are sign-off's with ``--record``, and the
+thirteenth top's global-route line is the flow's own against its 40 ps hold
+margin.

@@ -51,6 +51,10 @@ wait $channel_signoff
 # the top's sign-off (its levels check reads the partition's run)
 # Its folder is emptied first, so that parasitics from an earlier run are not taken for this one's.
 rm -rf build/signoff/cluster
+# The wait below reads this step's log, so the previous run's log goes first: the check steps of
+# the thirteenth top's run started before its sign-off had written any parasitics, having read the
+# twelfth top's log before the new step had emptied it.
+rm -f build/signoff_all/cluster-signoff.log
 step cluster-signoff signoff run "${flags[@]}" signoff/cluster.toml &
 cluster_signoff=$!
 
