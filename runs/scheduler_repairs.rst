@@ -215,9 +215,11 @@ row onto the nearest VDD strap, so that the strap pair's stacks feed it
 directly. Decaps on the strap's span are removed and logic cells there are
 moved aside by the legaliser, and their nets are routed again; a tap, a macro,
 a clock cell or a cell on a port's net keeps the buffer where it is. A first
-version that also took the second and third nearest straps moved buffers by
-up to 10 um and was stopped before its final stage; the kept version moves
-by under half the strap pitch. The setup ECO of the final stage
+version also took the second to fourth nearest straps, and took every cell's
+supply nets for port nets, so that only a span with no cell on it counted as
+free: five buffers moved, by up to 10 um. It ran through the route ECO and was
+not taken to the final stage. The kept version moves by under half the strap
+pitch. The setup ECO of the final stage
 (flow/channel/eco_vt.tcl) gains a slew step: the driver of each pin over
 300 ps at SS takes its SLVT flavour. Its report is read through
 with_output_to_variable, since report_check_types prints and returns nothing,
