@@ -11,8 +11,9 @@ taken from run records and from the kit's views. Findings R28 to R35 come from
 the review of release 1.0 at its ports, with failing cases from bench runs,
 and from the reasoning that followed the repairs, R36 to R39 from the
 layouts of the repaired RTL (runs/scheduler_repairs.rst), R40 and R41 from
-the wait bound at the allowed depths, and R42 from the clock skew of the
-repaired layouts (runs/clock_balance.rst). Each row gives the failing
+the wait bound at the allowed depths, R42 from the clock skew of the
+repaired layouts (runs/clock_balance.rst), and R43 and R44 from the pick
+order of alternating column commands and the count that bounds it. Each row gives the failing
 case, its severity, the fix now in the specification or the flow and the run
 that covers it. Where a row quotes a figure, it names the run that measured
 it. Model runs are those of ``make model``.
@@ -130,8 +131,8 @@ it. Model runs are those of ``make model``.
      - high
      - BANK_LIMIT = 3 and URGENT_AGE = 48, from the derivation in the
        specification (Bank limit, urgent age and the wait bound), which counts
-       the bank's chain, the command port, ACT spacing, one turnaround for
-       each column command of the bank and one re-lookup.
+       the bank's chain, ACT spacing, the commands of older entries (R44)
+       and one re-lookup.
      - channel bench, test=wait_bound
    * - R13
      - A new decay rate was applied to every stamp, past epochs included, so
@@ -312,8 +313,9 @@ it. Model runs are those of ``make model``.
        turnaround again, so the RD never becomes eligible, and urgency orders
        only eligible commands. It left 2,422 cycles after its allocation.
      - high
-     - While a sub-channel has an urgent row hit, younger row hits of the
-       other direction in that sub-channel take no column command.
+     - While a sub-channel has an urgent row hit, row hits of the other
+       direction than its oldest urgent row hit take no column command (the
+       form of the rule that R43 gives).
      - channel bench, test=turnaround (both directions)
    * - R29
      - Threshold writes every 20 to 31 cycles, at the ring's pace. Each makes
@@ -443,10 +445,9 @@ it. Model runs are those of ``make model``.
        column commands of the request's own bank.
      - high
      - QUEUE_DEPTH = 24 is the only depth allowed, and the derivation counts
-       a turnaround or an activation for each older column command. It then
-       gives 900 cycles, so the interface states that the 512-cycle bound
-       of the requirements is not guaranteed and lists the inputs that it
-       does not bound. The pick order is unchanged.
+       the older commands (R44 gives the count), so the interface states
+       that the 512-cycle bound of the requirements is not guaranteed and
+       lists the inputs that it does not bound. The pick order is R43's.
      - channel bench, test=alternation (411 cycles at 24 entries); make
        check-wait-depths, check-wait-depths-cases (fails at 32)
    * - R41
@@ -478,3 +479,39 @@ it. Model runs are those of ``make model``.
        midpoint.
      - channel run 13 and the fourteenth top, make check-clock-insertion and
        check-clock-insertion-flat
+   * - R43
+     - The column hold of R40 holds a row hit behind every older urgent hit
+       of the other direction, so older urgent hits whose directions
+       alternate with their age go one at a time in age order, each after a
+       turnaround: the alternation run waited 411 cycles at 24 entries and
+       522 at 32, and random inputs of that kind up to 430 cycles at 24
+       entries and 520 at 32.
+     - high
+     - The oldest urgent row hit of each sub-channel leads its direction:
+       row hits of the other direction are held, and those of the lead's
+       direction go in any order (rtl/channel/reorder_queue.sv). The ready
+       hits of one direction then go while the lead waits out its
+       turnaround. The alternation run waits 197 cycles at 24 entries, and
+       random inputs of that kind at most 277 over seeds 1 to 2,000.
+     - channel bench, test=alternation and test=alternation_random; make
+       check-wait-depths, check-wait-random and their cases (a lowered
+       bound, which each must fail)
+   * - R44
+     - The count C of R34 and R40 charged each older column command one
+       turnaround (24 or 14 cycles) and left out three delays: an older
+       request whose ACT makes it the oldest urgent hit while another hit
+       waits out its turnaround (one such pair of commands can take 61
+       cycles where the count allowed 38), the oldest urgent hit held while an
+       older urgent miss of its bank waits up to 41 cycles to close its
+       row, and tCCD_L after older commands of the same bank group. The 900
+       cycles that it gave were not a bound. Found by reasoning, with no
+       failing run.
+     - medium
+     - The derivation charges every command of an older entry with at most
+       42 cycles of the wait of bank b's column commands, which gives 3,361
+       cycles at 24 entries. The count is far above every measured wait,
+       and the documents give it as the derived bound. Older requests that
+       fall over or under budget during the wait are listed as a case with
+       no bound, since each change can hand the lead to the other
+       direction without a command.
+     - specification, Bank limit, urgent age and the wait bound

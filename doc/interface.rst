@@ -303,9 +303,11 @@ these:
   older hits.
 - While a bank has an urgent request that is not a row hit, younger requests
   to that bank take no ACT, RD or WR.
-- While a sub-channel has an urgent row hit, younger row hits of the other
-  direction in that sub-channel take no column command (no RD behind an
-  urgent WR, no WR behind an urgent RD).
+- While a sub-channel has an urgent row hit, its oldest urgent row hit leads
+  the sub-channel's direction: row hits of the other direction in that
+  sub-channel, older or younger, take no column command (no RD while the
+  lead is a WR, no WR while the lead is a RD). Row hits of the lead's
+  direction are not held by this rule.
 
 For a pick at edge P the hold rules are computed in cycle P-1, from the queue
 as written at edge P-2 and the request allocated at edge P-1. The PRE of a
@@ -322,9 +324,10 @@ waits more than 512 cycles from allocation to its RD or WR, and that a
 request whose row group falls under budget while it is queued, at an epoch
 step or a configuration write, has its RD or WR within 512 cycles of that
 step or write. The partition does not guarantee either figure. Its
-specification derives a bound of 900 cycles from allocation, and 958 from
-the step or write, at QUEUE_DEPTH = 24 (the only depth allowed) with one
-threshold or decay-rate write and one pause during the wait. The paused
+specification derives a bound of 3,361 cycles from allocation, and 3,419
+from the step or write, at QUEUE_DEPTH = 24 (the only depth allowed) with one
+threshold or decay-rate write and one pause during the wait, and with no
+older request over budget. The paused
 cycles are not counted. They run from the cycle in which cmd_pause is
 sampled high to the first cycle in which a command may be valid again, or to
 the cycle in which a dropped or finished sequence returns to normal
@@ -338,8 +341,9 @@ QUEUE_DEPTH = 24. The longest waits are those of the partition bench.
 Input                                           Derived     Longest wait measured
                                                 bound
 ==============================================  ==========  ==================================
-older requests of the sub-channel whose         900 cycles  411 cycles (test=alternation)
-directions alternate with their age
+older requests of the sub-channel whose         3,361       197 cycles (test=alternation); 277
+directions alternate with their age             cycles      cycles over 2,000 random inputs
+                                                            (test=alternation_random)
 threshold writes closer together than 58        none        231 cycles (test=config_storm)
 cycles (the ring allows one about every 20)
 a stream of new requests to one score macro,    none        no directed test
@@ -348,6 +352,9 @@ an older request of the bank whose row is open  none        no directed test
 while its row group is over budget, beside a
 stream of younger column commands of the other
 direction
+older requests of other banks that fall over    none        155 cycles (test=hammer, ordinary
+or under budget during the wait                             requests beside a hammered row
+                                                            group)
 ==============================================  ==========  ==================================
 
 Configuration changes

@@ -30,8 +30,9 @@ partition     actsched_channel  channel        u_channel0..u_channel7  26,000
 
 The queue depth (QUEUE_DEPTH) sizes the partition. It is 24 entries, the
 smallest depth that the requirements accept, and no other depth is allowed:
-at 32 entries a request that is never over budget can wait 522 cycles (Bank
-limit, urgent age and the wait bound). Throughput does not depend on the
+the derivation of the wait bound grows with the depth and shows the
+requirements' 512 cycles at none (Bank limit, urgent age and the wait
+bound). Throughput does not depend on the
 depth, only the reorder window does. The first synthesis mapped 52,785 cells
 at 32 entries, twice the plan's estimate, and a generic count gave 49,613,
 62,354 and 77,400 cells at 24, 32 and 40 entries, so 24 entries is also the
@@ -372,10 +373,13 @@ over-budget request never closes a row that a younger request could use. A
 lookup-pending entry stays urgent, because configuration writes at the
 ring's pace can keep entries pending for most of their wait. Its ACT still
 waits for the lookup, and younger requests to its bank take no ACT
-meanwhile. While an urgent row hit waits out the read-write turnaround,
-younger column commands of the other direction in its sub-channel would
-restart the turnaround for the whole sub-channel, which is why they are
-held. The eligibility mask is registered, so in the pick cycle it is
+meanwhile. The oldest urgent row hit of a sub-channel leads its direction.
+While it waits out the read-write turnaround, column commands of the other
+direction would restart the turnaround for the whole sub-channel, which is
+why row hits of the other direction are held. Row hits of the lead's
+direction are not held, so older urgent hits whose directions alternate with
+their age go a direction at a time: those of the lead's direction that are
+ready go while the lead waits out its turnaround. The eligibility mask is registered, so in the pick cycle it is
 qualified by the previous pick's bank, bank group and sub-channel. The hold
 rules are part of the mask and therefore see the queue one cycle before the
 pick. The pick and its age-matrix update take one cycle, so picks go back to
@@ -400,10 +404,8 @@ tRP + tRCD for R:
 
     41 + 69 (BANK_LIMIT - 1) + 28 cycles.
 
-R and the older requests of bank b lose a pick only to older urgent entries,
-each of which needs at most three commands, so the command port adds at most
-3 (QUEUE_DEPTH - 1) cycles. ACT spacing (tRRD and tFAW) delays each of the
-BANK_LIMIT activates by at most 8 cycles.
+ACT spacing (tRRD and tFAW) delays each of the BANK_LIMIT activates by at
+most 8 cycles.
 
 A threshold or decay-rate write makes R lookup-pending again, and R may not
 activate until its re-lookup has returned. With the write applied at edge T,
@@ -417,48 +419,58 @@ macro, so R's re-lookup returns within
 
 One write during the wait delays one activate of the bank by at most L.
 
-A row hit H of bank b that is ready by its bank's timing waits while an older
-urgent row hit of the other direction is queued in its sub-channel, and that
-hit waits in turn for the older urgent hits of its own other direction. The
-oldest urgent row hit of a sub-channel is never held by this rule, and it
-stops being a hit only if an older urgent miss closes its row. Apart from the cycles
-that the command port gives to older urgent entries, it leaves within 24
-cycles of becoming the oldest if it is a RD that follows a WR (tWTR_L), and
-within 14 cycles otherwise (tRCD after its own ACT). No column command of an
-entry younger than H is picked in the sub-channel meanwhile, so every column
-command that H waits for belongs to an entry older than R or to bank b.
-Over the BANK_LIMIT column commands of bank b these are at most
-n = QUEUE_DEPTH - 1 + BANK_LIMIT commands, and when their directions
-alternate, every second one is a RD after a WR:
+The commands of older entries are counted once, in C. The derivation takes
+the entries older than R to be never over budget during the wait either (an
+older one that is over budget is a case below). A PRE or ACT of bank b that
+its bank allows then loses a pick only to a command of an older urgent
+entry. A column command H of bank b that is ready by its bank's timing waits
+while the lead of its sub-channel has the other direction. The lead is H or
+older than H, since H is an urgent row hit, and only a command of an older
+entry changes it: its own column command, an older request's ACT, which
+makes that request the lead, or the PRE of an older urgent miss of its bank,
+which closes its row. While an entry leads, no column command of the other
+direction goes in the sub-channel, so its turnaround ends within 24 cycles
+(tWTR_L), and its tRCD (14) and any tCCD_L after a younger command of its
+bank group within 24 as well. A lead held because an older urgent miss of its
+bank waits to close its row waits at most 41 cycles for that PRE (WR to PRE).
+Counting a cycle for the conflict mask, within every 42 cycles of H's wait
+either an entry older than H issues a command or H issues its own. The
+entries older than R number at most QUEUE_DEPTH - 1 and need at most three
+commands each, and each of their commands ends at most one such stretch, so
+over the BANK_LIMIT column commands of bank b:
 
-    C = 38 ceil(n / 2) cycles.
+    C = 42 (3 (QUEUE_DEPTH - 1) + BANK_LIMIT) cycles.
 
 The bound is
 
-    URGENT_AGE + 41 + 69 (BANK_LIMIT - 1) + 28 + 3 (QUEUE_DEPTH - 1)
-    + 8 BANK_LIMIT + L + C.
+    URGENT_AGE + 41 + 69 (BANK_LIMIT - 1) + 28 + 8 BANK_LIMIT + L + C.
 
-===========  ==========  ==========  ==  =============  ===  ===
-QUEUE_DEPTH  BANK_LIMIT  URGENT_AGE  L   Without C      C    Sum
-===========  ==========  ==========  ==  =============  ===  ===
-24           3           48          58  406            494  900
-32           3           48          66  438            646  1084
-===========  ==========  ==========  ==  =============  ===  ===
+===========  ==========  ==========  ==  =============  =====  =====
+QUEUE_DEPTH  BANK_LIMIT  URGENT_AGE  L   Without C      C      Sum
+===========  ==========  ==========  ==  =============  =====  =====
+24           3           48          58  337            3,024  3,361
+32           3           48          66  345            4,032  4,377
+===========  ==========  ==========  ==  =============  =====  =====
 
 The sum is over the 512 cycles of the requirements, so the derivation does
-not show the requirement at any depth. The terms without C leave 106 cycles
-at 24 entries, so it shows 512 cycles only for inputs in which the column
-commands of bank b wait, in all, for at most four turnarounds or activations
-of older row hits. Older requests whose directions alternate with their age
-exceed that. The partition bench runs that case (test=alternation). Its
-longest wait is 411 cycles at 24 entries, and the same input built at 32
-entries waits up to 522 cycles (make check-wait-depths-cases).
+not show the requirement at any depth. It charges every command of an older
+entry with a whole stretch of 42 cycles, although the commands of different
+banks and of one direction overlap, so it is far above any wait measured.
+The terms without C leave 175 cycles at 24 entries, which the count shows
+only for inputs in which at most four commands of older entries fall into
+the waits of bank b's column commands. The partition bench runs older
+requests whose directions alternate with their age (test=alternation). Its
+longest wait is 197 cycles at 24 entries. Random inputs of the same kind
+(test=alternation_random: 16 to 32 banks, up to 69% new rows, most RDs in
+the bank group of the WR before them) wait at most 277 cycles over seeds 1
+to 2,000 at 24 entries (make check-wait-random). These are measurements, not
+a bound.
 
 Cycles in which the partition is paused are not counted, and the bound allows
 one pause during the wait. A pause closes every bank, so a second one can add
 a row cycle to each older request of bank b that had already activated.
 
-The derivation gives no bound at all for three more cases:
+The derivation gives no bound at all for four more cases:
 
 - Writes closer together than L. The top forwards a threshold packet as soon
   as the previous one has returned round the ring, about every 20 cycles, so
@@ -468,10 +480,15 @@ The derivation gives no bound at all for three more cases:
   have priority. A steady stream of new requests to one macro delays every
   re-lookup of that macro.
 - An older request of bank b whose row is open while its row group is over
-  budget. It is not urgent, so it does not hold younger column commands of
-  the other direction, and younger urgent ones are picked ahead of it. A
-  stream of them can keep its turnaround from ending, and R waits behind it
-  because an urgent PRE waits for older hits.
+  budget. It is not urgent, so it never leads its sub-channel's direction, it
+  is held while the lead has the other direction, and younger urgent ones are
+  picked ahead of it. A stream of them can keep its turnaround from ending,
+  and R waits behind it because an urgent PRE waits for older hits.
+- Older requests of other banks that are over budget at some time during the
+  wait. A request that falls over budget stops being urgent, and one that
+  falls under budget again becomes urgent, so each change can hand the lead
+  of the sub-channel to the other direction without a command of an older
+  entry.
 
 A request that was over budget waits, from the cycle in which its row group
 falls under budget, for the re-lookup that finds it under budget (at most L

@@ -357,6 +357,18 @@ wait_depth_build = rm -rf $(2) && mkdir -p $(2) && \
     -Mdir $(2)/obj $(CHECK_WAIT_MODELS) $(patsubst $(CHECK_WAIT_TOP),$(2)/actsched_channel.sv,$(CHECK_WAIT_SOURCES)) \
     > $(2)/build.log 2>&1 || { tail -n 5 $(2)/build.log; exit 1; }
 
+# The same build at QUEUE_DEPTH $(1) with the bench's wait bound lowered to $(3) cycles in a copy of its
+# package, so that a check can be seen to fail on a wait over the bound.
+wait_bound_build = rm -rf $(2) && mkdir -p $(2) && \
+  sed "s/^\(  localparam int WAIT_BOUND = \)[0-9]*;$$/\1$(3);/" $(CHECK_WAIT_PACKAGE) > $(2)/actsched_ref_pkg.sv && \
+  grep -q "^  localparam int WAIT_BOUND = $(3);$$" $(2)/actsched_ref_pkg.sv && \
+  sed "s/^\(  parameter int QUEUE_DEPTH = \)[0-9]*$$/\1$(1)/" $(CHECK_WAIT_TOP) > $(2)/actsched_channel.sv && \
+  grep -q "^  parameter int QUEUE_DEPTH = $(1)$$" $(2)/actsched_channel.sv && \
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module channel_tb \
+    -Mdir $(2)/obj $(CHECK_WAIT_MODELS) \
+    $(patsubst $(CHECK_WAIT_PACKAGE),$(2)/actsched_ref_pkg.sv,$(patsubst $(CHECK_WAIT_TOP),$(2)/actsched_channel.sv,$(CHECK_WAIT_SOURCES))) \
+    > $(2)/build.log 2>&1 || { tail -n 5 $(2)/build.log; exit 1; }
+
 .PHONY: check-wait-depths check-wait-depths-cases
 
 check-wait-depths:
@@ -373,8 +385,49 @@ check-wait-depths:
 	    { echo "alternation run at QUEUE_DEPTH = $$depth does not end in BENCH PASS"; tail -n 5 $$folder/run.log; exit 1; }; \
 	done
 
-# a depth above the allowed range, at which the last write of a miss triple waits past the bound
+# the alternation run against a bound of 150 cycles, which its longest wait (197 cycles) exceeds
 check-wait-depths-cases:
-	$(call wait_depth_build,32,$(CHECK_WAIT_WORK)/cases/depth_32)
-	! $(CHECK_WAIT_WORK)/cases/depth_32/obj/Vchannel_tb +test=alternation > $(CHECK_WAIT_WORK)/cases/depth_32/run.log 2>&1
-	grep -q 'waits\? [0-9]* cycles .*over the bound of 512' $(CHECK_WAIT_WORK)/cases/depth_32/run.log
+	$(call wait_bound_build,24,$(CHECK_WAIT_WORK)/cases/bound_150,150)
+	! $(CHECK_WAIT_WORK)/cases/bound_150/obj/Vchannel_tb +test=alternation > $(CHECK_WAIT_WORK)/cases/bound_150/run.log 2>&1
+	grep -q 'wait\(s\|ed\) [0-9]* cycles .*over the bound of 150' $(CHECK_WAIT_WORK)/cases/bound_150/run.log
+
+# Random inputs of the alternation kind (test=alternation_random) at every allowed queue depth: seeds 1
+# to WAIT_RANDOM_SEEDS, WAIT_RANDOM_JOBS at a time. Every run must end in BENCH PASS, which the bench
+# prints only without a wait over the bound; the longest wait over all seeds is printed.
+WAIT_RANDOM_SEEDS ?= 2000
+WAIT_RANDOM_JOBS ?= 8
+# a seed whose longest wait (277 cycles at 24 entries) exceeds a bound of 250 cycles
+WAIT_RANDOM_CASE_SEED := 1650
+
+.PHONY: check-wait-random check-wait-random-cases
+
+check-wait-random:
+	low=$$(sed -n 's/^  localparam int QUEUE_DEPTH_MIN = \([0-9]*\);$$/\1/p' $(CHECK_WAIT_PACKAGE)); \
+	high=$$(sed -n 's/^  localparam int QUEUE_DEPTH_MAX = \([0-9]*\);$$/\1/p' $(CHECK_WAIT_PACKAGE)); \
+	test -n "$$low" -a -n "$$high" && test "$$low" -le "$$high" || \
+	  { echo "no depth range from QUEUE_DEPTH_MIN and QUEUE_DEPTH_MAX in $(CHECK_WAIT_PACKAGE)"; exit 1; }; \
+	for depth in $$(seq $$low $$high); do \
+	  folder=$(CHECK_WAIT_WORK)/random_$$depth; \
+	  $(call wait_depth_build,$$depth,$$folder); \
+	  mkdir -p $$folder/runs; \
+	  seq 1 $(WAIT_RANDOM_SEEDS) | xargs -P $(WAIT_RANDOM_JOBS) -I{} sh -c \
+	    '$$0/obj/Vchannel_tb +test=alternation_random +seed={} > $$0/runs/{}.log 2>&1; true' $$folder; \
+	  runs=$$(ls $$folder/runs | wc -l); \
+	  test "$$runs" -eq $(WAIT_RANDOM_SEEDS) || { echo "depth $$depth: $$runs logs for $(WAIT_RANDOM_SEEDS) seeds"; exit 1; }; \
+	  failed=0; \
+	  for seed in $$(seq 1 $(WAIT_RANDOM_SEEDS)); do \
+	    test "$$(grep -v '^- ' $$folder/runs/$$seed.log | tail -n 1)" = "BENCH PASS" || \
+	      { echo "depth $$depth seed $$seed does not end in BENCH PASS:"; grep -m 2 -E 'Error|FAIL' $$folder/runs/$$seed.log; failed=$$((failed + 1)); }; \
+	  done; \
+	  figures=$$(cat $$folder/runs/*.log | sed -n 's/^FIGURE alternation_random_wait_max \([0-9]*\)$$/\1/p' | wc -l); \
+	  longest=$$(cat $$folder/runs/*.log | sed -n 's/^FIGURE alternation_random_wait_max \([0-9]*\)$$/\1/p' | sort -n | tail -n 1); \
+	  echo "depth $$depth: $(WAIT_RANDOM_SEEDS) seeds, $$failed failed, $$figures figures, longest wait $$longest cycles"; \
+	  test $$failed -eq 0 -a $$figures -eq $(WAIT_RANDOM_SEEDS) || exit 1; \
+	done
+
+# one seed's input against a bound of 250 cycles, which it exceeds
+check-wait-random-cases:
+	$(call wait_bound_build,24,$(CHECK_WAIT_WORK)/cases/random_250,250)
+	! $(CHECK_WAIT_WORK)/cases/random_250/obj/Vchannel_tb +test=alternation_random +seed=$(WAIT_RANDOM_CASE_SEED) \
+	  > $(CHECK_WAIT_WORK)/cases/random_250/run.log 2>&1
+	grep -q 'wait\(s\|ed\) [0-9]* cycles .*over the bound of 250' $(CHECK_WAIT_WORK)/cases/random_250/run.log

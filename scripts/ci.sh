@@ -43,8 +43,9 @@ step cluster-coverage signoff run signoff/cluster.toml --only coverage --out bui
 # stand-in proofs for the top's surviving mutants that the sign-off command cannot prove, and the
 # two mutants that the proof must refuse
 step mutant-proofs make check-mutant-proofs check-mutant-proofs-cases
-# the alternation run at every allowed queue depth, and at 32 entries, where it must fail
-step wait-depths make check-wait-depths check-wait-depths-cases
+# the alternation run and 2,000 random alternation inputs at every allowed queue depth, and each
+# against a lowered bound, where it must fail
+step wait-depths make check-wait-depths check-wait-depths-cases check-wait-random check-wait-random-cases
 
 wait "$layout_pid"
 

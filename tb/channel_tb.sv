@@ -1238,8 +1238,9 @@ module channel_tb;
 
   // Row hits to bank groups 0 to 5 alternate in direction by arrival, each RD in the bank group of the
   // hit WR before it and two pairs in a row in one bank group. Every 16th request starts a WR hit, a RD
-  // miss and a WR miss to one bank of groups 6 and 7. Each older hit of the other direction costs the
-  // last WR of a triple a turnaround, so its wait grows with the queue depth.
+  // miss and a WR miss to one bank of groups 6 and 7. The older urgent hits then alternate in direction
+  // with their age, so a pick order that served them one at a time would cost the last WR of a triple a
+  // turnaround for each of them, and its wait would grow with the queue depth.
   task automatic test_alternation();
     int open_row[32];
     int position = 0;
@@ -1285,6 +1286,50 @@ module channel_tb;
     $display("alternation: %0d hit pairs and %0d miss triples, longest wait from allocation %0d cycles",
              pairs, triples, board.max_wait_group[4]);
     $display("FIGURE alternation_wait_max %0d", board.max_wait_group[4]);
+  endtask
+
+  // Random inputs of the alternation kind, drawn from the seed: requests that alternate WR, RD by
+  // arrival to 16 to 32 banks of sub-channel 0, with 0 to 69% of them to a new row, and 80 to 100% of the
+  // RDs to the bank group of the WR before them. The input stays full for 8,000 cycles, with threshold
+  // 4095, no configuration packet and no pause. make check-wait-random runs many seeds.
+  task automatic test_alternation_random();
+    int open_row[32];
+    int banks = 16 + random_below(17);
+    int first = random_below(33 - banks);
+    int miss_percent = random_below(70);
+    int group_percent = 80 + random_below(21);
+    int write_bank = first;
+    int position = 0;
+    start(1 << 30);
+
+    // one open row per bank of sub-channel 0
+    for (int bank = 0; bank < 32; bank++) begin
+      open_row[bank] = 16'h0200 + bank;
+      offer(0, bank, open_row[bank], 0, 4);
+    end
+    wait_served(800);
+
+    for (int i = 0; i < 8000; i++) begin
+      while (offers.size() < 2) begin
+        bit write = position % 2 == 0;
+        int bank;
+        if (!write && random_below(100) < group_percent)
+          bank = (write_bank & ~3) + random_below(4);
+        else
+          bank = first + random_below(banks);
+        if (random_below(100) < miss_percent)
+          open_row[bank] = 16'h0400 + random_below(4096);
+        if (write)
+          write_bank = bank;
+        offer(write, bank, open_row[bank], random_column(), 4);
+        position++;
+      end
+      tick(1);
+    end
+    drain();
+    $display("alternation_random: %0d banks from bank %0d, %0d%% new rows, %0d%% of RDs in the WR's bank group, longest wait from allocation %0d cycles",
+             banks, first, miss_percent, group_percent, board.max_wait_group[4]);
+    $display("FIGURE alternation_random_wait_max %0d", board.max_wait_group[4]);
   endtask
 
   // threshold packets every pace to pace + spread - 1 cycles, beside random requests at the full rate
@@ -1433,6 +1478,7 @@ module channel_tb;
       "wait_bound": test_wait_bound();
       "turnaround": test_turnaround();
       "alternation": test_alternation();
+      "alternation_random": test_alternation_random();
       "hammer": test_hammer();
       "config": test_config();
       "config_storm": test_config_storm();

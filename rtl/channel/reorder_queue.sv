@@ -115,7 +115,10 @@ module reorder_queue
   logic [QUEUE_DEPTH-1:0]                  precharge_hold;
   logic [QUEUE_DEPTH-1:0]                  hit_hold;
   logic [QUEUE_DEPTH-1:0]                  urgent_hit;
-  logic [1:0][1:0][QUEUE_DEPTH-1:0]        urgent_column;
+  logic [1:0][QUEUE_DEPTH-1:0]             urgent_column;
+  logic [1:0][QUEUE_DEPTH-1:0]             oldest_column;
+  logic [1:0]                              lead_valid;
+  logic [1:0]                              lead_write;
   logic [QUEUE_DEPTH-1:0]                  column_hold;
 
   logic [QUEUE_DEPTH-1:0]                  result_match;
@@ -324,10 +327,21 @@ module reorder_queue
   assign urgent_miss = valid & ~hit & urgent;
   assign urgent_hit = valid & hit & urgent;
 
-  // urgent column commands by direction and sub-channel
+  // The oldest urgent row hit of each sub-channel leads its direction. Row hits of the other direction
+  // wait, so that no column command restarts the lead's turnaround, and row hits of the lead's direction
+  // go in any order, so that older urgent hits whose directions alternate with their age are served a
+  // direction at a time rather than one turnaround each.
   for (genvar s = 0; s < 2; s++) begin : g_urgent_sub
-    assign urgent_column[s][0] = urgent_hit & ~write & (s ? entry_sub : ~entry_sub);
-    assign urgent_column[s][1] = urgent_hit & write & (s ? entry_sub : ~entry_sub);
+    assign urgent_column[s] = urgent_hit & (s ? entry_sub : ~entry_sub);
+
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_oldest
+      localparam logic [QUEUE_DEPTH-1:0] SELF = QUEUE_DEPTH'(1) << i;
+
+      assign oldest_column[s][i] = urgent_column[s][i] & (&(~urgent_column[s] | older[i] | SELF));
+    end
+
+    assign lead_valid[s] = (urgent_column[s] != '0);
+    assign lead_write[s] = |(oldest_column[s] & write);
   end
 
   // off the diagonal, ~older[i][j] means that entry j arrived before entry i
@@ -335,8 +349,7 @@ module reorder_queue
     assign precharge_hold[i] = (allocate & head_hit & bank_same[i] & !urgent[i])
                              | (|(same_bank[i] & hit_live & (~older[i] | {QUEUE_DEPTH{!urgent[i]}})));
     assign hit_hold[i] = |(same_bank[i] & urgent_miss & ~older[i]);
-    // an older urgent column command of the other direction would wait out the turnaround forever
-    assign column_hold[i] = |(urgent_column[entry_sub[i]][!write[i]] & ~older[i]);
+    assign column_hold[i] = lead_valid[entry_sub[i]] & (lead_write[entry_sub[i]] != write[i]);
   end
 
   // entries
