@@ -201,6 +201,55 @@ puts [format "eco_vt: %d pins over %s ps of slew, %d drivers swapped, %d pins ov
 foreach pin_name $left {
   puts "eco_vt: still over $::env(ECO_SLEW_BOUND) ps: $pin_name"
 }
+# hold
+# ECO_HOLD_SLOWER names registers whose scan hop misses hold at the fast corner in sign-off (this
+# session holds the slow corner only). Each takes the next slower flavour of its own cell (SLVT to
+# LVT, LVT to RVT, same footprint and pins), which lengthens its clock-to-output, and the run stops
+# if that leaves a setup path through the register under ECO_MARGIN.
+set hold_names [expr {[info exists ::env(ECO_HOLD_SLOWER)] ? $::env(ECO_HOLD_SLOWER) : ""}]
+foreach name $hold_names {
+  set inst NULL
+  foreach candidate [[ord::get_db_block] getInsts] {
+    if {[string map {\\ ""} [$candidate getName]] eq $name} {
+      set inst $candidate
+      break
+    }
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 1012 "eco_vt: no instance $name for the hold swap"
+  }
+  set old [$inst getMaster]
+  set old_name [$old getName]
+  if {[regexp {^(.*_)SL$} $old_name -> stem]} {
+    set slower [$db findMaster ${stem}L]
+  } elseif {[regexp {^(.*_)L$} $old_name -> stem]} {
+    set slower [$db findMaster ${stem}R]
+  } else {
+    utl::error FLW 1013 "eco_vt: $name is $old_name, which has no slower flavour"
+  }
+  if {$slower eq "NULL"} {
+    utl::error FLW 1014 "eco_vt: no slower flavour of $old_name for $name"
+  }
+  $inst swapMaster $slower
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "direction == output"] {
+    set path [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+    if {[llength $path]} {
+      set slack [sta::time_sta_ui [[lindex $path 0] slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst ne "" && $worst < $margin} {
+    utl::error FLW 1015 "eco_vt: $name as [$slower getName] leaves setup at [format %.1f $worst] ps"
+  }
+  puts [format "eco_vt: hold swap %s, %s to %s, setup through it %s ps" $name $old_name [$slower getName] \
+    [expr {$worst eq "" ? "unconstrained" : [format %.1f $worst]}]]
+}
+puts [format "eco_vt: %d hold swaps, worst setup slack %.1f ps" [llength $hold_names] \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
 write_db $::env(ECO_ODB)
