@@ -651,10 +651,10 @@ Results
 -------
 
 The partition figures come from the partition bench at QUEUE_DEPTH = 24 in
-the sign-off of channel run 13, and the cluster figures from the cluster bench
-in the sign-off of the fourteenth top, both run with ``--record``
-(runs/clock_balance.rst). The worst waits are the largest of the benches'
-wait figures (partition: the alternation run; top: config_storm). The wait
+the sign-off of channel run 14, and the cluster figures from the cluster bench
+in the sign-off of the fifteenth top, both run with ``--record``
+(runs/lead_direction.rst). The worst waits are the largest of the benches'
+wait figures (partition: config_storm; top: config_storm). The wait
 bound of 512 cycles is the requirements' figure, which the derivation does
 not show (Bank limit, urgent age and the wait bound).
 
@@ -665,10 +665,10 @@ partition issue rate, per mille                  1000         1000
 first command after partition handshake, cycle   7 at most    6
 partition reset to req_ready, cycles             130          130
 cmd_pause to cmd_paused, cycles                  19           19
-worst wait of a request never over budget        512 at most  411
+worst wait of a request never over budget        512 at most  216
 cluster issue rate, u_channel3 and u_channel7    1000         1000
 hammer, stall of its own fabric port, cycles                  142
-worst wait from allocation at the top, cycles    512 at most  214
+worst wait from allocation at the top, cycles    512 at most  212
 peak stream, fabric accept rate, per mille       1000         1000
 hammer, stall of the other fabric port, cycles                0
 ===============================================  ===========  ========

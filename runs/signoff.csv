@@ -1,56 +1,56 @@
 name,figure,value
-channel,bench_alternation_wait_max,411
+channel,bench_alternation_wait_max,197
 channel,bench_budget_queue_depth,24
-channel,bench_config_over_budget_requests,7
+channel,bench_config_over_budget_requests,12
 channel,bench_config_release_wait_max,24
-channel,bench_config_storm_wait_max,231
-channel,bench_config_wait_max,223
-channel,bench_cycles,2721
+channel,bench_config_storm_wait_max,216
+channel,bench_config_wait_max,199
+channel,bench_cycles,2714
 channel,bench_first_command_cycles,6
 channel,bench_first_command_exact,424
-channel,bench_hammer_ordinary_wait_max,158
+channel,bench_hammer_ordinary_wait_max,155
 channel,bench_hammer_over_budget_requests,172
-channel,bench_hammer_port_stall_max,217
+channel,bench_hammer_port_stall_max,216
 channel,bench_hammer_release_wait_max,131
 channel,bench_hammer_served,201
 channel,bench_issue_rate_permille,1000
-channel,bench_mixed_requests,4046
-channel,bench_mixed_wait_max,185
-channel,bench_order_requests,1142
-channel,bench_order_same_address_pairs,338
+channel,bench_mixed_requests,4014
+channel,bench_mixed_wait_max,199
+channel,bench_order_requests,1155
+channel,bench_order_same_address_pairs,334
 channel,bench_pause_reset_prea_cycles,13
 channel,bench_pause_reset_ready_cycles,95
 channel,bench_pause_to_paused_cycles,19
-channel,bench_pause_wait_max,228
-channel,bench_peak_command_permille,717
+channel,bench_pause_wait_max,200
+channel,bench_peak_command_permille,746
 channel,bench_peak_from_ns,647
-channel,bench_peak_requests,482
+channel,bench_peak_requests,503
 channel,bench_peak_stall_cycles,0
 channel,bench_peak_to_ns,2999
 channel,bench_reset_first_command_cycles,6
 channel,bench_reset_to_ready_cycles,130
 channel,bench_turnaround_read_wait,70
 channel,bench_turnaround_write_wait,52
-channel,bench_wait_bound_all_max,156
-channel,bench_wait_bound_beside_blocked_max,153
-channel,bench_wait_bound_urgent_miss_max,92
+channel,bench_wait_bound_all_max,148
+channel,bench_wait_bound_beside_blocked_max,136
+channel,bench_wait_bound_urgent_miss_max,89
 channel,bench_wait_bound_write_bank_max,207
-channel,bench_workload_command_permille,811
-channel,bench_workload_requests,3792
-channel,bench_workload_wait_max,240
-channel,cell_area_um2,7191.02
+channel,bench_workload_command_permille,946
+channel,bench_workload_requests,4428
+channel,bench_workload_wait_max,199
+channel,cell_area_um2,6943.01
 channel,core_area_um2,16348.3
 channel,die_area_um2,17496
 channel,excepted_endpoints,0
 channel,exceptions,3
-channel,hold_slack_ns,0.006371
+channel,hold_slack_ns,0.005368
 channel,period_ns,1.176
-channel,power_mw,27.9545
-channel,setup_slack_ns,0.00045
-channel,synth_cells,46492
-channel,timed_endpoints,31641
-channel,wire_length_um,473895
-cluster,bench_config_storm_wait_cycles,214
+channel,power_mw,27.8053
+channel,setup_slack_ns,0.005721
+channel,synth_cells,45306
+channel,timed_endpoints,31806
+channel,wire_length_um,466205
+cluster,bench_config_storm_wait_cycles,212
 cluster,bench_first_command_cycles,11
 cluster,bench_hammer_hold_cycles,142
 cluster,bench_hammer_other_port_hold_cycles,0
@@ -61,18 +61,18 @@ cluster,bench_peak_requests,4000
 cluster,bench_peak_to_ns,3080
 cluster,bench_wait_bound_cycles,82
 cluster,bench_workload_from_ns,258
-cluster,bench_workload_requests,4491
+cluster,bench_workload_requests,4493
 cluster,bench_workload_to_ns,2962
-cluster,cell_area_um2,3730.7
+cluster,cell_area_um2,3779.18
 cluster,core_area_um2,180994
 cluster,die_area_um2,182854
 cluster,excepted_endpoints,4
 cluster,exceptions,7
-cluster,hold_slack_ns,0.020147
+cluster,hold_slack_ns,0.002286
 cluster,max_delays_ns,1.176
 cluster,period_ns,1.176
-cluster,power_mw,230.155
-cluster,setup_slack_ns,0.062446
+cluster,power_mw,229.381
+cluster,setup_slack_ns,0.065
 cluster,synth_cells,14175
-cluster,timed_endpoints,25115
-cluster,wire_length_um,181608
+cluster,timed_endpoints,25163
+cluster,wire_length_um,182629

@@ -160,6 +160,18 @@ fourteenth top, on run     global route       +4.9       --         +39.3       
 fourteenth top             final, Vt-swap     +62.4      0          +20.1 (FF,   --         0       --
                            ECO (sign-off)                           func and
                                                                     shift)
+channel run 14, lead       global route,      +0.0       --         +2.0         0          --      --
+direction                  clock balance
+channel run 14             final, Vt-swap     +5.7       0          -0.2 (FF)    --         0       9,190
+                           ECO (sign-off)
+channel run 14 with the    final, Vt-swap     +5.7       0          +5.4 (FF)    --         0       9,190
+hold swap                  and hold swap
+                           (sign-off)
+fifteenth top, on run      global route       +46.7      --         +38.4        0          --      --
+14's views
+fifteenth top              final, Vt-swap     +65.0      0          +2.3 (FF,    --         0       --
+                           ECO (sign-off)                           func and
+                                                                    shift)
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
@@ -240,3 +252,12 @@ is the flow's own after the balance and its repair, its final line
 sign-off's with ``--record``. The fourteenth top's global-route line is the
 flow's own against its 40 ps hold margin, and its final line sign-off's with
 ``--record``.
+
+The lead-direction round's lines (runs/lead_direction.rst): channel run 14 is
+built from synthesis with the lead direction of the column hold. Its
+global-route line is the flow's own after the clock balance and its repair,
+its final lines sign-off's with ``--record``, before and after the final
+stage's hold swap of one register. The fifteenth top's global-route line is
+the flow's own against its 40 ps hold margin, and its final line sign-off's
+with ``--record``, after its GDS was merged again with the swapped
+partition's.
