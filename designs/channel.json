@@ -53,7 +53,7 @@
       "+test=throughput",
       "+test=latency",
       "+test=order",
-      "+test=wait_bound,turnaround,alternation",
+      "+test=wait_bound,turnaround,alternation,over_budget_hit",
       "+test=hammer",
       "+test=config,config_storm",
       "+test=reset,reset_ready",

@@ -452,15 +452,21 @@ it. Model runs are those of ``make model``.
        check-wait-depths, check-wait-depths-cases (fails at 32)
    * - R41
      - An older request of bank b whose row is open while its row group is
-       over budget is not urgent, so it holds no younger column command of
-       the other direction, and younger urgent ones are picked ahead of it.
-       A stream of them can keep its turnaround from ending, and a younger
-       urgent request of bank b, whose PRE waits for older hits, waits with
-       it. Found by reading the hold rules, with no failing run.
-     - medium
-     - None in the design. The interface lists the case as one for which no
-       wait bound is derived.
-     - no directed test
+       over budget was not urgent, so it never led its sub-channel's
+       direction, was held while the lead had the other direction, and lost
+       picks to younger urgent requests. A younger urgent request of bank b,
+       whose PRE waits for older hits, waited with it. At the reset rate and
+       window, with a stream of younger WR hits in other banks of the
+       sub-channel, the younger request waited 947 cycles from allocation
+       until an epoch step brought the row group under budget (channel
+       bench, test=over_budget_hit, on the RTL of commit 9f47794).
+     - high
+     - A row hit is urgent whatever its budget, since its RD or WR needs no
+       budget, and only a miss loses its urgency while it is blocked
+       (rtl/channel/reorder_queue.sv). The derivation of the wait bound then
+       covers older requests that stay over budget for the whole wait. The
+       same input waits 112 cycles (channel bench).
+     - channel bench, test=over_budget_hit; command model, fault 7
    * - R42
      - The partition's skew, gate copies' pins counted, read 90.5 ps at SS
        against 80 (channel run 12), and the cluster read flat 115.4 ps at

@@ -289,9 +289,11 @@ issued whatever the budget. A new request may not activate before its own
 lookup has completed.
 
 A request allocated at edge a is urgent for every pick at edge a+48 or later
-(URGENT_AGE = 48), except while it is blocked, that is, while the last result
-for its row group (its own lookup, or the update after an ACT to that row
-group) was over budget. A request waiting for a lookup keeps its urgency.
+(URGENT_AGE = 48), except while it is blocked and does not hit the open row
+of its bank. It is blocked while the last result for its row group (its own
+lookup, or the update after an ACT to that row group) was over budget. A row
+hit is urgent whatever its budget, and a request waiting for a lookup keeps
+its urgency.
 Among eligible commands the oldest urgent request is served first, then the
 oldest row hit, then the oldest of the rest.
 
@@ -327,8 +329,8 @@ step or write. The partition does not guarantee either figure. Its
 specification derives a bound of 3,361 cycles from allocation, and 3,419
 from the step or write, at QUEUE_DEPTH = 24 (the only depth allowed) with one
 threshold or decay-rate write and one pause during the wait, and with no
-older request over budget. The paused
-cycles are not counted. They run from the cycle in which cmd_pause is
+older request whose row group goes over or under budget during the wait. The
+paused cycles are not counted. They run from the cycle in which cmd_pause is
 sampled high to the first cycle in which a command may be valid again, or to
 the cycle in which a dropped or finished sequence returns to normal
 scheduling.
@@ -348,12 +350,12 @@ threshold writes closer together than 58        none        231 cycles (test=con
 cycles (the ring allows one about every 20)
 a stream of new requests to one score macro,    none        no directed test
 which delays that macro's re-lookups
-an older request of the bank whose row is open  none        no directed test
-while its row group is over budget, beside a
+an older request of the bank whose row is open  3,361       112 cycles (test=over_budget_hit)
+while its row group is over budget, beside a    cycles
 stream of younger column commands of the other
 direction
-older requests of other banks that fall over    none        155 cycles (test=hammer, ordinary
-or under budget during the wait                             requests beside a hammered row
+older requests that fall over or under budget   none        155 cycles (test=hammer, ordinary
+during the wait                                             requests beside a hammered row
                                                             group)
 ==============================================  ==========  ==================================
 

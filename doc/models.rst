@@ -17,9 +17,10 @@ Runs
 Each fixed model must find no error. Each fault setting puts back one rule
 from before its fix and must stop on the named error, which shows that the
 check can fail. The command faults 1 to 5 are the failing cases of design
-review findings R9, R11 (faults 2 and 3), R10 and R3, and fault 6 is a picker
-without the same-address check. The score faults 1, 2, 3, 4 and 6 are
-findings R14, R15, R17, R13 and R16, and fault 5 removes the sweep. Figures
+review findings R9, R11 (faults 2 and 3), R10 and R3, fault 6 is a picker
+without the same-address check, and fault 7 is the urgency rule of R41, under
+which an over-budget row hit is not urgent. The score faults 1, 2, 3, 4 and 6
+are findings R14, R15, R17, R13 and R16, and fault 5 removes the sweep. Figures
 are from one run on one core with rumur 2025.02.02.
 
 .. list-table::
@@ -33,38 +34,38 @@ are from one run on one core with rumur 2025.02.02.
      - Result
    * - command
      - as specified
-     - 2,591,938
-     - 162
+     - 3,202,352
+     - 124
      - no error
    * - score_plain
      - no ring writes, two entries
      - 1,859,323
-     - 164
+     - 125
      - no error
    * - score_threshold
      - threshold writes, one entry
      - 189,026
-     - 16
+     - 13
      - no error
    * - score_rate
      - decay-rate writes, one entry
      - 329,525
-     - 33
+     - 25
      - no error
    * - command_fault1
      - over-budget request may be urgent
-     - 3,047,306
-     - 144
+     - 2,628,254
+     - 96
      - request waits past the bound
    * - command_fault2
      - no PREA after reset
-     - 296,672
-     - 11
+     - 293,909
+     - 8
      - ACT to an open bank
    * - command_fault3
      - reset PREA without the clearing wait
-     - 13,014
-     - 1
+     - 13,013
+     - 0
      - PREA before write recovery
    * - command_fault4
      - pause PREA without waiting
@@ -73,14 +74,19 @@ are from one run on one core with rumur 2025.02.02.
      - PREA before write recovery
    * - command_fault5
      - urgent PRE held by every row hit
-     - 2,657,240
-     - 139
+     - 2,911,754
+     - 111
      - request waits past the bound
    * - command_fault6
      - youngest row hit first, no same-address check
      - 1,436
      - 0
      - same-address requests out of order
+   * - command_fault7
+     - over-budget row hit not urgent
+     - 2,541,891
+     - 95
+     - request waits past the bound
    * - score_fault1
      - lane forwarding only, no read stall
      - 3,730
@@ -89,7 +95,7 @@ are from one run on one core with rumur 2025.02.02.
    * - score_fault2
      - lookup result kept across an epoch change
      - 91,647
-     - 9
+     - 4
      - settled entry disagrees
    * - score_fault3
      - threshold write skips activated entries
@@ -109,7 +115,7 @@ are from one run on one core with rumur 2025.02.02.
    * - score_fault6
      - broadcast kept across an epoch change
      - 68,194
-     - 4
+     - 3
      - settled entry disagrees
 
 Command model
@@ -151,8 +157,8 @@ oldest request that is not yet urgent reach URGENT_AGE, let a row group of bank
 cmd_pause, refresh while the partition is paused, and assert or release reset
 at any point. The picker follows the specification (eligibility, urgent
 requests first, then row hits, then the rest, oldest first in each class),
-except that a lookup-pending request is not urgent and an urgent miss holds
-the younger row hits of its bank but not their ACTs.
+except that a lookup-pending request that misses is not urgent and an urgent
+miss holds the younger row hits of its bank but not their ACTs.
 
 The environment drives cmd_pause more narrowly than the interface allows. It
 keeps cmd_pause high until cmd_paused is high, raises it again only after
@@ -175,8 +181,9 @@ The model checks the following.
 - Reset: the DRAM keeps its open rows and timers through reset, so the checks
   above cover the first commands after it.
 - Wait: the oldest urgent request that has not been over budget while queued
-  is served within WAIT_LIMIT (19) cycles, not counting paused cycles. The
-  model reaches a wait of 19 cycles, so a limit of 18 fails.
+  is served within WAIT_LIMIT (17) cycles, not counting paused cycles. The
+  model reaches a wait of 17 cycles, so a limit of 16 fails. With fault 7 it
+  reaches a wait past 17 cycles.
   The environment allows at most one pause during that wait, because the
   refresh interval is far longer than the 512-cycle bound.
 

@@ -368,9 +368,11 @@ Pick
 ~~~~
 
 The eligibility rules and the priority order are given in the interface
-chapter (Scheduling). An entry is not urgent while it is blocked, so an
-over-budget request never closes a row that a younger request could use. A
-lookup-pending entry stays urgent, because configuration writes at the
+chapter (Scheduling). An entry that misses is not urgent while it is blocked,
+so an over-budget request never closes a row that a younger request could
+use. A blocked row hit stays urgent, because its RD or WR needs no budget, so
+it leads its sub-channel's direction and is picked like any other urgent hit.
+A lookup-pending entry stays urgent, because configuration writes at the
 ring's pace can keep entries pending for most of their wait. Its ACT still
 waits for the lookup, and younger requests to its bank take no ACT
 meanwhile. The oldest urgent row hit of a sub-channel leads its direction.
@@ -420,8 +422,12 @@ macro, so R's re-lookup returns within
 One write during the wait delays one activate of the bank by at most L.
 
 The commands of older entries are counted once, in C. The derivation takes
-the entries older than R to be never over budget during the wait either (an
-older one that is over budget is a case below). A PRE or ACT of bank b that
+each entry older than R to be under budget for the whole wait, or over budget
+for the whole wait (one whose row group goes over or under budget meanwhile is
+a case below). An older row hit is urgent whatever its budget. An older miss
+that is over budget is not urgent, so it takes no ACT and holds no younger
+request, and its PRE waits while any queued request hits the open row of its
+bank. It issues at most that PRE. A PRE or ACT of bank b that
 its bank allows then loses a pick only to a command of an older urgent
 entry. A column command H of bank b that is ready by its bank's timing waits
 while the lead of its sub-channel has the other direction. The lead is H or
@@ -470,7 +476,7 @@ Cycles in which the partition is paused are not counted, and the bound allows
 one pause during the wait. A pause closes every bank, so a second one can add
 a row cycle to each older request of bank b that had already activated.
 
-The derivation gives no bound at all for four more cases:
+The derivation gives no bound at all for three more cases:
 
 - Writes closer together than L. The top forwards a threshold packet as soon
   as the previous one has returned round the ring, about every 20 cycles, so
@@ -479,16 +485,14 @@ The derivation gives no bound at all for four more cases:
 - Re-lookups that lose a macro's read port to updates and new lookups, which
   have priority. A steady stream of new requests to one macro delays every
   re-lookup of that macro.
-- An older request of bank b whose row is open while its row group is over
-  budget. It is not urgent, so it never leads its sub-channel's direction, it
-  is held while the lead has the other direction, and younger urgent ones are
-  picked ahead of it. A stream of them can keep its turnaround from ending,
-  and R waits behind it because an urgent PRE waits for older hits.
-- Older requests of other banks that are over budget at some time during the
-  wait. A request that falls over budget stops being urgent, and one that
-  falls under budget again becomes urgent, so each change can hand the lead
-  of the sub-channel to the other direction without a command of an older
-  entry.
+- Older requests whose row group goes over or under budget during the wait.
+  A miss that falls under budget becomes urgent and holds the younger hits of
+  its bank, the lead among them, until its PRE, and one that falls over budget
+  again before that PRE releases them. An ACT of a younger request can also
+  open the row of an older miss whose row group has fallen under budget
+  before its re-lookup returns, which makes it an urgent hit and can hand it
+  the lead. Each such change can hold or move the lead of the sub-channel
+  without a command of an older entry.
 
 A request that was over budget waits, from the cycle in which its row group
 falls under budget, for the re-lookup that finds it under budget (at most L

@@ -2,7 +2,7 @@ const
   -- FAULT selects a rule from before its fix: 0 none, 1 over-budget urgent
   -- entry, 2 reset without PREA, 3 reset PREA without waiting, 4 pause PREA
   -- without waiting, 5 urgent PRE held by every hit, 6 youngest row hit first
-  -- without the same-address check
+  -- without the same-address check, 7 over-budget row hit not urgent
   FAULT: 0;
   QUEUE: 3;
   BANKS: 4;
@@ -16,7 +16,7 @@ const
   T_WR: 2;
   RESET_WAIT: 1;
   -- longest wait found for the oldest urgent request, in cycles
-  WAIT_LIMIT: 19;
+  WAIT_LIMIT: 17;
 
 type
   slot: 0..QUEUE-1;
@@ -122,6 +122,7 @@ end;
 function urgent(i: slot): boolean;
 begin
   if FAULT = 1 then return queue[i].aged; end;
+  if kind(i) = HIT & FAULT != 7 then return queue[i].aged; end;
   return queue[i].aged & !blocked(i) & !queue[i].pending;
 end;
 

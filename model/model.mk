@@ -45,6 +45,7 @@ model:
 	@$(model_check) command_fault4 command 's/^  FAULT: 0;/  FAULT: 4;/' 'PREA before tRAS or write recovery'
 	@$(model_check) command_fault5 command 's/^  FAULT: 0;/  FAULT: 5;/' 'request waits past the bound'
 	@$(model_check) command_fault6 command 's/^  FAULT: 0;/  FAULT: 6;/' 'same-address requests out of order'
+	@$(model_check) command_fault7 command 's/^  FAULT: 0;/  FAULT: 7;/' 'request waits past the bound'
 	@$(model_check) score_fault1 score_pipeline 's/^  FAULT: 0;/  FAULT: 1;/' 'read of undefined value'
 	@$(model_check) score_fault2 score_pipeline 's/^  FAULT: 0;/  FAULT: 2;/' 'settled entry agrees with its score'
 	@$(model_check) score_fault3 score_pipeline 's/^  FAULT: 0;/  FAULT: 3;/; s/^  RING: 0;/  RING: 1;/; s/^  ENTRIES: 2;/  ENTRIES: 1;/' 'settled entry agrees with its score'

@@ -1332,6 +1332,94 @@ module channel_tb;
     $display("FIGURE alternation_random_wait_max %0d", board.max_wait_group[4]);
   endtask
 
+  function automatic queued_request queued_entry(int tag);
+    foreach (board.queue[i])
+      if (board.queue[i].request.tag == tag)
+        return board.queue[i];
+    return null;
+  endfunction
+
+  // A RD hit to bank 29 whose row group is over budget waits beside WR hits to bank group 0, offered
+  // in every cycle, which keep an urgent WR leading sub-channel 0. A younger WR to another row of bank
+  // 29, never over budget, needs that RD before its PRE. The stream runs until the WR is served, so a
+  // RD held until the next epoch step takes the WR past the bound.
+  task automatic test_over_budget_hit();
+    int hit_bank = 29;
+    int hit_row = 16'h4003;
+    int miss_row = 16'h4c03;
+    int open_row[4];
+    int hit_tag;
+    int miss_tag;
+    queued_request hit_entry = null;
+    queued_request miss_entry = null;
+    longint hit_served = NEVER;
+    longint miss_served = NEVER;
+    int stream = 0;
+    int hit_served_before;
+    int miss_served_before;
+    start(1024);
+
+    // four ACTs to row group 16, the last row left open
+    for (int k = 0; k < 4; k++) begin
+      offer(0, hit_bank, 16'h4000 + k, 0);
+      wait_served(200);
+    end
+
+    ring_write(REGISTER_THRESHOLD, 2);
+
+    // one open row in each stream bank
+    for (int bank = 0; bank < 4; bank++) begin
+      open_row[bank] = ((50 + bank) << 10) | bank;
+      offer(0, bank, open_row[bank], 0);
+    end
+    wait_served(200);
+
+    // row group 16 decays to 2 and stays over budget, the stream's row groups decay to 0
+    advance_epoch();
+
+    // WR hits to bank group 0 in every cycle
+    hit_served_before = board.served_group[2];
+    miss_served_before = board.served_group[1];
+    for (int i = 0; i < 2000 && (miss_served == NEVER || cycle < miss_served + 64); i++) begin
+      if (i == 124) begin
+        if (!board.dram.bank_open[hit_bank] || board.dram.bank_row[hit_bank] != hit_row)
+          fail($sformatf("bank %0d is not open on row 0x%04h", hit_bank, hit_row));
+        hit_tag = next_tag;
+        offer(0, hit_bank, hit_row, 16'h040, 2);
+        miss_tag = next_tag;
+        offer(1, hit_bank, miss_row, 16'h040, 1);
+      end
+      if (offers.size() < 1) begin
+        offer(1, stream % 4, open_row[stream % 4], ((stream / 4) % 128) << 4);
+        stream++;
+      end
+      tick(1);
+
+      if (i >= 124 && hit_entry == null)
+        hit_entry = queued_entry(hit_tag);
+      if (i >= 124 && miss_entry == null)
+        miss_entry = queued_entry(miss_tag);
+      if (hit_served == NEVER && board.served_group[2] > hit_served_before)
+        hit_served = cycle;
+      if (miss_served == NEVER && board.served_group[1] > miss_served_before)
+        miss_served = cycle;
+    end
+    drain();
+
+    if (hit_entry == null || miss_entry == null || hit_served == NEVER || miss_served == NEVER)
+      fail("the RD hit or the WR miss to bank 29 was not taken and served");
+    else begin
+      if (!hit_entry.ever_over)
+        fail("the RD hit to bank 29 was never over budget, so the run does not test the hold");
+      if (miss_entry.ever_over)
+        fail("the WR miss to bank 29 went over budget, so the run does not test the bound");
+      $display("over_budget_hit: RD hit allocated in cycle %0d, its RD in cycle %0d; WR miss allocated in cycle %0d, its WR in cycle %0d",
+               hit_entry.allocation, hit_served, miss_entry.allocation, miss_served);
+      $display("FIGURE over_budget_hit_read_wait %0d", hit_served - hit_entry.allocation);
+      $display("FIGURE over_budget_hit_write_wait %0d", miss_served - miss_entry.allocation);
+    end
+  endtask
+
   // threshold packets every pace to pace + spread - 1 cycles, beside random requests at the full rate
   task automatic storm_phase(int cycles, int pace, int spread, inout int packets);
     longint next_packet = cycle + pace;
@@ -1479,6 +1567,7 @@ module channel_tb;
       "turnaround": test_turnaround();
       "alternation": test_alternation();
       "alternation_random": test_alternation_random();
+      "over_budget_hit": test_over_budget_hit();
       "hammer": test_hammer();
       "config": test_config();
       "config_storm": test_config_storm();

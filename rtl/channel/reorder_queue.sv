@@ -320,9 +320,11 @@ module reorder_queue
   end
 
   // hold rules
-  // A lookup-pending entry stays urgent unless its last result was over budget, because configuration
-  // writes can make every entry pending again faster than the turnaround and row cycles take.
-  assign urgent = aged & ~blocked;
+  // A blocked entry that misses is not urgent, so that it closes no row that a younger request could
+  // use. A blocked row hit stays urgent, since its column command needs no budget. A lookup-pending
+  // entry stays urgent unless its last result was over budget, because configuration writes can make
+  // every entry pending again faster than the turnaround and row cycles take.
+  assign urgent = aged & (hit | ~blocked);
   assign hit_live = valid & hit;
   assign urgent_miss = valid & ~hit & urgent;
   assign urgent_hit = valid & hit & urgent;
