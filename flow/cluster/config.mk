@@ -103,11 +103,12 @@ export CLUSTER_GATE_DELAY_STEP = 22
 # only 13 ps after the partition pin. At 185 ps the seventh top meets hold and setup at sign-off;
 # its setup at the tree fell from +56.5 to +28.0 ps (u_channel0/req_data[8]), since paths from the
 # top into a partition lose what the registers are delayed (runs/signoff_seventh.rst).
-# At 185 ps the thirteenth top's own sinks came as early as 115.4 ps before the partitions' latest
-# sinks, read flat (100 allowed). Channel run 13 balances its clock groups, which puts its latest
-# sink 7.8 ps later and its input and output registers later too, so the top's registers go 30 ps
-# later with them.
-export CLUSTER_REGISTER_OFFSET = 215
+# The offset centres the top's own sinks among the partitions' sinks, read flat. On the fifteenth
+# top (215 ps, channel run 14) the top's sinks ran from 459.2 to 543.9 ps at slow and the
+# partitions' from 430.2 to 519.0, and at fast the top's came 2.8 ps ahead of the partitions'.
+# About 24 ps earlier balances the slow and fast corners, and channel run 15's sinks come 5 ps
+# earlier than run 14's.
+export CLUSTER_REGISTER_OFFSET = 186
 # leaf nets longer than this (half-perimeter of their sinks, um) are split (cts_post.tcl)
 export CLUSTER_LEAF_SPAN = 100
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cluster/cts_pre.tcl
