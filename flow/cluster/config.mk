@@ -70,11 +70,7 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/cluster/layer_rc.tcl
 # The tree builder clocks only the top's registers and clock gates. cts_post.tcl builds the spine
 # trunk to the partition clock pins, evens out the clock gates' groups and delays the register
 # tree behind the mux until the top's registers are clocked CLUSTER_REGISTER_OFFSET after the
-# mean partition clock pin (placement estimate, SS). The routed partition's SS view bounds it:
-# its outputs change at least 298 ps after its clock pin (clock-to-output arcs, notice_tag) and
-# its inputs must hold up to 91 ps after it (req_data), so 160 ps leaves margin to both. The
-# first routed top, at 240 ps, came out at 282 ps and missed hold by 13.9 ps on the notice tags
-# in flat timing.
+# mean partition clock pin (placement estimate, SS).
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 # Clock gates split into copies of at most 16 registers in ICGx3 SLVT, the tree built from core_clk
 # only (cts_pre.tcl), and the ungated registers' leaf buffers delayed with the gates (cts_post.tcl):
@@ -98,16 +94,11 @@ export CLUSTER_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLUSTER_TRUNK_STEP = 150
 export CLUSTER_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export CLUSTER_GATE_DELAY_STEP = 22
-# On channel run 9's views, whose insertion is 62 ps shorter than run 7's, 160 ps left the sixth
-# top 13.4 ps short of hold at sign-off (FF) on req_valid into u_channel5: its register was clocked
-# only 13 ps after the partition pin. At 185 ps the seventh top meets hold and setup at sign-off;
-# its setup at the tree fell from +56.5 to +28.0 ps (u_channel0/req_data[8]), since paths from the
-# top into a partition lose what the registers are delayed (runs/signoff_seventh.rst).
-# The offset centres the top's own sinks among the partitions' sinks, read flat. On the fifteenth
-# top (215 ps, channel run 14) the top's sinks ran from 459.2 to 543.9 ps at slow and the
-# partitions' from 430.2 to 519.0, and at fast the top's came 2.8 ps ahead of the partitions'.
-# About 24 ps earlier balances the slow and fast corners, and channel run 15's sinks come 5 ps
-# earlier than run 14's.
+# The offset places the top's own sinks among the partitions' sinks read flat, which bounds the
+# cluster's skew (make check-clock-insertion-flat). Between two bounds: the partitions' input hold
+# arcs want the top's registers late, and paths from the top into a partition lose what the
+# registers are delayed. It follows the partition's clock insertion, so a new partition layout
+# needs it read again from the flat clock check; 186 ps is set for channel run 15's views.
 export CLUSTER_REGISTER_OFFSET = 186
 # leaf nets longer than this (half-perimeter of their sinks, um) are split (cts_post.tcl)
 export CLUSTER_LEAF_SPAN = 100
