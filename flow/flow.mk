@@ -126,11 +126,9 @@ $(CHANNEL_WORK)/routed.odb: $(CHANNEL_WORK)/route.inputs
 CHANNEL_ECO_MARGIN := 5
 # drivers of pins over this slew at SS take their SLVT flavour too: 20 ps under sign-off's 320 ps
 CHANNEL_ECO_SLEW_BOUND := 300
-# Registers that take a slower flavour for hold (flow/channel/eco_vt.tcl). Channel run 14: the scan
-# hop from g_entry[7].payload_bank[5] to g_entry[21].hit_q, a wire into a register that the clock
-# balance delayed, missed hold by 0.2 ps at FF in sign-off; setup through the register read
-# +27.8 ps at SS.
-CHANNEL_ECO_HOLD_SLOWER := u_queue.g_entry[7].payload_bank[5]$$_DFF_P_
+# Registers that take a slower flavour for hold (flow/channel/eco_vt.tcl), read from a layout's
+# sign-off at FF; empty for channel run 15, whose sign-off meets hold without a swap.
+CHANNEL_ECO_HOLD_SLOWER :=
 CHANNEL_ARGS_final := ECO_MARGIN=$(CHANNEL_ECO_MARGIN) ECO_SLEW_BOUND=$(CHANNEL_ECO_SLEW_BOUND) \
   ECO_HOLD_SLOWER='$(CHANNEL_ECO_HOLD_SLOWER)'
 $(CHANNEL_WORK)/final.odb: $(CHANNEL_WORK)/final.inputs
