@@ -480,10 +480,10 @@ it. Model runs are those of ``make model``.
      - After global routing every register group takes delay buffers up to
        half a buffer under the latest group (flow/channel/grt_post.tcl),
        and a gate enable that still misses setup after the final Vt swaps
-       slows its gate's delay buffer. The top's registers go 215 ps after
-       the partition pins, and its trunk takes two repeaters to its
-       midpoint.
-     - channel run 13 and the fourteenth top, make check-clock-insertion and
+       slows its gate's delay buffer. The top's registers go 186 ps after
+       the partition pins, centred among the partitions' sinks read flat,
+       and its trunk takes two repeaters to its midpoint.
+     - channel run 15 and the sixteenth top, make check-clock-insertion and
        check-clock-insertion-flat
    * - R43
      - The column hold of R40 holds a row hit behind every older urgent hit

@@ -537,7 +537,7 @@ registers and clock gates nearest that column (the front end's go to the
 nearest column too). The trunk's wire is then common to every sink of a
 column, so the top's registers and the partitions' move together between
 corners. A short delay chain in front of each group's root clocks the top's
-registers about 215 ps after their column's partition clock pins at SS, which
+registers about 186 ps after their column's partition clock pins at SS, which
 puts them inside the partitions' window of sinks and gives the partition's
 hold arcs at its inputs their margin.
 
@@ -655,9 +655,9 @@ Results
 -------
 
 The partition figures come from the partition bench at QUEUE_DEPTH = 24 in
-the sign-off of channel run 14, and the cluster figures from the cluster bench
-in the sign-off of the fifteenth top, both run with ``--record``
-(runs/lead_direction.rst). The worst waits are the largest of the benches'
+the sign-off of channel run 15, and the cluster figures from the cluster bench
+in the sign-off of the sixteenth top, both run with ``--record``
+(runs/over_budget_hits.rst). The worst waits are the largest of the benches'
 wait figures (partition: config_storm; top: config_storm). The wait
 bound of 512 cycles is the requirements' figure, which the derivation does
 not show (Bank limit, urgent age and the wait bound).
@@ -669,10 +669,10 @@ partition issue rate, per mille                  1000         1000
 first command after partition handshake, cycle   7 at most    6
 partition reset to req_ready, cycles             130          130
 cmd_pause to cmd_paused, cycles                  19           19
-worst wait of a request never over budget        512 at most  216
+worst wait of a request never over budget        512 at most  218
 cluster issue rate, u_channel3 and u_channel7    1000         1000
 hammer, stall of its own fabric port, cycles                  142
-worst wait from allocation at the top, cycles    512 at most  212
+worst wait from allocation at the top, cycles    512 at most  216
 peak stream, fabric accept rate, per mille       1000         1000
 hammer, stall of the other fabric port, cycles                0
 ===============================================  ===========  ========

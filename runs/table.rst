@@ -172,6 +172,15 @@ fifteenth top, on run      global route       +46.7      --         +38.4       
 fifteenth top              final, Vt-swap     +65.0      0          +2.3 (FF,    --         0       --
                            ECO (sign-off)                           func and
                                                                     shift)
+channel run 15, urgent     global route,      -53.9      --         +20.0        0          --      --
+over-budget hits           clock balance
+channel run 15             final, Vt-swap     +5.8       0          +12.1 (FF)   --         0       9,327
+                           ECO (sign-off)
+sixteenth top, on run      global route       +13.7      --         +38.9        0          --      --
+15's views
+sixteenth top              final, Vt-swap     +45.5      0          +10.6 (FF,   --         0       --
+                           ECO (sign-off)                           func and
+                                                                    shift)
 =========================  =================  =========  =========  ===========  =========  ======  =========
 
 WNS and TNS are setup at SS after placement; run 2's WNS is the flow's own
@@ -261,3 +270,14 @@ stage's hold swap of one register. The fifteenth top's global-route line is
 the flow's own against its 40 ps hold margin, and its final line sign-off's
 with ``--record``, after its GDS was merged again with the swapped
 partition's.
+
+The urgent over-budget hits round's lines (runs/over_budget_hits.rst):
+channel run 15 is built from synthesis with over-budget row hits urgent. Its
+global-route line is the flow's own at the end of the stage, where scan_en is
+timed against clk from the 60% input budget: the repair after the clock
+balance had ended at +0.2 ps, the stage's closing figure, after the hold
+repair, reads -53.9 ps (its path was not read), and the final stage's Vt
+swaps brought the flow's figure to +5.8 ps. Its final line is
+sign-off's with ``--record``, with the final stage's Vt swaps and no hold
+swap. The sixteenth top's global-route line is the flow's own against
+its 40 ps hold margin, and its final line sign-off's with ``--record``.
