@@ -57,7 +57,7 @@
       "+test=hammer",
       "+test=config,config_storm",
       "+test=reset,reset_ready",
-      "+test=pause,pause_reset",
+      "+test=pause,pause_reset,pause_drop_reset",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2 +rounds=2"
     ]

@@ -74,7 +74,7 @@
       "+test=order",
       "+test=wait_bound",
       "+test=latency",
-      "+test=pause,pause_reset,bank_limit",
+      "+test=pause,pause_reset,bank_limit,pause_drop_reset",
       "+test=shift",
       "+test=score"
     ]

@@ -356,7 +356,8 @@ it. Model runs are those of ``make model``.
      - The pause state is outside the reset while cmd_pause stays high:
        cmd_paused stays high, nothing leaves the command port, and the reset
        sequence waits before its PREA pair until cmd_pause falls.
-     - channel bench, test=pause_reset
+     - channel bench, test=pause_reset and test=pause_drop_reset; cluster
+       bench, test=pause_reset and test=pause_drop_reset
    * - R33
      - The cluster's Liberty views were written from the functional SDC only,
        so chip timing of the shift mode had no arc on scan_clk, scan_en or

@@ -69,3 +69,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# a kept pause whose cmd_pause falls before the reset ends
+[[fault]]
+patch = "tests/cases/reset_xcheck_lost_reset.patch"
+fails = "bench:run/test=pause,pause_reset,pause_drop_reset"

@@ -78,3 +78,8 @@ sdc = ["constraints/cluster_shift.sdc"]
 name = ["cmd*_pause"]
 modes = ["func"]
 input_ns = [0.0, 0.590]
+
+# a kept pause whose cmdN_pause falls before the partition's reset ends
+[[fault]]
+patch = "tests/cases/reset_xcheck_lost_reset.patch"
+fails = "bench:run/test=pause,pause_reset,bank_limit,pause_drop_reset"

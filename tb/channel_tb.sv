@@ -1556,6 +1556,56 @@ module channel_tb;
     $display("FIGURE pause_reset_ready_cycles %0d", held_ready_cycles);
   endtask
 
+  // An acknowledged pause meets a reset, and cmd_pause falls while rst_n is still low: in the first
+  // cycle of the reset, midway and in its last cycle.
+  task automatic test_pause_drop_reset();
+    int drop_after [3] = '{1, RESET_MIN_CYCLES / 2, RESET_MIN_CYCLES - 1};
+    int checked_before = held_resets_checked;
+    start(1024);
+    for (int round = 0; round < 3; round++) begin
+      longint paused;
+      int served_before;
+      keep_loaded(400);
+      while (offers.size() > 0 || board.queue.size() > 8)
+        tick(1);
+      if (board.dram.any_open(0) == 0 && board.dram.any_open(1) == 0)
+        fail("no row open before the pause");
+      cmd_pause = 1;
+      wait_pause_phase(2);
+      paused = cycle;
+      tick(20 + random_below(40));
+      held_prea_cycles = -1;
+      held_ready_cycles = -1;
+      rst_n = 0;
+      epoch_running = 0;
+      epoch = 0;
+      window_count = 0;
+      tick(drop_after[round]);
+      cmd_pause = 0;
+      tick(RESET_MIN_CYCLES - drop_after[round]);
+      rst_n = 1;
+      epoch_running = 1;
+      served_before = board.served_group[1];
+      offer(random_below(2), random_below(64), random_below(65536), random_column(), 1);
+      latency_mode = 1;
+      latency_pending = 0;
+      for (int limit = 0; reset_phase != 0 && limit < RESET_READY_CYCLE + 100; limit++)
+        tick(1);
+      $display("pause_drop_reset: rst_n low %0d cycles after cmd_paused rose, cmd_pause low %0d cycles after rst_n; PREA %0d and req_ready %0d cycles after that",
+               reset_start - paused, drop_after[round], held_prea_cycles, held_ready_cycles);
+      if (last_handshake != cycle)
+        fail($sformatf("the request offered through the reset was not taken in the first ready cycle %0d", cycle));
+      wait_served(200);
+      latency_mode = 0;
+      if (board.served_group[1] != served_before + 1)
+        fail("the first request after the reset and the pause was not served");
+    end
+    keep_loaded(500);
+    drain();
+    if (held_resets_checked - checked_before < 3)
+      fail($sformatf("%0d resets checked inside a pause", held_resets_checked - checked_before));
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1575,6 +1625,7 @@ module channel_tb;
       "reset_ready": test_reset_ready();
       "pause": test_pause();
       "pause_reset": test_pause_reset();
+      "pause_drop_reset": test_pause_drop_reset();
       "mixed":
         // each round is the run of the next seed, from its own reset
         for (int round = 0; round < rounds; round++) begin

@@ -289,6 +289,11 @@ module cluster_tb;
       for (int c = 0; c < CHANNELS; c++)
         watch_pause(c);
     end
+    // the fall of cmdN_paused after cmdN_pause is timed inside a reset too
+    if (board.in_reset)
+      for (int c = 0; c < CHANNELS; c++)
+        if (pause_stage[c] == 3)
+          watch_pause(c);
     if (ready_watch && board.started)
       watch_reset_ready();
     for (int c = 0; c < CHANNELS; c++)
@@ -1699,6 +1704,61 @@ module cluster_tb;
         bench_fail($sformatf("tag 0x%04h after the pause was not served", probes[i]));
   endtask
 
+  // Every channel holds an acknowledged pause when rst_n falls, and cmdN_pause falls while the
+  // partitions are still in reset, in cycle DROP_FIRST + 2N after the fall for channel N. The eight
+  // falls are spread over the partitions' reset, from its first cycles to its last.
+  task automatic run_pause_drop_reset();
+    localparam int DROP_FIRST = 4;
+    int pauses_before [CHANNELS];
+    longint fall = -1;
+    longint start;
+    int probes[$];
+    power_up();
+    for (int c = 0; c < CHANNELS; c++)
+      pauses_before[c] = pauses_done[c];
+    offer_percent = '{60, 60};
+    start = cycle;
+    while (cycle < start + 1000) begin
+      longint now = cycle - start;
+      int paused = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (now == 300 + 6 * c)
+          raise_pause(c);
+        if (pause_stage[c] == 2)
+          paused++;
+      end
+      if (paused == CHANNELS && fall < 0) begin
+        fall = cycle;
+        reset_low();
+      end
+      if (fall >= 0 && cycle == fall + RESET_MIN_CYCLES)
+        reset_high();
+      for (int c = 0; c < CHANNELS; c++)
+        if (fall >= 0 && pause_stage[c] == 2 && cycle == fall + DROP_FIRST + 2 * c) begin
+          drop_pause(c);
+          probes.push_back(push_request(c / 4, 1'b0, random_address(c)));
+        end
+      for (int p = 0; p < PORTS; p++)
+        while (waiting_words[p].size() < 2)
+          void'(push_request(p, random_write(), random_address()));
+      step();
+    end
+    drain();
+    if (fall < 0)
+      bench_fail("the reset with every channel paused never came");
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("pause_drop_reset: channel %0d paused %0d cycles before rst_n fell, cmd%0d_pause fell %0d cycles after it, reset PREA %0d cycles after that",
+               c, fall - paused_at[c], c, pause_dropped[c] - fall, held_prea[c]);
+      if (held_prea[c] < 0)
+        bench_fail($sformatf("channel %0d: no reset PREA after cmd%0d_pause fell", c, c));
+      if (pauses_done[c] != pauses_before[c] + 1)
+        bench_fail($sformatf("channel %0d went through %0d pauses, expected one", c, pauses_done[c] - pauses_before[c]));
+    end
+    foreach (probes[i])
+      if (!served(probes[i]))
+        bench_fail($sformatf("tag 0x%04h after the pause was not served", probes[i]));
+  endtask
+
   // A channel paused with an empty queue fills without serving anything, and entries are taken lowest
   // first. Each round places the first BANK_LIMIT requests to LIMIT_BANK in the entries of its
   // pattern, with fillers to other banks in the entries between, and offers a fourth to LIMIT_BANK
@@ -1813,6 +1873,7 @@ module cluster_tb;
       "latency": run_latency();
       "pause": run_pause();
       "pause_reset": run_pause_reset();
+      "pause_drop_reset": run_pause_drop_reset();
       "bank_limit": run_bank_limit();
       "shift": run_shift();
       default: $fatal(1, "unknown test %s", name);
