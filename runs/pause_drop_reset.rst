@@ -74,3 +74,10 @@ Partition bench, clean RTL::
 
   pause_drop_reset: rst_n low 35 cycles after cmd_paused rose, cmd_pause low 1 cycles after rst_n; PREA 63 and req_ready 145 cycles after that
   pause_drop_reset: rst_n low 41 cycles after cmd_paused rose, cmd_pause low 15 cycles after rst_n; PREA 49 and req_ready 131 cycles after that
+
+``make signoff`` at commit e1840f5 (14:22 to 18:15 UTC, every step passed)
+rebuilt both levels from synthesis and gave SIGNOFF PASS at both: the
+partition with 30 passed, faults and record included (setup +5.8 ps, hold
++12.1 ps), the top with 31 passed (setup +45.5 ps, hold +10.6 ps). The own
+checks (flat timing, clock insertion read flat, reset, scan, SLVT, pin order,
+IR) passed in the same run.
